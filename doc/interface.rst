@@ -1,0 +1,488 @@
+Hollyford-BLS interface
+=======================
+
+Hollyford-BLS keeps the link memory of one switch pipe: the next pointers of
+8,192 buffer cells, the heads, tails and counts of 512 queues, and four free
+stacks. The ingress writer enqueues and allocates on the west edge, the egress
+scheduler dequeues and frees on the east edge, and the register ring and the
+TAP reach the block from the south. This page gives what is seen at the ports
+and registers, which is enough to build a testbench from. The design behind it
+is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 1,176 ps (850 MHz); 10 ns in scan shift.
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low. Asserted asynchronously, released through a
+       synchronizer.
+   * - ``ring_clk``
+     - in
+     -
+     - Register ring clock, 10 ns.
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring node reset, active low.
+   * - ``enq_valid``, ``enq_ready``
+     - in, out
+     - core
+     - Enqueue handshake.
+   * - ``enq_queue[8:0]``, ``enq_cell[12:0]``, ``enq_eop``
+     - in
+     - core
+     - Queue, cell and end-of-packet bit of the enqueue.
+   * - ``alloc_valid``, ``alloc_ready``
+     - out, in
+     - core
+     - Allocation handshake. The block offers a free cell.
+   * - ``alloc_cell[12:0]``
+     - out
+     - core
+     - The offered cell.
+   * - ``deq_valid``, ``deq_ready``
+     - in, out
+     - core
+     - Dequeue request handshake.
+   * - ``deq_queue[8:0]``
+     - in
+     - core
+     - Queue to dequeue from.
+   * - ``deq_rsp_valid``
+     - out
+     - core
+     - Dequeue response, one cycle wide. There is no ready, because the egress
+       scheduler reserves room for each response before it asks.
+   * - ``deq_rsp_cell[12:0]``, ``deq_rsp_eop``
+     - out
+     - core
+     - The dequeued cell and its end-of-packet bit.
+   * - ``deq_rsp_status[1:0]``
+     - out
+     - core
+     - 0 OK, 1 EMPTY, 2 ERROR. The cell and eop are 0 unless the status is OK.
+   * - ``free_valid``, ``free_ready``
+     - in, out
+     - core
+     - Free handshake.
+   * - ``free_cell[12:0]``
+     - in
+     - core
+     - The returned cell.
+   * - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data[31:0]``
+     - in, out, in
+     - ring
+     - Flits arriving from the previous node.
+   * - ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data[31:0]``
+     - out, in, out
+     - ring
+     - Flits leaving for the next node.
+   * - ``ring_irq``
+     - out
+     - ring
+     - Level interrupt: ``CTRL.irq_enable`` and any flag that is set and not
+       masked.
+   * - ``tap_tck``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_trst_n``
+     - in, in, in, out, in
+     - tck
+     - IEEE 1149.1 TAP, 25 MHz. ``tap_tdo`` changes on the falling edge.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - in, out, in
+     - core
+     - Sixteen scan chains. ``scan_out`` is low in the RTL; the chains are
+       stitched after placement.
+
+Every data port is registered at the boundary. A transfer on a valid and ready
+link happens at a rising edge of ``core_clk`` where both are high.
+
+Command links
+-------------
+
+Each of the four command links (enqueue, dequeue, allocate, free) transfers at
+most once every two cycles. The block raises ``enq_ready``, ``deq_ready`` and
+``free_ready``, and offers ``alloc_valid``, only in even cycles, so every
+transfer falls on the edge that ends an even cycle. The first cycle after the
+core reset synchronizer releases is even. A neighbor needs no knowledge of the
+parity: it holds its valid and waits for the ready.
+
+The links are ready when these hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - High in an even cycle when
+   * - ``enq_ready``
+     - Initialization is done and no link bank's write buffer is near full.
+   * - ``deq_ready``
+     - Initialization is done.
+   * - ``free_ready``
+     - Initialization is done, no write buffer is near full, and the free
+       stack of the freed cell's bank can take a push. ``free_ready`` does not
+       depend on ``free_cell``; when a push cannot be taken it stays low.
+   * - ``alloc_valid``
+     - Initialization is done and the prefetch buffer holds a cell.
+
+At full rate, with all four links busy, the block accepts one transfer on each
+link every two cycles (425 million a second each way). That holds while no
+link bank carries more than 40% of the cells in circulation (allocated and not
+yet freed). The block picks the bank of every allocated cell at random among the
+non-empty free stacks, so this holds for any order in which the neighbors use
+their cells.
+
+Enqueue
+~~~~~~~
+
+An enqueue appends ``enq_cell`` to the tail of ``enq_queue``, with ``enq_eop``
+as its end-of-packet bit. The cell must be one that the block allocated and
+that no queue holds. The block does not check this, but the scrubber flags a
+cell that is on two lists (see `Flags`_).
+
+Dequeue
+~~~~~~~
+
+A dequeue removes the head of ``deq_queue``. Its response is registered three
+edges after the request is taken, so ``deq_rsp_valid`` is high in the cycle
+that ends four edges after the request edge, and the egress samples it there.
+Responses come in request order, one for each request, with no contention and
+no variation in latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Status
+     - When
+   * - OK
+     - The queue held a cell. ``deq_rsp_cell`` is the old head and
+       ``deq_rsp_eop`` its end-of-packet bit.
+   * - EMPTY
+     - The queue was empty in command order.
+   * - ERROR
+     - The queue is broken: the next pointer read for this or an earlier
+       dequeue of the queue was uncorrectable, or a descriptor word had a
+       parity error. A broken queue answers ERROR until the next core reset.
+       Cells enqueued to it are lost to it and are later reclaimed as orphans.
+
+Allocate and free
+~~~~~~~~~~~~~~~~~
+
+``alloc_cell`` is a free cell. It leaves the free list at the allocation edge
+and belongs to the ingress until it is enqueued. A freed cell goes back to the
+free stack of its bank (``free_cell[1:0]``). The block never offers a cell
+twice without a free, enqueue and dequeue, or reclaim in between.
+
+Neighbor requirements
+~~~~~~~~~~~~~~~~~~~~~
+
+The block relies on these rules, which the neighbors must keep:
+
+* A cell that is allocated is enqueued or freed, and a cell that is dequeued
+  is freed or enqueued again, within P cycles (12,288 cycles, 14.5 us, with
+  eight walkers). A cell held longer may be reclaimed as an orphan and handed
+  out again.
+* A cell is freed once for each allocation or dequeue, and enqueued only while
+  the ingress holds it.
+* Full rate holds while no bank carries more than 40% of the cells in
+  circulation.
+
+When requests meet
+------------------
+
+Commands are ordered by the edge at which they are accepted. At one edge, a
+dequeue is ordered before an enqueue of the same queue. The following table
+gives the outcome wherever two requests can meet on one queue, cell, bank or
+free stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - Enqueue and dequeue of one queue at one edge, queue empty
+     - The dequeue answers EMPTY. The enqueued cell becomes the head.
+   * - Enqueue and dequeue of one queue at one edge, queue holds one cell
+     - The dequeue returns that cell. The enqueued cell becomes the only cell
+       of the queue, and the next dequeue returns it.
+   * - Enqueue to an empty queue, then a dequeue at a later edge
+     - The dequeue returns the enqueued cell, even at the next edge (two
+       cycles later).
+   * - Back-to-back dequeues of one queue
+     - The second returns the next cell of the first. The next pointer is the
+       corrected one when the first read was corrected.
+   * - Back-to-back enqueues of one queue
+     - The second cell is linked behind the first.
+   * - Dequeue of the last cell while an enqueue to the queue is in flight
+     - Ordered by edges as above. No cell is lost or returned twice.
+   * - Free of a cell and allocation from its stack
+     - The order is free. A freed cell can be offered again at the earliest
+       eight cycles after its free edge.
+   * - Free and a free-list pop of one stack
+     - Never in flight together. The free waits (``free_ready`` low) or the
+       pop goes to another stack.
+   * - Reclaim and an enqueue or free of the same cell
+     - The command wins. Reclaim abandons the cell when an enqueue or free
+       writes its link entry, or links to it, between reclaim's read and
+       write.
+   * - Walker and a dequeue or pop of its list
+     - The walk counts the removal and never flags it. A walker that is
+       overtaken resumes at the next cell of the last removed one.
+   * - Corrected link word
+     - The command that read it gets the corrected data. The word is written
+       back once, unless a newer write to it is pending.
+   * - Link read and a write of that entry still in a write buffer
+     - The read returns the buffered data.
+   * - Two walkers or a walker and a command on one bank
+     - Served in the order dequeue read, free-list pop, walker reads
+       (rotating), write-buffer drain, reclaim, scrub write-back. A write
+       buffer three-quarters full moves ahead of the walkers. Command latency
+       never changes.
+
+Register ring
+-------------
+
+The ring carries 32-bit flits from node to node. A flit is a header, which may
+be followed by one data flit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - hop
+     - Nodes still to pass. A request with hop 0 is for this node.
+   * - 27:26
+     - op
+     - 0 read request, 1 write request (a data flit follows), 2 read
+       response (a data flit follows), 3 write acknowledge.
+   * - 25:22
+     - return
+     - Hop count for the response.
+   * - 21:8
+     - reserved
+     - Zero; forwarded unchanged.
+   * - 7:0
+     - address
+     - Register address. Echoed in the response.
+
+A request header with hop 0 is taken by the node, with its data flit. Every
+other flit is forwarded to ``ring_out`` in order, its hop decremented when it
+is not zero; a data flit follows its header unchanged. For each request taken,
+the node sends one response header with hop set to the request's return field
+and op 2 or 3, followed for a read by the data flit. Forwarded flits and
+responses leave in arrival order of their requests. Registers live in the core
+domain, so a request reaches them over a handshake crossing and takes a few
+core and ring cycles. While the core is in reset or initializing, a request for
+this node waits, and is answered once initialization ends.
+
+Registers
+~~~~~~~~~
+
+Word addresses. RO registers ignore writes. Flags are sticky until written
+with a one (RW1C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Addr
+     - Name
+     - Access
+     - Bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x484C_0001.
+   * - 0x01
+     - CONFIG
+     - RO
+     - [3:0] walker count, [31:8] pass period P in cycles.
+   * - 0x02
+     - CTRL
+     - RW
+     - [0] reclaim_enable (reset 1), [1] irq_enable (reset 0).
+   * - 0x03
+     - STATUS
+     - RO
+     - [0] init_done, [1] reclaim_armed (two whole passes have run),
+       [31:16] pass count modulo 65,536.
+   * - 0x04
+     - FLAGS
+     - RW1C
+     - [0] cross_link, [1] broken_list, [2] count_mismatch, [3] accounting,
+       [4] orphan, [5] corrected, [6] uncorrectable, [7] pass_overrun.
+   * - 0x05
+     - IRQ_MASK
+     - RW
+     - [7:0] one enables the flag of the same bit to ``ring_irq``. Reset 0.
+   * - 0x06
+     - FLAG_LOG
+     - RO
+     - First flag raised since FLAGS was last zero: [12:0] cell, [21:13] list
+       (queue, or 0x1FC plus the stack number for a free stack), [24:22] flag
+       bit number, [31] valid. Cleared when FLAGS is written to zero.
+   * - 0x07
+     - PASS_BUSY_MAX
+     - RO
+     - [15:0] longest busy time of a period since reset, in cycles (sweep plus
+       walks).
+   * - 0x08
+     - PASS_BUSY_LAST
+     - RO
+     - [15:0] busy time of the last finished period.
+   * - 0x09
+     - CORRECTED_COUNT
+     - RO
+     - [15:0] corrected link words, saturating.
+   * - 0x0A
+     - UNCORRECTABLE_COUNT
+     - RO
+     - [15:0] uncorrectable link words, saturating.
+   * - 0x0B
+     - RECLAIM_COUNT
+     - RO
+     - [15:0] cells returned by reclaim, saturating.
+   * - 0x0C
+     - INJECT
+     - RW
+     - [0] arm, [1] double, [5:2] bit of the next field (0 to 12), [6] target:
+       0 for the old-tail link written by the next enqueue to a non-empty
+       queue, 1 for the link written by the next free. The arm bit clears when
+       the error is written.
+   * - 0x0D
+     - ACCT_LOG
+     - RO
+     - [5:0] first port whose rebuilt total differed from its counter,
+       [31] valid. Cleared with FLAGS.accounting.
+   * - 0x40 to 0x7F
+     - ADMIT[port]
+     - RO
+     - [13:0] admission counter of port = address - 0x40 (port = queue[8:3]):
+       enqueues minus dequeues.
+
+Flags
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Flag
+     - Raised when
+   * - cross_link
+     - A walker finds a cell whose owner or state does not match its list
+       before it is overtaken, or the marker finds a cell marked twice in a
+       pass whose link entry was not written in that pass.
+   * - broken_list
+     - A walk passes its count without reaching the snapshot tail, or meets an
+       end of list (a next equal to the cell) before the snapshot tail.
+   * - count_mismatch
+     - A finished walk's cells walked plus cells removed differ from its
+       snapshot count.
+   * - accounting
+     - At the end of a pass a port's rebuilt total differs from its admission
+       counter.
+   * - orphan
+     - Reclaim returns a cell to the free list.
+   * - corrected
+     - A link word was corrected.
+   * - uncorrectable
+     - A link word had two bit errors, or a descriptor word a parity error.
+   * - pass_overrun
+     - A period's sweep and walks did not end inside the period.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0b0001 and resets to IDCODE. The block has no boundary register; the chip's
+boundary scan lies outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Instruction
+     - Code
+     - DR bits
+     - Data register
+   * - IDCODE
+     - 0x1
+     - 32
+     - 0x1B15_0A63.
+   * - SCAN
+     - 0x2
+     - 1
+     - [0] test_mode. While it is 1, the clock gates are open, the reset
+       synchronizers pass the reset pin straight through, and the chains can
+       shift with ``scan_en``.
+   * - MBIST
+     - 0x3
+     - 11
+     - [0] start, [10:1] macro mask. Update-DR with start 1 runs March C- on
+       every macro whose mask bit is 1, all at once.
+   * - MBIST_STATUS
+     - 0x4
+     - 17
+     - [0] done, [1] fail, [5:2] first failing macro, [16:6] its address.
+       Captured at Capture-DR.
+   * - BYPASS
+     - 0xF and every other code
+     - 1
+     - Bypass register.
+
+Macros are numbered 0 to 3 for link banks 0 to 3, 4 to 7 for descriptors 0 to 3
+and 8 and 9 for bitmaps 0 and 1. MBIST needs the core idle. It takes about
+21,000 core cycles, and the core must be reset after it, because the macros no
+longer hold the ledger. When several macros fail, the lowest-numbered one is
+reported, at its first failing address.
+
+Resets
+------
+
+Each reset acts on its own domain. Every handshake output of a domain falls
+asynchronously when its reset is asserted, so no transfer completes at the edge
+after the reset falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - All core state is lost: queues, free stacks, counters, flags and
+       registers. ``enq_ready``, ``deq_ready``, ``free_ready``,
+       ``alloc_valid`` and ``deq_rsp_valid`` fall at once. Dequeues in flight
+       get no response. After the release the block initializes the free
+       stacks (all 8,192 cells), the descriptors and the bitmaps, which takes
+       2,048 cycles and a few more, and no command link is ready until that
+       ends. A ring access waiting for the core is answered after
+       initialization. The ring node and the TAP keep working.
+   * - ``ring_rst_n``
+     - The ring node drops the flits inside it. ``ring_in_ready`` and
+       ``ring_out_valid`` fall at once. A register write already handed to the
+       core completes; its response is dropped. Core traffic and register
+       contents are unaffected.
+   * - ``tap_trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. test_mode and
+       the MBIST start and mask return to 0. A running MBIST stops, and the
+       core must then be reset. Functional traffic is unaffected.
