@@ -1,3 +1,4 @@
+// Register ring node, its crossing to the core and the control and status registers
 module bls_ring
   import hollyford_bls_pkg::*;
 (
@@ -43,5 +44,105 @@ module bls_ring
   input  logic [15:0] pass_busy_max,
   input  logic pass_overrun
 );
+
+  // Ring reset; its output falls at once and releases on the second ring edge
+  logic ring_reset_n;
+
+  bls_reset_sync u_ring_rst_sync (
+    .clk       (ring_clk),
+    .arst_n    (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (ring_reset_n)
+  );
+
+  // Ring side
+  logic node_req;
+  logic node_write;
+  logic [7:0] node_addr;
+  logic [7:0] node_wdata;
+  logic node_ack;
+  logic [31:0] core_rdata;
+
+  bls_ring_node u_node (
+    .clk            (ring_clk),
+    .rst_n          (ring_reset_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .req            (node_req),
+    .req_write      (node_write),
+    .req_addr       (node_addr),
+    .req_wdata      (node_wdata),
+    .ack            (node_ack),
+    .rsp_data       (core_rdata)
+  );
+
+  // Request and acknowledge crossings; address, data and read data are held
+  logic core_req;
+  logic core_ack;
+  logic core_irq;
+
+  bls_sync u_req_sync (
+    .clk (core_clk),
+    .d   (node_req),
+    .q   (core_req)
+  );
+
+  bls_sync u_ack_sync (
+    .clk (ring_clk),
+    .d   (core_ack),
+    .q   (node_ack)
+  );
+
+  bls_sync u_irq_sync (
+    .clk (ring_clk),
+    .d   (core_irq),
+    .q   (ring_irq)
+  );
+
+  // Core side
+  bls_ring_regs u_regs (
+    .clk                (core_clk),
+    .rst_n              (rst_n),
+    .req                (core_req),
+    .req_write          (node_write),
+    .req_addr           (node_addr),
+    .req_wdata          (node_wdata),
+    .ack                (core_ack),
+    .rsp_data           (core_rdata),
+    .irq                (core_irq),
+    .init_done          (init_done),
+    .pass_count         (pass_count),
+    .reclaim_armed      (reclaim_armed),
+    .reclaim_enable     (reclaim_enable),
+    .inject_arm         (inject_arm),
+    .inject_double      (inject_double),
+    .inject_bit         (inject_bit),
+    .inject_target      (inject_target),
+    .inject_done        (inject_done),
+    .wk_flag_valid      (wk_flag_valid),
+    .wk_flag_kind       (wk_flag_kind),
+    .wk_flag_cell       (wk_flag_cell),
+    .wk_flag_list       (wk_flag_list),
+    .marker_flag_valid  (marker_flag_valid),
+    .marker_flag_cell   (marker_flag_cell),
+    .acct_flag_valid    (acct_flag_valid),
+    .acct_flag_port     (acct_flag_port),
+    .acct_rd_port       (acct_rd_port),
+    .acct_rd_value      (acct_rd_value),
+    .link_corrected     (link_corrected),
+    .link_uncorrectable (link_uncorrectable),
+    .link_error_cell    (link_error_cell),
+    .broken_ev_valid    (broken_ev_valid),
+    .broken_ev_queue    (broken_ev_queue),
+    .reclaim_ev_valid   (reclaim_ev_valid),
+    .reclaim_ev_cell    (reclaim_ev_cell),
+    .pass_busy_last     (pass_busy_last),
+    .pass_busy_max      (pass_busy_max),
+    .pass_overrun       (pass_overrun)
+  );
 
 endmodule

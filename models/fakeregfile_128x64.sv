@@ -1,0 +1,95 @@
+// Behavioral model of the kit's 128x64 register file, with a seeded stuck-at fault
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [0:127];
+
+  // Seeded fault from +bist_fault=NAME:ADDRESS:BIT:VALUE[,...]
+  bit fault_on;
+  int fault_addr;
+  int fault_bit;
+  bit fault_value;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string strip_escapes(string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != "\\" && text[i] != " ") begin
+        result = {result, text.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  string spec;
+  string path;
+  string fields[4];
+  int field;
+  int start;
+
+  initial begin
+    path = strip_escapes($sformatf("%m"));
+    if ($value$plusargs("bist_fault=%s", spec)) begin
+      spec = {spec, ","};
+      field = 0;
+      start = 0;
+      for (int i = 0; i < spec.len(); i++) begin
+        if (spec[i] == ":" && field < 3) begin
+          fields[field] = spec.substr(start, i - 1);
+          field++;
+          start = i + 1;
+        end else if (spec[i] == ",") begin
+          fields[field] = spec.substr(start, i - 1);
+          if (field != 3) begin
+            $fatal(1, "bist_fault wants NAME:ADDRESS:BIT:VALUE, got %s", spec);
+          end
+          if (!fault_on && contains(path, fields[0])) begin
+            fault_on = 1'b1;
+            fault_addr = fields[1].atoi();
+            fault_bit = fields[2].atoi();
+            fault_value = fields[3].atoi() != 0;
+            $display("%s: address %0d bit %0d stuck at %0d", path, fault_addr, fault_bit, fault_value);
+          end
+          field = 0;
+          start = i + 1;
+        end
+      end
+    end
+  end
+
+  // A mask bit of one writes that bit. A read and a write of one address at
+  // one edge return the old word.
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+      if (fault_on && int'(raddr_in) == fault_addr) begin
+        rdata_out[fault_bit] <= fault_value;
+      end
+    end
+  end
+
+endmodule
