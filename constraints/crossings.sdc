@@ -1,0 +1,26 @@
+# Clock-domain crossings
+
+# In shift the tester drives core_clk and ring_clk in phase, so paths between
+# them, lockup latches included, are timed as synchronous.
+if {$mode ne "scan_shift"} {
+  # Core and ring meet only through the register handshake. Request and
+  # acknowledge pass two-flop synchronizers, and the data is held until the far
+  # side takes it. We bound each path at one core period, so that held data has
+  # settled before the synchronized request arrives.
+  set_max_delay $max_crossing_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_max_delay $max_crossing_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+  # Hold has no meaning between unrelated clocks
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+}
+
+# The TAP meets the core at the MBIST start, synchronized into core_clk with
+# its macro mask held, and at the MBIST status, whose done flag is synchronized
+# into tap_tck with the result held. Both ways are bounded at one core period.
+set_max_delay $max_crossing_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks core_clk]
+set_max_delay $max_crossing_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tap_tck]
+
+# Hold has no meaning between unrelated clocks
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tap_tck]

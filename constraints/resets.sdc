@@ -1,0 +1,22 @@
+# Resets
+
+set resets [get_ports {core_rst_n ring_rst_n tap_trst_n}]
+
+# Every reset is asynchronous. It clears its own synchronizer, and in scan test
+# it also reaches the flops' synchronous resets through the synchronizer's
+# bypass. We bound each path at one core period from the pin.
+set_max_delay $max_crossing_delay -ignore_clock_latency -from $resets
+
+# An asynchronous reset has no hold relation to any clock edge
+set_false_path -hold -from $resets
+
+# The core synchronizer's output falls with the pin and gates every core
+# handshake output, so that no port completes a transfer on the edge after a
+# reset is asserted. We bound that path on its own, from the pin to the
+# neighbor's flop, at one core period.
+set_max_delay $max_crossing_delay -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_ports {enq_ready alloc_valid deq_ready deq_rsp_valid free_ready}]
+
+# The ring reset gates the ring handshake outputs the same way
+set_max_delay $max_crossing_delay -ignore_clock_latency -from [get_ports ring_rst_n] \
+  -to [get_ports {ring_in_ready ring_out_valid}]

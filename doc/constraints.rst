@@ -1,0 +1,258 @@
+Hollyford-BLS timing constraints
+================================
+
+The block has three clocks, each asynchronous to the others, and is timed in
+four modes. Every mode has a top file in ``constraints/modes`` that sets the
+mode's case analysis and then reads the shared files, which are arranged by
+clock and interface: clocks, drivers and loads with the derates, the west,
+east, ring, TAP and scan edges, the resets and the crossings. All times are in
+ps and all loads in fF, as in the kit's Liberty.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 1,176 ps, 10 ns in scan shift
+     - everything but the ring node and the TAP
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - ring node and its side of the register handshake
+   * - ``tap_tck``
+     - ``tap_tck``
+     - 40 ns
+     - TAP controller and its registers
+
+Every clock carries 35 ps of setup and 8 ps of hold uncertainty. In scan shift
+the tester drives ``core_clk`` and ``ring_clk`` in phase, so paths between
+them, the lockup latches among them, are timed as synchronous in that mode
+alone.
+
+Modes
+-----
+
+The test controls are held by case analysis. Test mode and BIST select are
+register outputs (``u_tap.test_mode_q_reg`` and ``u_mbist.bist_sel_q_reg``),
+and the SDC finds them by name in the netlist. Kit flops drive only QN, so the
+SDC holds QN at the inverse of the control. Where a netlist lacks the register
+it holds the driver of the control's net, and it stops with an error when it
+finds neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Mode
+     - ``core_clk``
+     - Test mode
+     - ``scan_en``
+     - BIST select
+   * - ``func``
+     - 1,176 ps
+     - 0
+     - 0
+     - 0
+   * - ``scan_shift``
+     - 10 ns
+     - 1
+     - 1
+     - free, since shift loads either value
+   * - ``scan_capture``
+     - 1,176 ps
+     - 1
+     - 0
+     - free, since scan loads either value
+   * - ``mbist``
+     - 1,176 ps
+     - 0
+     - 0
+     - 1
+
+Test mode resets low with the TAP and BIST select with the core, and only the
+SCAN and MBIST instructions set them, so the functional mode holds both low. Test mode
+bypasses the core and ring reset synchronizers and opens the clock gates for
+the whole of a scan test. With ``scan_en`` held, no mode times the scan enable
+tree itself. The tester changes ``scan_en`` only between shift and capture, with
+idle cycles around it.
+
+Port budgets
+------------
+
+A port budget is the part of the period that the neighbor uses, counted from
+the mean clock arrival at our registers (``at_mean_arrival``). The block keeps
+the period less the budget and the setup uncertainty for its own side, from the
+pin to the first flop or from the last flop to the pin. Minimum delays are 0,
+so every clocked port keeps its hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 14 14 16
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget
+     - Ours
+     - Modes
+   * - west
+     - ``enq_*``, ``alloc_*``
+     - core
+     - 470 ps
+     - 671 ps
+     - func, scan_capture, mbist
+   * - east
+     - ``deq_*``, ``free_*``
+     - core
+     - 590 ps
+     - 551 ps
+     - func, scan_capture, mbist
+   * - south
+     - ``ring_in_*``, ``ring_out_*``, ``ring_irq``
+     - ring
+     - 4 ns
+     - 5,965 ps
+     - all
+   * - south
+     - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - tck
+     - 16 ns (40%)
+     - 23,965 ps in, 3,965 ps out
+     - all
+   * - south
+     - ``scan_in``, ``scan_out``
+     - core
+     - 4 ns (40%)
+     - 5,965 ps
+     - scan_shift
+
+The TAP drives ``tap_tdo`` from the falling edge and the tester samples it on
+the rising one, so the output path has half a period less the budget. Every
+input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
+
+Loop budgets
+------------
+
+The walker loop (bank output, bank decode, four-way late grant, address
+multiplexer, BIST multiplexer, bank address) is a single-cycle path with no
+exception, and so are the dequeue stages. The figures below are the plan's
+estimates at the slow corner. They rest on the macros' typical-only view, which
+we derate by 10%, so the macro's 218 ps clock-to-output is budgeted at 240 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Walker loop part
+     - Budget
+   * - macro clock to output, derated
+     - 240 ps
+   * - wires, about 100 um up the channel and back
+     - 140 ps
+   * - logic, eight stages
+     - 300 ps
+   * - macro address setup
+     - 55 ps
+   * - setup uncertainty
+     - 35 ps
+   * - clock OCV and skew
+     - 45 ps
+   * - total, against 1,176 ps
+     - 815 ps
+
+The dequeue stage 2 (descriptor output to bank address, about 100 um) is
+budgeted at 750 ps and stage 3 (bank output, SEC-DED correction, response
+register) at 650 ps. At the first placement every path must lie within 5% of
+the period with scan flops, clock gates, OCV and uncertainty in.
+
+Derates
+-------
+
+Cells and nets are derated by 5% early and late, on clock and data paths. The
+two macros (``fakeram7_2048x39`` and ``fakeregfile_128x64``) have only a
+typical view, so the derate on their lib cells is 10% each way in place of 5%.
+
+Exceptions
+----------
+
+Every crossing and asynchronous input is bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period at speed (1,176 ps, the longest bound
+the specification allows), with hold cut by ``set_false_path -hold``. There is
+no full false path and no clock group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Exception
+     - Modes
+     - Reason
+   * - test mode, ``scan_en``, BIST select held
+     - per the mode table
+     - Each mode fixes the test configuration that the TAP sets.
+   * - resets, 1,176 ps from the pin, hold cut
+     - all
+     - The resets are asynchronous. Each clears its own synchronizer, and in
+       scan test it reaches the synchronous resets through the bypass.
+   * - ``core_rst_n`` to ``enq_ready``, ``alloc_valid``, ``deq_ready``,
+       ``deq_rsp_valid``, ``free_ready``, 1,176 ps
+     - all
+     - The synchronizer's output falls with the pin and gates every core
+       handshake output, so that no port completes a transfer on the edge
+       after a reset is asserted. The bound runs from the pin to the
+       neighbor's flop, so the output budget is taken off it.
+   * - ``ring_rst_n`` to ``ring_in_ready``, ``ring_out_valid``, 1,176 ps
+     - all
+     - The same gating for the ring handshake.
+   * - ``core_clk`` and ``ring_clk``, both ways, 1,176 ps, hold cut
+     - func, scan_capture, mbist
+     - Register handshake: request and acknowledge pass two-flop
+       synchronizers, address, data and read data are held while they are
+       up, and the interrupt level is synchronized into the ring domain.
+   * - ``tap_tck`` and ``core_clk``, both ways, 1,176 ps, hold cut
+     - all
+     - MBIST start request and its echo, the TAP's reset state and the held
+       mask into the core, MBIST done and the held result back to the TAP.
+   * - west and east ports, 1,176 ps
+     - scan_shift
+     - Every flop takes its scan input in shift and the neighbors are idle,
+       so these ports have no budget. The bound keeps their paths timed.
+   * - scan ports, 1,176 ps
+     - func, scan_capture, mbist
+     - ``scan_en`` holds every scan flop on its functional input, so the
+       chains carry nothing. The bound keeps their paths timed, and it is set
+       only once the chains are stitched, since before that the scan ports
+       reach nothing.
+
+Test mode crosses from the TAP to the core and the ring node as a static
+signal that case analysis holds in every mode, so it needs no bound.
+
+Clock tree
+----------
+
+The same files serve before and after the clock tree. Before it the clocks are
+ideal and ``at_mean_arrival`` gives only ``-clock``. A flow sets
+``::clock_tree_built`` to 1 and reads the mode again after the tree is built.
+The clocks are then propagated and each port delay gains a ``-reference_pin``
+at the register nearest the mean arrival, so the budgets follow the tree's
+insertion delay. A session reads one mode, since constraints from a second
+read are added to those of the first.
+
+Implementation
+--------------
+
+Placement, the clock tree and repair read one more top file,
+``constraints/modes/flow.sdc``. It has the functional clocks and budgets but
+holds no test control, so that repair also sees the shift paths into the scan
+inputs and the BIST inputs of the macros. There the scan ports and the scan
+enable tree are timed within one core period, tighter than shift and capture
+need. Sign-off never reads this file.
+
