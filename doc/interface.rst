@@ -186,6 +186,12 @@ and belongs to the ingress until it is enqueued. A freed cell goes back to the
 free stack of its bank (``free_cell[1:0]``). The block never offers a cell
 twice without a free, enqueue and dequeue, or reclaim in between.
 
+A pop whose link word is uncorrectable, or whose next pointer cannot belong to
+the stack (another bank, or an end of list while the count says more), cuts
+that stack to empty. The popped cell is still offered, the uncorrectable flag
+rises, and the rest of the stack's cells become orphans that reclaim returns
+two passes later.
+
 Neighbor requirements
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -286,12 +292,16 @@ be followed by one data flit.
 A request header with hop 0 is taken by the node, with its data flit. Every
 other flit is forwarded to ``ring_out`` in order, its hop decremented when it
 is not zero; a data flit follows its header unchanged. For each request taken,
-the node sends one response header with hop set to the request's return field
-and op 2 or 3, followed for a read by the data flit. Forwarded flits and
-responses leave in arrival order of their requests. Registers live in the core
+the node sends one response header with hop set to the request's return field,
+return 0, reserved 0, the address echoed and op 2 or 3, followed for a read by
+the data flit. A write uses data bits [7:0]; unmapped addresses read 0 and
+ignore writes. Forwarded flits and
+responses leave in arrival order of their requests, so a request for this node
+holds the input until its response has left. Registers live in the core
 domain, so a request reaches them over a handshake crossing and takes a few
-core and ring cycles. While the core is in reset or initializing, a request for
-this node waits, and is answered once initialization ends.
+core and ring cycles. While the core is in reset, initializing or held by
+MBIST, a request for this node waits, and with it the ring, and is answered
+once initialization ends.
 
 Registers
 ~~~~~~~~~
@@ -364,9 +374,11 @@ with a one (RW1C).
      - INJECT
      - RW
      - [0] arm, [1] double, [5:2] bit of the next field (0 to 12), [6] target:
-       0 for the old-tail link written by the next enqueue to a non-empty
-       queue, 1 for the link written by the next free. The arm bit clears when
-       the error is written.
+       0 for the next old-tail link that an enqueue posts (an enqueue that
+       finds its queue empty in command order posts none), 1 for the next
+       push of a free or a reclaim. The arm bit clears when the error is
+       written. A read that takes the entry from a write buffer before it
+       drains reports the error as the stored word will.
    * - 0x0D
      - ACCT_LOG
      - RO
@@ -376,7 +388,7 @@ with a one (RW1C).
      - ADMIT[port]
      - RO
      - [13:0] admission counter of port = address - 0x40 (port = queue[8:3]):
-       enqueues minus dequeues.
+       every enqueue, to a broken queue too, minus every dequeue answered OK.
 
 Flags
 ~~~~~
@@ -450,9 +462,12 @@ boundary scan lies outside it.
      - Bypass register.
 
 Macros are numbered 0 to 3 for link banks 0 to 3, 4 to 7 for descriptors 0 to 3
-and 8 and 9 for bitmaps 0 and 1. MBIST needs the core idle. It takes about
-21,000 core cycles, and the core must be reset after it, because the macros no
-longer hold the ledger. When several macros fail, the lowest-numbered one is
+and 8 and 9 for bitmaps 0 and 1. A run takes 20,484 core cycles from the start
+pulse to done. From its start until the next core reset the functional units
+are held in reset, so no command link is ready and ring requests wait. The
+core must be reset after MBIST, because the macros no longer hold the ledger.
+A start during a run is ignored, and a mask of zero stops the engine with done
+left at 0. When several macros fail, the lowest-numbered one is
 reported, at its first failing address.
 
 Resets
@@ -485,4 +500,6 @@ after the reset falls.
    * - ``tap_trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected. test_mode and
        the MBIST start and mask return to 0. A running MBIST stops, and the
-       core must then be reset. Functional traffic is unaffected.
+       core must then be reset. Functional traffic is unaffected. The reset
+       passes a synchronizer on ``tap_tck``, so the clock must run for two
+       cycles after the release before the TAP leaves Test-Logic-Reset.

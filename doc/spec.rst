@@ -140,34 +140,108 @@ Command pipeline
      - Dequeue
    * - 1
      - a+1, odd
-     - Enqueue word read, ``empty`` and ``snap_parity`` sampled.
-     - Dequeue word read, ``empty`` and ``snap_parity`` sampled.
+     - Enqueue word read, ``empty`` and ``snap_parity`` sampled, queue
+       compared with the commands of the previous edge.
+     - Dequeue word read, ``empty`` and ``snap_parity`` sampled, queue
+       compared likewise.
    * - 2
      - a+2, even
-     - New tail, ``enq_total`` + 1; link writes posted (new cell on
-       ``enq_lw[0]``, old tail on ``enq_lw[1]``).
-     - Head H issues its link read (``deq_lr``) to bank H[1:0].
+     - Tail, ``tail_eop`` and ``enq_total`` from the word or the previous
+       enqueue; ``enq_total`` + 1; parity check.
+     - Head H from registered selects; H issues its link read (``deq_lr``)
+       to bank H[1:0].
    * - 3
      - a+3, odd
-     - Enqueue word written. For a queue that was empty, the head is written
-       to the dequeue word in cycle a+4.
-     - SEC-DED corrected entry; response register; dequeue word written with
-       head = corrected next and ``deq_total`` + 1.
+     - Enqueue word written; link writes posted (new cell on ``enq_lw[0]``,
+       old tail on ``enq_lw[1]``).
+     - SEC-DED corrected entry into the response register and the dequeue
+       word write (head = corrected next, ``deq_total`` + 1).
+   * - 4
+     - a+4, even
+     - Head write for a queue that was empty, or a broken mark; ``enq_ev``;
+       ``empty`` cleared.
+     - ``deq_rsp_valid``, ``deq_ev``; ``empty`` written.
 
 The response register is loaded at the edge ending a+3, so ``deq_rsp_valid``
 is high in cycle a+4. A dequeue whose corrected next equals H took the last
-cell and sets ``empty``. The stage-2 head comes from, in order of priority: the
-stage-3 result of an older dequeue of the same queue (corrected next), a
-pending head write of an enqueue to the empty queue, and the descriptor read.
-An enqueue takes its tail likewise from an older enqueue of the queue in stage
-3. When an enqueue in stage 2 finds a dequeue of the same queue in stage 2
-whose head is the enqueue's old tail, the dequeue is removing the last cell,
-so the enqueue treats the queue as empty and writes the head. A dequeue in
-stage 1 that finds an enqueue of the same queue to an empty queue ahead of it
-takes that enqueue's cell as head.
+cell and sets ``empty``. Each stage keeps the whole state of its queue after
+the command (head, totals, broken, empty), so a command needs forwarding only
+from the command of the previous edge: older ones have reached the macros and
+flops by the time it reads them. The stage-2 head comes from, in order of
+priority: a pending head write of an enqueue to the empty queue, the stage-3
+result of the previous dequeue of the queue (corrected next), and the
+descriptor read. The first two meet only when that dequeue took the last cell
+and an enqueue at the same edge refilled the queue, and the head write is then
+the newer. All selects are registered in stage 1, so stage 2 is the regfile
+output, a half-row select and one 3:1 multiplexer to ``deq_lr_cell``.
+
+When an enqueue in stage 2 finds a dequeue of the same queue in stage 2 whose
+head is the enqueue's old tail, the dequeue is removing the last cell, so the
+enqueue treats the queue as empty: it writes the head and posts no old-tail
+link. At one edge an enqueue's clear of ``empty`` wins over a dequeue's set.
+
+The link writes are posted in stage 3 from registers, so the regfile output
+and the tail compare stay out of the write-buffer logic.
 
 Descriptor writes of the dequeue words use the write port in odd cycles for
-dequeues and in even cycles for head writes, so they never collide.
+dequeues and in even cycles for head writes and broken marks, so they never
+collide.
+
+Descriptor words
+~~~~~~~~~~~~~~~~
+
+Parity is odd, so an all-zero word reads as an error. Initialization writes
+0x1000_0000 to every enqueue word and 0x2000_2000 to every dequeue word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Word
+     - Bits
+     - Field
+   * - enqueue
+     - 12:0
+     - ``tail``
+   * -
+     - 13
+     - ``tail_eop``
+   * -
+     - 27:14
+     - ``enq_total``
+   * -
+     - 28
+     - parity over 27:0
+   * - dequeue
+     - 12:0
+     - ``head``
+   * -
+     - 13
+     - parity over 12:0
+   * -
+     - 27:14
+     - ``deq_total``
+   * -
+     - 28
+     - ``broken``
+   * -
+     - 29
+     - parity over 28:14
+
+A parity error in a field group that a command uses makes the queue broken,
+and a dequeue then answers ERROR, which wins over EMPTY. An enqueue that meets
+a parity error still writes its new cell's link and the enqueue word and
+raises ``enq_ev``, but posts no old-tail link, because the tail is unknown. It
+then marks the queue broken in the even slot, with ``deq_total`` set to the new
+``enq_total`` so that the count reads 0. An uncorrectable next answers ERROR
+for that dequeue, loses the cell (no ``deq_ev``, ``deq_total`` unchanged) and
+sets ``broken``. A broken queue issues no link read, and enqueues to it link
+normally. Snapshots report ``broken`` but do not write it.
+
+Snapshots read both words of the queue in even cycle s, keep the head write
+that lands at the same edge, merge the commands of the edge ending s-2 in
+s+2, and answer in s+3. ``snap_parity`` resets to 0, and the scheduler walks
+pass 1 first.
 
 Link array
 ----------
@@ -212,7 +286,10 @@ relative to the request.
      - The same for ``bls_freelist`` pops, which come in odd cycles.
    * - ``wk_rd_*``, ``wk_raw_*``, ``wk_chk_*``
      - A walker raises ``wk_rd_valid`` with a cell in cycle k and sees
-       ``wk_rd_grant`` in the same cycle. When granted, ``wk_raw_valid`` and
+       ``wk_rd_grant`` in the same cycle. A walker granted in k-1 is granted
+       in k only for the raw next of that read, and any other request waits
+       at least a cycle, as does a request that differs from the walker's
+       request in k-1. When granted, ``wk_raw_valid`` and
        the raw bank data (uncorrected, unforwarded) follow in k+1, and
        ``wk_chk_valid`` with the checked entry, ``wk_chk_replay`` and
        ``wk_chk_uncorrectable`` in k+2. ``wk_chk_replay`` means the raw data
@@ -222,8 +299,8 @@ relative to the request.
      - Posted writes, taken unconditionally into the write buffers. Up to two
        enqueue writes and one push a cycle.
    * - ``wbuf_busy``
-     - High while any write buffer has fewer than six free slots. Command
-       links that post writes are not ready while it is high.
+     - High in the cycle after any write buffer holds 10 of its 16 writes.
+       Command links that post writes are not ready while it is high.
    * - ``rc_rd_*``
      - Reclaim raises ``rc_rd_valid`` and holds it until ``rc_rd_grant``. The
        checked entry comes in ``rc_rd_entry`` with ``rc_rd_rsp_valid`` in the
@@ -286,15 +363,50 @@ followed pops once they reach below the cells pushed since the snapshot. The
 walk is complete when the cells walked plus the removals reach the snapshot
 count. When the removals pass the walker's position, it has been overtaken: it
 resumes at the next of the last removed snapshot cell (``deq_ev_next`` or
-``pop_ev_next``) and walks exactly count minus removals more cells. Before it
+``pop_ev_next``) and walks exactly count minus removals more cells. The walker
+decides whether it has been overtaken when it reads a cell, and skips the owner
+and state check only from then on. A free stack keeps its bottom cell, which
+serves as the snapshot tail. Before it
 is overtaken, an entry whose owner or state does not match the list raises
 cross_link. Reaching an end of list before the snapshot tail, or passing the
 count without reaching the tail, raises broken_list. An uncorrectable word
 ends the walk and raises uncorrectable.
 
-The marker sets the cell's bit in the bitmap of the pass parity with a masked
-write, and reads the word in the same cycle. A bit already set, on a cell whose
-``arrival_pass`` is not the current pass, raises cross_link.
+The marker reads the cell's word in the bitmap of the pass parity, and one
+cycle later checks the bit and sets it with a masked write. No design relies on
+a read and a write of one regfile word at one edge. When the mark ahead writes
+the same word, the read is skipped and the word is forwarded. A bit already
+set, on a cell whose ``arrival_pass`` is not the current pass, raises
+cross_link. Prefetch marks and the mark of an uncorrectable cell carry the
+current pass, so they never raise it.
+
+The scheduler hands out free stacks 1 to 3 first, then the queues in order,
+and starts stack 0 only when the walks of stacks 1 to 3 have ended, ahead of
+the queues still waiting. Stack 0's walker then marks the prefetch buffer, so a
+cell popped from any stack before that point is marked either on its stack or
+in the buffer. The first period after reset has no sweep, because the bitmaps
+were cleared at reset, and pass 1 is the first pass walked. A period is
+exactly P cycles from ``sweep_start``. When its work does not end inside it,
+``pass_overrun`` pulses in its last cycle and the next sweep starts in the
+cycle after ``pass_end``.
+
+A walker raises at most one flag a cycle, in the order uncorrectable,
+cross_link, broken_list, count_mismatch. After a cross_link the walk goes on so
+that live cells are still marked, with at most one cross_link per walk. An
+uncorrectable word, broken_list, count_mismatch or completion by removals ends
+the walk. A broken or zero-count snapshot is skipped with no flag. A cell on a
+free stack must be free with owner 0. ``flag_kind`` is the FLAGS bit number.
+
+The free-stack walk marks the cells in the prefetch buffer when it ends, in
+every pass and also when the stack was empty, and these marks skip the
+cross-link check. Marking them at the snapshot instead would let a cell popped
+before the walk reaches it, and then allocated, be reclaimed while the ingress
+holds it.
+
+The pass number that ``arrival_pass`` records moves when the sweep ends and
+the walks of the new pass start. During the sweep it still names the pass
+being swept. An enqueue that links an old tail rewrites that entry whole, with
+the current pass as its ``arrival_pass``.
 
 At the start of a period the sweeper reads both bitmaps word by word. A cell
 unmarked in both is an orphan candidate. Reclaim reads its link entry and
@@ -302,7 +414,11 @@ pushes it on its free stack only when ``arrival_pass`` is neither this pass nor
 the last, and abandons it when an enqueue or free writes the entry or links to
 it between the read and the push. The sweeper then clears the older bitmap,
 which the new pass marks. Reclaim stays off until two whole passes have run
-since reset.
+since reset (``reclaim_armed`` rises at the end of pass 2). The pass number in
+its test is the one held when the candidate is taken, and posted writes are
+watched from then until the push is accepted. A candidate that the ``arrival_pass`` test stops is live (a
+neighbor holds it), so the orphan flag is raised only for a cell that reclaim
+returns.
 
 The accounting unit moves each port's admission counter (port = queue[8:3])
 by enqueue and dequeue. A rebuilt total adds each queue snapshot's count once,
@@ -363,3 +479,52 @@ gated by it.
      - 1,176 ps
      - TAP MBIST
      - ``bist_sel`` 1
+
+Throughput and pass time
+------------------------
+
+Each command link carries one transfer every two cycles, so at 850 MHz each
+way moves 425 million cells a second. At that rate the commands use 2.5 of
+the 4 bank accesses a cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Access
+     - Per cycle
+     - Why
+   * - Enqueue writes
+     - 1.0
+     - Two link writes (new cell, old tail) per enqueue.
+   * - Free pushes
+     - 0.5
+     - One write per free.
+   * - Dequeue reads
+     - 0.5
+     - One read per dequeue, in even cycles.
+   * - Free-list pops
+     - 0.5
+     - One read per allocation, in odd cycles.
+
+A bank sees the accesses of the cells it holds. With a share s of the cells in
+circulation, it needs about 2.5 s accesses a cycle from commands, which stays
+under one while s is below 40%. The LFSR stack pick keeps s near 25% for any
+neighbor order, and the interface states the 40% condition.
+
+The walkers share the 1.5 accesses a cycle left over, and the bitmap's one
+write port limits marking to one cell a cycle in all. A pass walks every cell
+in circulation and every free cell once, 8,192 in all, so with eight walkers
+the pass takes at least 8,192 cycles when the work spreads, and about 10,900
+when one queue holds nearly every cell and its walker loses its bank to
+dequeue and pop reads one cycle in four. The sweep takes about 130 cycles
+(128 bitmap words), the clear of the older bitmap another 128, and the 516
+snapshots at one per even cycle overlap the walks. Against P = 12,288 cycles
+that leaves about 10% margin, which the workload run must show in
+``pass_cycles``. With fewer than eight walkers P grows as 8 / ``WALKERS``.
+
+Reclaim gives a cell back only after it has been unmarked in two consecutive
+passes. Sweeps are P apart and every snapshot of a pass comes before its
+sweep, so a reclaimed cell has been off every list for more than P, 12,288
+cycles or 14.5 us with eight walkers. This is the limit the neighbors must
+keep.

@@ -1,3 +1,11 @@
+// Free stacks and allocation prefetch.
+//
+// Each link bank has one free stack threaded through its own entries, held as
+// top, bottom and count registers. Frees and reclaimed cells are pushed in odd
+// cycles with one link write each. Pops are planned in even cycles on a stack
+// picked by an LFSR among the non-empty ones, and are issued in the odd cycle
+// that follows; the popped top's checked entry gives the new top and the cell
+// goes into an eight-cell prefetch buffer, which offers cells in even cycles.
 module bls_freelist
   import hollyford_bls_pkg::*;
 (
@@ -42,5 +50,323 @@ module bls_freelist
   output logic [7:0] prefetch_valid,
   output logic [7:0][CELL_W-1:0] prefetch_cell
 );
+
+  localparam int STACK_W = ROW_W + 1;
+  localparam int PREFETCH = 8;
+  localparam int PREFETCH_W = $clog2(PREFETCH + 1);
+
+  // Stack registers
+  logic [NUM_BANKS-1:0][ROW_W-1:0] top_q;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] bottom_q;
+  logic [NUM_BANKS-1:0][STACK_W-1:0] count_q;
+  logic [NUM_BANKS-1:0] snap_parity_q;
+
+  // Push slot
+  logic free_seen_q;
+  logic [BANK_W-1:0] free_bank_q;
+  logic [2:0] reclaim_wait_q;
+  logic reclaim_turn;
+  logic push_ok;
+  logic free_take;
+  logic reclaim_take;
+  logic push_valid_q;
+  logic [CELL_W-1:0] push_cell_q;
+  logic [BANK_W-1:0] push_stack;
+  logic push_empty;
+  logic recent_push_valid_q;
+  logic [BANK_W-1:0] recent_push_stack_q;
+
+  // Pop plan, issue and completion
+  logic [15:0] lfsr_q;
+  logic [NUM_BANKS-1:0] eligible;
+  logic plan_valid;
+  logic [BANK_W-1:0] plan_stack;
+  logic plan_valid_q;
+  logic [BANK_W-1:0] plan_stack_q;
+  logic pop_go;
+  logic pop_k_valid_q;
+  logic [BANK_W-1:0] pop_k_stack_q;
+  logic [CELL_W-1:0] pop_k_cell_q;
+  logic pop_k_followed_q;
+  logic [CELL_W-1:0] pop_next;
+  logic pop_cut;
+
+  // Prefetch buffer
+  logic [PREFETCH-1:0][CELL_W-1:0] pf_cell_q;
+  logic [PREFETCH_W-1:0] pf_count_q;
+  logic alloc_take;
+
+  // Free port register. The bank of a waiting free is known a cycle ahead
+  // from it, so free_ready never depends on free_cell.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_seen_q <= 1'b0;
+    end else begin
+      free_seen_q <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_bank_q <= free_cell[BANK_W-1:0];
+  end
+
+  // One push a cycle pair. Frees come first; a reclaimed cell that has lost
+  // seven slots to frees takes the next one, so frees keep most of their rate
+  // while orphans are returned.
+  assign push_ok = even_cycle & init_done & ~link_wbuf_busy;
+  assign reclaim_turn = &reclaim_wait_q;
+  assign free_ready = rst_n & push_ok & free_seen_q & ~reclaim_turn;
+  assign reclaim_push_ready = rst_n & push_ok & (reclaim_turn | ~free_seen_q);
+  assign free_take = free_valid & free_ready;
+  assign reclaim_take = reclaim_push_valid & reclaim_push_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reclaim_wait_q <= '0;
+      push_valid_q <= 1'b0;
+      recent_push_valid_q <= 1'b0;
+    end else begin
+      if (push_ok) begin
+        if (reclaim_push_valid && !reclaim_push_ready) begin
+          reclaim_wait_q <= reclaim_wait_q + 1'b1;
+        end else begin
+          reclaim_wait_q <= '0;
+        end
+      end
+      push_valid_q <= free_take | reclaim_take;
+      recent_push_valid_q <= push_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_cell_q <= free_take ? free_cell : reclaim_push_cell;
+    recent_push_stack_q <= push_stack;
+  end
+
+  // Push: the freed cell's entry points at the old top
+  assign push_stack = push_cell_q[BANK_W-1:0];
+  assign push_empty = count_q[push_stack] == '0;
+  assign push_lw_valid = push_valid_q;
+  assign push_lw_cell = push_cell_q;
+  assign push_lw_data = make_entry(push_empty ? push_cell_q : {top_q[push_stack], push_stack}, 1'b0, '0, STATE_FREE, pass_num);
+
+  // Pop plan. A stack pushed in the last cycle or about to be pushed is left
+  // out, so a push and a pop of one stack are never in flight together and a
+  // freed cell comes back no sooner than eight cycles after its free.
+  always_comb begin
+    for (int s = 0; s < NUM_BANKS; s++) begin
+      eligible[s] = count_q[s] != '0;
+      if (recent_push_valid_q && recent_push_stack_q == BANK_W'(s)) begin
+        eligible[s] = 1'b0;
+      end
+      if (free_ready && free_bank_q == BANK_W'(s)) begin
+        eligible[s] = 1'b0;
+      end
+      if (reclaim_take && reclaim_push_cell[BANK_W-1:0] == BANK_W'(s)) begin
+        eligible[s] = 1'b0;
+      end
+    end
+    plan_stack = lfsr_q[BANK_W-1:0];
+    for (int i = NUM_BANKS - 1; i >= 0; i--) begin
+      if (eligible[BANK_W'(lfsr_q[BANK_W-1:0] + BANK_W'(i))]) begin
+        plan_stack = lfsr_q[BANK_W-1:0] + BANK_W'(i);
+      end
+    end
+    plan_valid = even_cycle & init_done & (|eligible) & (pf_count_q + PREFETCH_W'(pop_k_valid_q) < PREFETCH_W'(PREFETCH));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lfsr_q <= 16'hACE1;
+      plan_valid_q <= 1'b0;
+    end else begin
+      lfsr_q <= {lfsr_q[14:0], lfsr_q[15] ^ lfsr_q[13] ^ lfsr_q[12] ^ lfsr_q[10]};
+      plan_valid_q <= plan_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    plan_stack_q <= plan_stack;
+  end
+
+  // Pop issue, odd cycles
+  assign pop_go = plan_valid_q & (count_q[plan_stack_q] != '0) & ~(push_valid_q & (push_stack == plan_stack_q));
+  assign pop_lr_valid = pop_go;
+  assign pop_lr_cell = {top_q[plan_stack_q], plan_stack_q};
+
+  // Pop completion, even cycles. An uncorrectable or inconsistent next cuts
+  // the stack; its remaining cells become orphans for reclaim.
+  assign pop_next = pop_lr_uncorrectable ? pop_k_cell_q : pop_lr_entry[E_NEXT_LSB +: CELL_W];
+  assign pop_cut = pop_lr_uncorrectable
+                 | ((count_q[pop_k_stack_q] != '0)
+                    & ((pop_next[BANK_W-1:0] != pop_k_stack_q) | (pop_next == pop_k_cell_q)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_k_valid_q <= 1'b0;
+    end else begin
+      pop_k_valid_q <= pop_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_k_stack_q <= plan_stack_q;
+    pop_k_cell_q <= pop_lr_cell;
+    pop_k_followed_q <= snap_parity_q[plan_stack_q] == pass_num[0];
+  end
+
+  // Stack registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < NUM_BANKS; s++) begin
+        top_q[s] <= '0;
+        bottom_q[s] <= ROW_W'(ROWS - 1);
+        count_q[s] <= STACK_W'(ROWS);
+      end
+    end else begin
+      if (push_valid_q) begin
+        top_q[push_stack] <= push_cell_q[CELL_W-1:BANK_W];
+        count_q[push_stack] <= count_q[push_stack] + 1'b1;
+        if (push_empty) begin
+          bottom_q[push_stack] <= push_cell_q[CELL_W-1:BANK_W];
+        end
+      end
+      if (pop_go) begin
+        count_q[plan_stack_q] <= count_q[plan_stack_q] - 1'b1;
+      end
+      if (pop_k_valid_q) begin
+        if (pop_cut) begin
+          count_q[pop_k_stack_q] <= '0;
+        end else begin
+          top_q[pop_k_stack_q] <= pop_next[CELL_W-1:BANK_W];
+        end
+      end
+    end
+  end
+
+  // Pop and push events. They leave two cycles late, so that an event after a
+  // stack's snapshot never reaches its walker before the snapshot answer does.
+  logic [2:0]              pop_event_valid_q;
+  logic [2:0][BANK_W-1:0]  pop_event_stack_q;
+  logic [2:0][CELL_W-1:0]  pop_event_cell_q;
+  logic [2:0][CELL_W-1:0]  pop_event_next_q;
+  logic [2:0]              pop_event_followed_q;
+  logic [2:0]              push_event_valid_q;
+  logic [2:0][BANK_W-1:0]  push_event_stack_q;
+  logic [2:0][CELL_W-1:0]  push_event_cell_q;
+  logic [2:0]              push_event_followed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_event_valid_q <= '0;
+      push_event_valid_q <= '0;
+    end else begin
+      pop_event_valid_q <= {pop_event_valid_q[1:0], pop_k_valid_q};
+      push_event_valid_q <= {push_event_valid_q[1:0], push_valid_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_event_stack_q <= {pop_event_stack_q[1:0], pop_k_stack_q};
+    pop_event_cell_q <= {pop_event_cell_q[1:0], pop_k_cell_q};
+    pop_event_next_q <= {pop_event_next_q[1:0], pop_next};
+    pop_event_followed_q <= {pop_event_followed_q[1:0], pop_k_followed_q};
+    push_event_stack_q <= {push_event_stack_q[1:0], push_stack};
+    push_event_cell_q <= {push_event_cell_q[1:0], push_cell_q};
+    push_event_followed_q <= {push_event_followed_q[1:0], snap_parity_q[push_stack] == pass_num[0]};
+  end
+
+  assign pop_ev_valid = pop_event_valid_q[2];
+  assign pop_ev_stack = pop_event_stack_q[2];
+  assign pop_ev_cell = pop_event_cell_q[2];
+  assign pop_ev_next = pop_event_next_q[2];
+  assign pop_ev_followed = pop_event_followed_q[2];
+  assign push_ev_valid = push_event_valid_q[2];
+  assign push_ev_stack = push_event_stack_q[2];
+  assign push_ev_cell = push_event_cell_q[2];
+  assign push_ev_followed = push_event_followed_q[2];
+
+  // Prefetch buffer, oldest cell first
+  assign alloc_valid = rst_n & even_cycle & init_done & (pf_count_q != '0);
+  assign alloc_cell = pf_cell_q[0];
+  assign alloc_take = alloc_valid & alloc_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pf_count_q <= '0;
+    end else begin
+      pf_count_q <= pf_count_q - PREFETCH_W'(alloc_take) + PREFETCH_W'(pop_k_valid_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PREFETCH; i++) begin
+      if (pop_k_valid_q && PREFETCH_W'(i) == pf_count_q - PREFETCH_W'(alloc_take)) begin
+        pf_cell_q[i] <= pop_k_cell_q;
+      end else if (alloc_take && i < PREFETCH - 1) begin
+        pf_cell_q[i] <= pf_cell_q[i + 1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < PREFETCH; i++) begin
+      prefetch_valid[i] = PREFETCH_W'(i) < pf_count_q;
+    end
+  end
+
+  assign prefetch_cell = pf_cell_q;
+
+  // Stack snapshots: requested in even cycle s, taken from the registers in
+  // s+1 (every push and pop before s has landed), answered in s+3
+  logic snap_req_q;
+  logic [BANK_W-1:0] snap_stack_q;
+  logic snap_taken_q;
+
+  // The first pass walked is pass 1, so every stack starts unfollowed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_parity_q <= '0;
+      snap_req_q <= 1'b0;
+      snap_taken_q <= 1'b0;
+      snap_rsp_valid <= 1'b0;
+    end else begin
+      if (snap_req_valid) begin
+        snap_parity_q[snap_req_stack] <= pass_num[0];
+      end
+      snap_req_q <= snap_req_valid;
+      snap_taken_q <= snap_req_q;
+      snap_rsp_valid <= snap_taken_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snap_stack_q <= snap_req_stack;
+    if (snap_req_q) begin
+      snap_rsp_stack <= snap_stack_q;
+      snap_rsp_count <= COUNT_W'(count_q[snap_stack_q]);
+      if (count_q[snap_stack_q] == '0) begin
+        snap_rsp_head <= '0;
+        snap_rsp_tail <= '0;
+      end else begin
+        snap_rsp_head <= {top_q[snap_stack_q], snap_stack_q};
+        snap_rsp_tail <= {bottom_q[snap_stack_q], snap_stack_q};
+      end
+    end
+  end
+
+  // Invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (free_take) begin
+        assert (free_cell[BANK_W-1:0] == free_bank_q);
+      end
+      if (push_valid_q) begin
+        assert (count_q[push_stack] < STACK_W'(ROWS));
+      end
+      assert (!(pop_go && even_cycle));
+      assert (!(alloc_take && pf_count_q == '0));
+    end
+  end
 
 endmodule

@@ -1,3 +1,4 @@
+// Reclaim: returns checked orphan candidates to their free stacks
 module bls_reclaim
   import hollyford_bls_pkg::*;
 (
@@ -25,5 +26,101 @@ module bls_reclaim
   output logic reclaim_ev_valid,
   output logic [CELL_W-1:0] reclaim_ev_cell
 );
+
+  // One candidate at a time: read its link entry, check that it was last
+  // written two or more passes back, then push it on its free stack. We watch
+  // every posted enqueue and free write from the moment the candidate is taken
+  // until the push is accepted, and drop the candidate if one writes the entry
+  // or links to it.
+
+  typedef enum logic [1:0] {
+    IDLE,
+    READ,
+    RESP,
+    PUSH
+  } state_t;
+
+  state_t state_q;
+
+  logic [CELL_W-1:0] cell_q;
+  logic [1:0]        pass_q;
+  logic              hit_q;
+
+  // Posted writes that touch the candidate
+  logic hit_now;
+
+  always_comb begin
+    hit_now = push_lw_valid && (push_lw_cell == cell_q);
+    for (int i = 0; i < 2; i++) begin
+      if (enq_lw_valid[i] && (enq_lw_cell[i] == cell_q || enq_lw_data[i][E_NEXT_LSB +: CELL_W] == cell_q)) begin
+        hit_now = 1'b1;
+      end
+    end
+  end
+
+  // Entry age, against the pass that was current when the candidate was taken
+  logic [1:0] arrival;
+  logic       entry_old;
+
+  assign arrival = rc_rd_entry[E_PASS_LSB +: 2];
+  assign entry_old = (arrival != pass_q) && (arrival != pass_q - 2'd1);
+
+  assign cand_ready = (state_q == IDLE);
+  assign rc_rd_valid = (state_q == READ);
+  assign rc_rd_cell = cell_q;
+  assign push_valid = (state_q == PUSH) && enable && !hit_q && !hit_now;
+  assign push_cell = cell_q;
+
+  always_ff @(posedge clk) begin
+    if (state_q == IDLE) begin
+      cell_q <= cand_cell;
+      pass_q <= pass_num;
+    end
+    reclaim_ev_cell <= cell_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      hit_q <= 1'b0;
+      reclaim_ev_valid <= 1'b0;
+    end else begin
+      reclaim_ev_valid <= push_valid && push_ready;
+      hit_q <= (state_q != IDLE) && (hit_q || hit_now);
+
+      case (state_q)
+        IDLE: begin
+          // With reclaim off a candidate is taken and dropped
+          if (cand_valid && enable) begin
+            state_q <= READ;
+          end
+        end
+        READ: begin
+          if (!enable) begin
+            state_q <= IDLE;
+          end else if (rc_rd_grant) begin
+            state_q <= RESP;
+          end
+        end
+        RESP: begin
+          if (rc_rd_rsp_valid) begin
+            if (enable && entry_old && !rc_rd_uncorrectable && !hit_q && !hit_now) begin
+              state_q <= PUSH;
+            end else begin
+              state_q <= IDLE;
+            end
+          end
+        end
+        PUSH: begin
+          if (!enable || hit_q || hit_now || push_ready) begin
+            state_q <= IDLE;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
 
 endmodule

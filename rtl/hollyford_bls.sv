@@ -79,6 +79,12 @@ module hollyford_bls
     .rst_n     (rst_n)
   );
 
+  // Functional units stay in reset while MBIST owns the macros, because their
+  // reads would return test patterns. Only a core reset ends MBIST.
+  logic func_rst_n;
+
+  assign func_rst_n = rst_n & ~bist_sel;
+
   // Initialization
   logic init_done;
   logic cmd_init_done;
@@ -87,7 +93,7 @@ module hollyford_bls
   logic init_done_q;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!func_rst_n) begin
       init_done_q <= 1'b0;
     end else begin
       init_done_q <= cmd_init_done & link_init_done & marker_init_done;
@@ -281,7 +287,7 @@ module hollyford_bls
   // Command front end
   bls_cmd u_cmd (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (func_rst_n),
     .init_done          (init_done),
     .cmd_init_done      (cmd_init_done),
     .even_cycle         (even_cycle),
@@ -337,7 +343,7 @@ module hollyford_bls
   // Free stacks and allocation prefetch
   bls_freelist u_freelist (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (func_rst_n),
     .init_done          (init_done),
     .even_cycle         (even_cycle),
     .pass_num           (pass_num),
@@ -381,7 +387,7 @@ module hollyford_bls
   // Link banks, arbiters, write buffers and SEC-DED
   bls_link_array u_link_array (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (func_rst_n),
     .link_init_done     (link_init_done),
     .deq_lr_valid       (deq_lr_valid),
     .deq_lr_cell        (deq_lr_cell),
@@ -431,7 +437,7 @@ module hollyford_bls
   // Pass scheduler
   bls_walk_sched u_walk_sched (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (func_rst_n),
     .init_done          (init_done),
     .even_cycle         (even_cycle),
     .pass_num           (pass_num),
@@ -458,7 +464,7 @@ module hollyford_bls
   for (genvar w = 0; w < WALKERS; w++) begin : g_walker
     bls_walker u_walker (
       .clk              (core_clk),
-      .rst_n            (rst_n),
+      .rst_n            (func_rst_n),
       .pass_num         (pass_num),
       .start            (wk_start[w]),
       .start_is_stack   (wk_start_is_stack),
@@ -514,7 +520,7 @@ module hollyford_bls
   // Marker and sweeper
   bls_marker u_marker (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (func_rst_n),
     .marker_init_done   (marker_init_done),
     .pass_num           (pass_num),
     .sweep_start        (sweep_start),
@@ -540,7 +546,7 @@ module hollyford_bls
   // Reclaim
   bls_reclaim u_reclaim (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (func_rst_n),
     .pass_num           (pass_num),
     .enable             (reclaim_enable & reclaim_armed),
     .cand_valid         (cand_valid),
@@ -567,7 +573,7 @@ module hollyford_bls
   // Admission counters and rebuilt totals
   bls_accounting u_accounting (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (func_rst_n),
     .init_done          (init_done),
     .pass_end           (pass_end),
     .enq_ev_valid       (enq_ev_valid),

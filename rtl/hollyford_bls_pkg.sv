@@ -2,7 +2,7 @@
 package hollyford_bls_pkg;
 
   // Walker count, set from the first synthesis (4 to 12)
-  localparam int WALKERS = 8;
+  localparam int WALKERS = 4;
   localparam int WALKERS_CREDITED = (WALKERS < 8) ? WALKERS : 8;
   localparam int WALKER_ID_W = $clog2(WALKERS);
 
@@ -77,5 +77,12 @@ package hollyford_bls_pkg;
     entry[E_PASS_LSB +: 2] = arrival_pass;
     return entry;
   endfunction
+
+  // SEC-DED (39,32) Hsiao code: codeword = {check[6:0], data[31:0]}
+  localparam int CHECK_W = 7;
+  localparam logic [CHECK_W*ENTRY_W-1:0] SECDED_MASK = {
+    32'hED291A88, 32'hDA949544, 32'hB6724C22, 32'h71CE2311,
+    32'h0FC1E0F0, 32'h003FE00F, 32'h00001FFF
+  };
 
 endpackage
