@@ -1,0 +1,100 @@
+# Hollyford-BLS
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_BUILD := build/flow
+export TMPDIR := /tmp
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+FUNC_SDC ?= constraints/modes/func.sdc
+export FUNC_SDC
+
+RTL := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/modes/*.sdc)) $(FUNC_SDC)
+
+# Stage keys
+# Each stage is keyed on a hash of its inputs' content and of the key of the
+# stage before, so that a stage is redone when an input changes, not when a
+# date does. A stage's outputs go to a folder named by its key.
+key = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
+
+SYNTH_KEY := $(call key,synth,flow/settings.tcl flow/synth.tcl $(RTL))
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/corners.tcl flow/floorplan.tcl)
+PDN_KEY := $(call key,$(FLOORPLAN_KEY),flow/pdn.tcl)
+TAP_KEY := $(call key,$(PDN_KEY),flow/tap.tcl)
+SCAN_KEY := $(call key,$(TAP_KEY),flow/scan.tcl)
+PLACE_KEY := $(call key,$(SCAN_KEY),flow/place.tcl $(CONSTRAINTS))
+
+SYNTH_DIR := $(FLOW_BUILD)/synth/$(SYNTH_KEY)
+FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan/$(FLOORPLAN_KEY)
+PDN_DIR := $(FLOW_BUILD)/pdn/$(PDN_KEY)
+TAP_DIR := $(FLOW_BUILD)/tap/$(TAP_KEY)
+SCAN_DIR := $(FLOW_BUILD)/scan/$(SCAN_KEY)
+PLACE_DIR := $(FLOW_BUILD)/place/$(PLACE_KEY)
+
+# Runs one stage in its folder, logs it, times it, and links its database
+# under the stage's plain name in build/flow
+define stage
+	@rm -rf $(1) && mkdir -p $(1)
+	@echo "$(2): key $(notdir $(1))"
+	@start=$$(date +%s); \
+	if ! STAGE_DIR=$(1) $(3) > $(1)/$(2).log 2>&1; then \
+	  tail -n 30 $(1)/$(2).log; echo "$(2): failed, see $(1)/$(2).log"; exit 1; \
+	fi; \
+	echo $$(( $$(date +%s) - start )) > $(1)/seconds; \
+	echo "$(2): done in $$(cat $(1)/seconds) s"
+	@ln -sfn $(patsubst $(FLOW_BUILD)/%,%,$(1))/$(4) $(FLOW_BUILD)/$(4)
+	@ln -sfn $(patsubst $(FLOW_BUILD)/%,%,$(1))/$(2).log $(FLOW_BUILD)/$(2).log
+endef
+
+.PHONY: synth floorplan pdn tap scan place ci-flow check-floorplan picture clean-flow
+
+synth: $(SYNTH_DIR)/1_synth.v
+floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
+pdn: $(PDN_DIR)/3_pdn.odb
+tap: $(TAP_DIR)/4_tap.odb
+scan: $(SCAN_DIR)/5_scan.odb
+place: $(PLACE_DIR)/6_place.odb
+
+$(SYNTH_DIR)/1_synth.v:
+	$(call stage,$(SYNTH_DIR),synth,$(YOSYS) -c flow/synth.tcl,1_synth.v)
+
+$(FLOORPLAN_DIR)/2_floorplan.odb: $(SYNTH_DIR)/1_synth.v
+	$(call stage,$(FLOORPLAN_DIR),floorplan,SYNTH_NETLIST=$< $(OPENROAD) flow/floorplan.tcl,2_floorplan.odb)
+
+$(PDN_DIR)/3_pdn.odb: $(FLOORPLAN_DIR)/2_floorplan.odb
+	$(call stage,$(PDN_DIR),pdn,STAGE_INPUT=$< $(OPENROAD) flow/pdn.tcl,3_pdn.odb)
+
+$(TAP_DIR)/4_tap.odb: $(PDN_DIR)/3_pdn.odb
+	$(call stage,$(TAP_DIR),tap,STAGE_INPUT=$< $(OPENROAD) flow/tap.tcl,4_tap.odb)
+
+$(SCAN_DIR)/5_scan.odb: $(TAP_DIR)/4_tap.odb
+	$(call stage,$(SCAN_DIR),scan,STAGE_INPUT=$< $(OPENROAD) flow/scan.tcl,5_scan.odb)
+
+$(PLACE_DIR)/6_place.odb: $(SCAN_DIR)/5_scan.odb
+	$(call stage,$(PLACE_DIR),place,STAGE_INPUT=$< $(OPENROAD) flow/place.tcl,6_place.odb)
+
+# The flow through placement, held to its constraints, macros and supplies.
+# A constraint that matches nothing is only a warning in the timer, so the
+# check's log is searched for the timer's not-found messages.
+ci-flow: place check-floorplan
+	@if ! STAGE_INPUT=$(PLACE_DIR)/6_place.odb $(OPENROAD) flow/ci_checks.tcl > $(PLACE_DIR)/ci_checks.log 2>&1; then \
+	  tail -n 40 $(PLACE_DIR)/ci_checks.log; echo "ci-flow: FAIL"; exit 1; \
+	fi
+	@if grep -E 'STA-(0349|0351|0354|0361|0363|0366|0440|0471|0472|0473)' $(PLACE_DIR)/ci_checks.log; then \
+	  echo "ci-flow: FAIL, constraints that match nothing"; exit 1; \
+	fi
+	@grep '^ci:' $(PLACE_DIR)/ci_checks.log
+	@echo "ci-flow: PASS"
+
+check-floorplan: place
+	@CHECK_INPUT=$(PLACE_DIR)/6_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(check|FAIL|Error)' ; \
+	exit $${PIPESTATUS[0]}
+
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_INPUT=$(PLACE_DIR)/6_place.odb PICTURE_OUTPUT=$(FLOW_BUILD)/6_place.png \
+	  $(OPENROAD) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/tap $(FLOW_BUILD)/scan $(FLOW_BUILD)/place

@@ -1,0 +1,61 @@
+# Placement: timing-driven global placement, repair, legalization
+source flow/settings.tcl
+set_thread_count $threads
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(STAGE_INPUT)
+source flow/corners.tcl
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+
+# The platform's clock wire estimate is for M2 (51 ohm/um); the tree runs on M5
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# Timing
+proc macro_pins {master instance_pattern pin_pattern} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name == $master" *] {
+    if {[string match $instance_pattern [string map {\\ ""} [get_full_name $cell]]]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "name =~ $pin_pattern"]
+    }
+  }
+  return $pins
+}
+set bank_out [macro_pins $bank_master * rd_out*]
+set bank_address [macro_pins $bank_master * addr_in*]
+set descriptor_out [macro_pins $regfile_master g_desc* rdata_out*]
+
+foreach corner $corners {
+  puts "\n== $corner: worst paths"
+  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+  report_checks -corner $corner -path_delay min -group_path_count 3 -digits 1
+}
+
+puts "\n== both corners"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+puts "\n== ss: walker loop, bank output to bank address"
+report_checks -corner ss -path_delay max -through $bank_out -to $bank_address -fields {fanout cap slew} -digits 1
+puts "\n== ss: dequeue stage 2, descriptor output to bank address"
+report_checks -corner ss -path_delay max -through $descriptor_out -to $bank_address -fields {fanout cap slew} -digits 1
+puts "\n== ss: dequeue stage 3, bank output to response register"
+report_checks -corner ss -path_delay max -through $bank_out -to [get_cells -quiet u_cmd.rsp_*] -fields {fanout cap slew} -digits 1
+
+# Design
+report_design_area
+report_cell_usage -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $stage_dir/6_place.odb

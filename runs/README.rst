@@ -1,0 +1,49 @@
+Flow runs
+=========
+
+Each row is a run of the flow that decided something. Timing is at the slow
+corner (SS) with ideal clocks, before the clock tree. Hold is the worst of SS
+and FF. Area is the placed design area (cells and macros) from
+``report_design_area``. Nothing has been routed yet, so there is no DRC count.
+The macros have a typical view alone, so every figure that passes through
+one is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells (synth)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `01 <01_global_placement_divergence.rst>`_
+     - 4,159
+     - global placement, diverged (GPL-0305)
+     - not run
+     - not run
+     - not run
+     - 0.36, stalled
+     - not run
+     - 15,770 (floorplan)
+   * - `02a <02_first_placement.rst>`_
+     - 61,841
+     - detailed placement
+     - -1,277.1
+     - -4,800,871
+     - -18.0
+     - 0.10
+     - not run
+     - 24,873
+   * - `02b <02_first_placement.rst>`_
+     - 65,858
+     - detailed placement
+     - -366.5
+     - -290,658
+     - -10.0
+     - 0.10
+     - not run
+     - 25,920
