@@ -1,0 +1,235 @@
+Hollyford-BLS scan chains
+=========================
+
+Apart from the TAP and the reset synchronizers, every flop of the core and
+of the ring node is a scan flop, and the flops are stitched after global
+placement into sixteen chains between ``scan_in[15:0]`` and
+``scan_out[15:0]``. The chains shift while ``scan_en`` is 1 and test mode is
+set through the TAP's SCAN instruction, as "Hollyford-BLS test access"
+describes under Scan and test mode. In shift the tester drives ``core_clk``
+and ``ring_clk`` in phase at 100 MHz.
+
+Scan flops
+----------
+
+After the floorplan, ``flow/scan.tcl`` swaps each ``DFFHQN`` flop for its
+``SDFH`` twin with SE on ``scan_en``. Until the chains are stitched, SI takes
+the flop's own D, so ``scan_en`` changes nothing and the placer sees no scan
+net. Two groups keep their plain flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Flops
+     - Why they stay off the chains
+   * - TAP (``u_tap.*``): its ``tap_tck`` flops, and the 16 core-clock
+       flops of the MBIST crossing that sit in ``u_tap``
+     - They hold test mode, so shifting them would change the test
+       configuration during the test. The flow keeps the whole of
+       ``u_tap`` out by name.
+   * - Reset synchronizers (``*rst_sync*``)
+     - They have an asynchronous reset, which no ASAP7 scan flop has.
+
+The first stages of the ``bls_sync`` synchronizers in the ring crossing are
+scanned like any other flop. A chain never ends on one, and the flop that
+follows it in its chain is always a flop of its own clock, never a lockup
+latch or a scan output. ``flow/scan_stitch.tcl`` moves such a stage one
+place towards ``scan_in`` where the placement order would break that rule.
+
+Chains
+------
+
+The placement step sources ``flow/scan_stitch.tcl`` right after global
+placement, so that repair and legalization see the chains and place the
+lockup latches. The script orders the scan flops one clock after another,
+the clock with the fewest flops first, and within each clock along a
+serpentine over bands of 32 rows (8.64 um), west to east in even bands and
+east to west in odd ones. The sequence is then cut into sixteen runs, so
+chain lengths differ by at most one flop. With the ring node's flops all in
+one run, only the chain that holds them changes clock.
+
+Where a chain passes from one clock to the other, a ``DLLx1`` lockup latch
+(``scan_lockup_CHAIN_N``) sits between the two flops. It is clocked by the
+launching flop's clock and is open while that clock is low, so it holds the
+launched bit through the high phase and the capturing flop may be clocked up
+to half a shift period late. The latch adds no shift cycle.
+
+``scan_in[c]`` drives the SI of the chain's first flop, and each flop's QN
+drives the next SI. The last QN drives the input of the port buffer of
+``scan_out[c]``, which the tie cell drove before. A tie cell left without
+loads is removed.
+
+The script traces every chain back from its scan output through the netlist,
+and it stops with an error when a chain breaks or differs from its plan, when
+a scan flop is on no chain or on two, when lengths differ by more than one,
+or when a scan flop has no rising clock from a port, its SE is not on
+``scan_en``, or it is clocked by ``tap_tck``.
+
+Inversion
+---------
+
+``SDFHx1`` has only QN, so every flop inverts in shift. A bit that enters at
+``scan_in`` shows at the QN of position p (counted from 0 at ``scan_in``)
+inverted when p is even and true when p is odd. At ``scan_out`` of a chain
+of L flops it comes out L shift cycles later, inverted when L is odd. The
+lockup latches do not invert.
+
+Chain map
+---------
+
+The script writes the chain map to ``chains.csv`` in the placement stage's
+folder, one line a flop in shift order, and the lockup latches to
+``lockups.csv`` beside it. Instance names are the netlist's, without escape
+characters.
+
+.. list-table:: chains.csv
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Meaning
+   * - chain
+     - 0 to 15, the index of ``scan_in`` and ``scan_out``.
+   * - position
+     - 0 for the flop next to ``scan_in``.
+   * - instance
+     - The scan flop.
+   * - clock
+     - The clock port that reaches its CLK (``core_clk`` or ``ring_clk``).
+   * - inverted
+     - 1 when its QN shows the complement of the bit that entered at
+       ``scan_in``.
+
+.. list-table:: lockups.csv
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Meaning
+   * - chain
+     - The chain that holds the latch.
+   * - instance
+     - The latch.
+   * - launch_clock, capture_clock
+     - The clocks of the flops before and after it. The latch is clocked by
+       the first.
+
+Shift simulation
+----------------
+
+``scripts/scan_shift_sim.py NETLIST CHAINS`` simulates all sixteen chains at
+once in Icarus, on the netlist that ``write_verilog`` writes from the
+database, with its chain map:
+
+.. code-block:: sh
+
+   scripts/scan_shift_sim.py build/flow/6_final.v build/flow/chains.csv
+
+The testbench (``tests/scan/scan_shift_tb.sv``) resets the TAP, loads the
+SCAN instruction and a test_mode of 1 through the ``tap_*`` pins, and reads
+test_mode back in a second DR scan. It then sets ``scan_en`` and shifts with
+both clocks in phase at 10 ns. Each chain gets a flush of zeros and a flush
+of ones, each as long as the longest chain, and then twice that length of
+random bits, different for each chain. Before every rising edge from cycle L
+on, the testbench compares ``scan_out`` of each chain with the bit shifted in
+L cycles before, inverted as the chain map gives for the chain's last flop.
+An unknown output counts as a mismatch. The run passes only when it prints
+``SCAN SHIFT PASS``.
+
+The kit's RVT behavioral models are read where they lie, with our own macro
+models. The script maps every kit cell of the netlist, of any threshold
+voltage, onto its RVT model through a generated wrapper in the work folder
+(``build/dft/scan``). Flop and latch outputs get 10 ps of delay there,
+because in the zero-delay models a bit would otherwise overtake a clock that
+passes through the buffers of the clock tree.
+
+Reset check
+-----------
+
+``scripts/reset_xcheck.sh`` is a four-state Icarus simulation
+(``tests/reset/reset_xcheck_tb.sv``) with the neighbors idle. It asserts all
+three resets together, as at power-up, since test mode is unknown until the
+TAP is reset, and then each reset alone: ``core_rst_n`` followed by 2,600 core
+cycles (the initialization and some margin), ``ring_rst_n``, and
+``tap_trst_n``. From the fourth TAP clock of the power-up reset to the end,
+it samples every output below at each cycle of its clock, and any unknown
+value fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Clock
+     - Outputs that are never unknown
+     - Known while their valid is 1
+   * - ``core_clk``
+     - ``enq_ready``, ``alloc_valid``, ``deq_ready``, ``deq_rsp_valid``,
+       ``free_ready``
+     - ``alloc_cell``, ``deq_rsp_cell``, ``deq_rsp_eop``, ``deq_rsp_status``
+   * - ``ring_clk``
+     - ``ring_in_ready``, ``ring_out_valid``, ``ring_irq``
+     - ``ring_out_data``
+   * - ``tap_tck``
+     - ``tap_tdo``
+     -
+
+With no argument it runs on the RTL. ``--rtl DIR`` takes another copy of the
+RTL and ``--netlist FILE`` a netlist, which it maps onto the kit's models
+as the shift simulation does:
+
+.. code-block:: sh
+
+   scripts/reset_xcheck.sh
+   scripts/reset_xcheck.sh --netlist build/flow/6_final.v
+
+Results
+-------
+
+These runs used the RTL as integrated so far: 62,959 cells after synthesis,
+8,249 scan flops and 96 flops kept off the chains. The flow's scripts built
+the database through the scan flop swap, and the flow's placement step then
+ran with ``flow/scan_stitch.tcl`` sourced right after global placement, so
+that repair and legalization saw the chains. Timing used a functional
+stand-in SDC, and the clock tree and routing were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - Stitching
+     - 16 chains, nine of 516 flops and seven of 515. One lockup latch, in
+       chain 0 from its 135 ``ring_clk`` flops to ``core_clk``. No
+       synchronizer stage needed moving. Chain wire from 1.27 to 1.74 mm
+       (Manhattan, flop to flop).
+   * - Stitching with the synchronizer pattern set to the last flop of
+       chain 3, and then to the last ``ring_clk`` flop of chain 0
+     - Each moved one place towards ``scan_in``.
+   * - Shift simulation of the placed netlist
+     - Pass, 2,064 shift cycles in 2.5 min.
+   * - Shift simulation of a copy of a stitched netlist in which the SI of
+       chain 5 position 200 was moved to the SI net of position 199, which
+       leaves position 199 out of the chain
+     - Fail: chain 5 alone, 1,262 mismatches from cycle 516.
+   * - Reset check of the synthesized and the placed netlists
+     - Pass on both, in about 1.5 min each.
+   * - Reset check of the synthesized netlist of an RTL copy in which the
+       ring node's output valid has no reset
+     - Fail: ``ring_out_valid`` unknown from the release of the power-up
+       reset on, 703 samples.
+   * - Reset check of the RTL
+     - Fails to compile (see below).
+
+The chains of the final netlist, after the clock tree and repair, have not
+been simulated yet.
+
+Icarus 13 stops on these RTL constructs, so the reset check on the RTL fails
+to compile:
+
+* the packed-array localparam ``SECDED_MASK`` in ``hollyford_bls_pkg``;
+* a part or bit select after a loop-variable index into a multi-dimensional
+  packed array, in ``bls_link_array`` and ``bls_reclaim``;
+* a conditional expression of two enum constants assigned to an enum
+  variable without a cast, in ``bls_walk_sched``.
