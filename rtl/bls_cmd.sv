@@ -219,6 +219,10 @@ module bls_cmd
   logic [QUEUE_W-1:0]    deq_s3_queue;
   logic [CELL_W-1:0]     deq_s3_head;
   logic [COUNT_W-1:0]    deq_s3_total;
+  logic [COUNT_W-1:0]    deq_s3_good_total;
+  logic                  deq_s3_good_broken;
+  logic                  deq_s3_good_parity;
+  logic                  deq_s3_lost_parity;
   logic                  deq_s3_ok;
   logic                  deq_s3_error;
   logic                  deq_s3_newly_broken;
@@ -238,6 +242,11 @@ module bls_cmd
   logic [QUEUE_W-1:0]    deq_s4_queue;
   logic [CELL_W-1:0]     deq_s4_head;
   logic [COUNT_W-1:0]    deq_s4_total;
+  logic [COUNT_W-1:0]    deq_s4_good_total;
+  logic [COUNT_W-1:0]    deq_s4_held_total;
+  logic                  deq_s4_lost_read;
+  logic                  deq_s4_last;
+  logic                  deq_s4_held_empty;
   logic                  deq_s4_broken;
   logic                  deq_s4_empty;
   logic                  deq_s4_taken;
@@ -388,6 +397,10 @@ module bls_cmd
       deq_s3_queue <= deq_s2_queue;
       deq_s3_head <= deq_head;
       deq_s3_total <= deq_total;
+      deq_s3_good_total <= deq_ok ? deq_total + COUNT_W'(1) : deq_total;
+      deq_s3_good_broken <= ~deq_ok;
+      deq_s3_good_parity <= deq_ok ? ~^(deq_total + COUNT_W'(1)) : ~^{1'b1, deq_total};
+      deq_s3_lost_parity <= ~^{1'b1, deq_total};
       deq_s3_ok <= deq_ok;
       deq_s3_error <= deq_error;
       deq_s3_newly_broken <= deq_error & ~deq_broken;
@@ -469,14 +482,12 @@ module bls_cmd
   logic [CELL_W-1:0]  deq_next;
   logic               deq_taken;
   logic               deq_lost;
-  logic [COUNT_W-1:0] deq_total_after;
   logic               deq_broken_after;
   logic               deq_write;
 
   assign deq_next = deq_lr_entry[E_NEXT_LSB +: CELL_W];
   assign deq_taken = deq_s3_ok & ~deq_lr_uncorrectable;
   assign deq_lost = deq_s3_ok & deq_lr_uncorrectable;
-  assign deq_total_after = deq_taken ? deq_s3_total + COUNT_W'(1) : deq_s3_total;
   assign deq_broken_after = deq_s3_error | deq_lost;
   assign deq_write = deq_s3_valid & (deq_s3_ok | deq_s3_error);
 
@@ -500,9 +511,12 @@ module bls_cmd
     if (deq_s3_valid) begin
       deq_s4_queue <= deq_s3_queue;
       deq_s4_head <= deq_s3_ok ? deq_next : deq_s3_head;
-      deq_s4_total <= deq_total_after;
+      deq_s4_good_total <= deq_s3_good_total;
+      deq_s4_held_total <= deq_s3_total;
+      deq_s4_lost_read <= deq_lr_uncorrectable;
       deq_s4_broken <= deq_broken_after;
-      deq_s4_empty <= deq_taken ? (deq_next == deq_s3_head) : deq_s3_empty;
+      deq_s4_last <= (deq_next == deq_s3_head);
+      deq_s4_held_empty <= deq_s3_empty;
       deq_s4_taken <= deq_taken;
       deq_s4_cell <= deq_s3_head;
       deq_s4_next <= deq_next;
@@ -510,6 +524,11 @@ module bls_cmd
       deq_s4_newly_broken <= deq_s3_newly_broken | deq_lost;
     end
   end
+
+  // The total and empty are selected after the stage-4 register, to keep
+  // the late uncorrectable flag off their flops
+  assign deq_s4_total = deq_s4_lost_read ? deq_s4_held_total : deq_s4_good_total;
+  assign deq_s4_empty = deq_s4_taken ? deq_s4_last : deq_s4_held_empty;
 
   // Stage 4: response and events
   assign deq_rsp_valid = deq_s4_valid & rst_n;
@@ -580,37 +599,59 @@ module bls_cmd
   logic [HALF_W-1:0] head_write_mask;
   logic [HALF_W-1:0] head_write_word;
   logic [HALF_W-1:0] deq_write_mask;
-  logic [HALF_W-1:0] deq_write_word;
-  logic [HALF_W-1:0] deq_taken_word;
-  logic [HALF_W-1:0] deq_held_word;
-
-  // Both total groups are built from registers, so that only a select
-  // follows the late uncorrectable flag on the way to the macro
-  assign deq_taken_word = deq_word(deq_next, deq_s3_total + COUNT_W'(1), 1'b0);
-  assign deq_held_word = deq_word(deq_next, deq_s3_total, 1'b1);
+  logic              deq_slot;
+  logic [HALF_W-1:0] slot_word;
+  logic [HALF_W-1:0] good_word;
+  logic [HALF_W-1:0] lost_word;
+  logic [HALF_W-1:0] write_word;
 
   assign head_write = enq_s4_valid & (enq_s4_to_empty | enq_s4_mark);
   assign head_write_mask = (enq_s4_to_empty ? HEAD_GROUP_MASK : '0) | (enq_s4_mark ? TOTAL_GROUP_MASK : '0);
   assign head_write_word = deq_word(enq_s4_cell, enq_s4_total, 1'b1);
   assign deq_write_mask = deq_s3_ok ? (HEAD_GROUP_MASK | TOTAL_GROUP_MASK) : TOTAL_GROUP_MASK;
-  assign deq_write_word = deq_taken ? deq_taken_word : deq_held_word;
+
+  // Every odd cycle after initialization belongs to the dequeue. Its two
+  // candidate words are merged with the other writers from registers, so
+  // the uncorrectable flag meets only the last select on the way to the
+  // macro. The good total group already holds the error case, where the
+  // flag is low.
+  assign deq_slot = ~even_q & ~init_busy;
+  assign slot_word = init_busy ? INIT_DEQ_WORD : head_write_word;
+
+  always_comb begin
+    good_word = slot_word;
+    lost_word = slot_word;
+    if (deq_slot) begin
+      good_word[HEAD_LSB +: CELL_W] = deq_next;
+      good_word[HEAD_PARITY] = ~^deq_next;
+      good_word[DEQ_TOTAL_LSB +: COUNT_W] = deq_s3_good_total;
+      good_word[BROKEN] = deq_s3_good_broken;
+      good_word[TOTAL_PARITY] = deq_s3_good_parity;
+      lost_word[HEAD_LSB +: CELL_W] = deq_next;
+      lost_word[HEAD_PARITY] = ~^deq_next;
+      lost_word[DEQ_TOTAL_LSB +: COUNT_W] = deq_s3_total;
+      lost_word[BROKEN] = 1'b1;
+      lost_word[TOTAL_PARITY] = deq_s3_lost_parity;
+    end
+  end
+
+  assign write_word = deq_lr_uncorrectable ? lost_word : good_word;
 
   for (genvar d = 2; d < NUM_DESC; d++) begin : g_deq_write
+    assign desc_wdata[d] = {write_word, write_word};
+
     always_comb begin
       if (init_busy) begin
         desc_wen[d] = 1'b1;
         desc_waddr[d] = init_row;
-        desc_wdata[d] = {INIT_DEQ_WORD, INIT_DEQ_WORD};
         desc_wmask[d] = '1;
       end else if (head_write) begin
         desc_wen[d] = (enq_s4_queue[0] == 1'(d % 2));
         desc_waddr[d] = enq_s4_queue[8:2];
-        desc_wdata[d] = {head_write_word, head_write_word};
         desc_wmask[d] = half_mask(head_write_mask, enq_s4_queue[1]);
       end else begin
         desc_wen[d] = deq_write & (deq_s3_queue[0] == 1'(d % 2));
         desc_waddr[d] = deq_s3_queue[8:2];
-        desc_wdata[d] = {deq_write_word, deq_write_word};
         desc_wmask[d] = half_mask(deq_write_mask, deq_s3_queue[1]);
       end
     end
@@ -747,6 +788,7 @@ module bls_cmd
       assert (!snap_req_valid || even_q);
       assert (!deq_lr_valid || even_q);
       assert (!(deq_write && head_write));
+      assert (!head_write || even_q);
     end
   end
 

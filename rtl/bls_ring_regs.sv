@@ -87,7 +87,7 @@ module bls_ring_regs
     end else begin
       case (state_q)
         IDLE: begin
-          if (req && init_done) begin
+          if (req) begin
             state_q <= SELECT;
           end
         end
@@ -110,7 +110,7 @@ module bls_ring_regs
 
   // The node holds these while its request is high
   always_ff @(posedge clk) begin
-    if (state_q == IDLE && req && init_done) begin
+    if (state_q == IDLE && req) begin
       write_q <= req_write;
       addr_q <= req_addr;
       wdata_q <= req_wdata;

@@ -69,21 +69,37 @@ module hollyford_bls
   logic [ROW_W-1:0] mbist_fail_addr;
   logic bist_sel;
 
-  // Core reset synchronizer; its output falls asynchronously
+  // Core reset synchronizer, one output a unit; each falls asynchronously
+  localparam int RST_CMD = 0;
+  localparam int RST_FREELIST = 1;
+  localparam int RST_LINK = 2;
+  localparam int RST_SCHED = 3;
+  localparam int RST_WALKERS = 4;
+  localparam int RST_MARKER = 5;
+  localparam int RST_RECLAIM = 6;
+  localparam int RST_ACCOUNTING = 7;
+  localparam int RST_TEST = 8;
+  localparam int RST_COPIES = 9;
+
+  logic [RST_COPIES-1:0] core_rst_copy_n;
   logic rst_n;
 
-  bls_reset_sync u_core_rst_sync (
+  bls_reset_sync #(
+    .COPIES (RST_COPIES)
+  ) u_core_rst_sync (
     .clk       (core_clk),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (rst_n)
+    .rst_n     (core_rst_copy_n)
   );
+
+  assign rst_n = core_rst_copy_n[RST_TEST];
 
   // Functional units stay in reset while MBIST owns the macros, because their
   // reads would return test patterns. Only a core reset ends MBIST.
-  logic func_rst_n;
+  logic [RST_COPIES-1:0] func_rst_n;
 
-  assign func_rst_n = rst_n & ~bist_sel;
+  assign func_rst_n = core_rst_copy_n & {RST_COPIES{~bist_sel}};
 
   // Initialization
   logic init_done;
@@ -93,7 +109,7 @@ module hollyford_bls
   logic init_done_q;
 
   always_ff @(posedge core_clk) begin
-    if (!func_rst_n) begin
+    if (!func_rst_n[RST_SCHED]) begin
       init_done_q <= 1'b0;
     end else begin
       init_done_q <= cmd_init_done & link_init_done & marker_init_done;
@@ -287,7 +303,7 @@ module hollyford_bls
   // Command front end
   bls_cmd u_cmd (
     .clk                (core_clk),
-    .rst_n              (func_rst_n),
+    .rst_n              (func_rst_n[RST_CMD]),
     .init_done          (init_done),
     .cmd_init_done      (cmd_init_done),
     .even_cycle         (even_cycle),
@@ -343,7 +359,7 @@ module hollyford_bls
   // Free stacks and allocation prefetch
   bls_freelist u_freelist (
     .clk                (core_clk),
-    .rst_n              (func_rst_n),
+    .rst_n              (func_rst_n[RST_FREELIST]),
     .init_done          (init_done),
     .even_cycle         (even_cycle),
     .pass_num           (pass_num),
@@ -387,7 +403,7 @@ module hollyford_bls
   // Link banks, arbiters, write buffers and SEC-DED
   bls_link_array u_link_array (
     .clk                (core_clk),
-    .rst_n              (func_rst_n),
+    .rst_n              (func_rst_n[RST_LINK]),
     .link_init_done     (link_init_done),
     .deq_lr_valid       (deq_lr_valid),
     .deq_lr_cell        (deq_lr_cell),
@@ -437,7 +453,7 @@ module hollyford_bls
   // Pass scheduler
   bls_walk_sched u_walk_sched (
     .clk                (core_clk),
-    .rst_n              (func_rst_n),
+    .rst_n              (func_rst_n[RST_SCHED]),
     .init_done          (init_done),
     .even_cycle         (even_cycle),
     .pass_num           (pass_num),
@@ -464,7 +480,7 @@ module hollyford_bls
   for (genvar w = 0; w < WALKERS; w++) begin : g_walker
     bls_walker u_walker (
       .clk              (core_clk),
-      .rst_n            (func_rst_n),
+      .rst_n            (func_rst_n[RST_WALKERS]),
       .pass_num         (pass_num),
       .start            (wk_start[w]),
       .start_is_stack   (wk_start_is_stack),
@@ -520,7 +536,7 @@ module hollyford_bls
   // Marker and sweeper
   bls_marker u_marker (
     .clk                (core_clk),
-    .rst_n              (func_rst_n),
+    .rst_n              (func_rst_n[RST_MARKER]),
     .marker_init_done   (marker_init_done),
     .pass_num           (pass_num),
     .sweep_start        (sweep_start),
@@ -546,7 +562,7 @@ module hollyford_bls
   // Reclaim
   bls_reclaim u_reclaim (
     .clk                (core_clk),
-    .rst_n              (func_rst_n),
+    .rst_n              (func_rst_n[RST_RECLAIM]),
     .pass_num           (pass_num),
     .enable             (reclaim_enable & reclaim_armed),
     .cand_valid         (cand_valid),
@@ -573,7 +589,7 @@ module hollyford_bls
   // Admission counters and rebuilt totals
   bls_accounting u_accounting (
     .clk                (core_clk),
-    .rst_n              (func_rst_n),
+    .rst_n              (func_rst_n[RST_ACCOUNTING]),
     .init_done          (init_done),
     .pass_end           (pass_end),
     .enq_ev_valid       (enq_ev_valid),

@@ -1764,7 +1764,8 @@ module hollyford_bls_tb;
       wait_init();
       keep_deq_valid = 1'b0;
       ring_wait(tag, data, dropped);
-      if (dropped || !data[0])
+      // Answered once the reset is released, before or after initialization
+      if (dropped || data[1])
         fail($sformatf("STATUS read during core reset answered %08h", data));
       check_first_access("a core reset");
       expect_flags(8'h00, "after a core reset");
