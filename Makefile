@@ -98,3 +98,37 @@ picture: place
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/tap $(FLOW_BUILD)/scan $(FLOW_BUILD)/place
+
+# Verification
+SIGNOFF_CONFIG := signoff/hollyford_bls.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench mutants early model test reset-xcheck ci signoff-check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/6_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+model:
+	murphi/run_models.sh
+
+test:
+	python3 -m pytest -q tests
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+# Continuous integration: every step runs, and the last line counts them
+ci:
+	@pass=0; fail=0; \
+	for step in mutants ci-flow early test; do \
+	  echo "== ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0

@@ -32,7 +32,7 @@ the test or run exists in the plan of work but has not passed yet.
        ``snap_parity`` in flops.
      - Bench runs with all traffic on one class and on one hot queue at full
        rate, printing pass_cycles within the bound.
-     - open
+     - passes: bench runs hot_class and hot_queue, pass_cycles 11,285 and 16,957 against P = 24,576 with four walkers
    * - R2
      - Passes were not paced. At light load a pass took about 8,400 cycles, so
        a cell dequeued just before its queue's snapshot and held 9,000 cycles
@@ -43,7 +43,7 @@ the test or run exists in the plan of work but has not passed yet.
        than P. The neighbor limit is stated as P (14.5 us).
      - Light-load bench case holding cells 9,000 and 12,000 cycles: no cell
        live twice, only cells held past P reclaimed.
-     - open
+     - passes: bench run reclaim (cells held 9,000 and 12,000 cycles, only the two never returned are reclaimed)
    * - R3
      - Queue q held c1, c2. After the snapshot both were dequeued and c3
        enqueued; the walker resumed at c3, counted three cells against two
@@ -54,7 +54,7 @@ the test or run exists in the plan of work but has not passed yet.
        minus removals more cells.
      - Protocol model (walker against enqueue, dequeue, push and pop), its
        counterexamples as bench cases, and the workload run raising no flag.
-     - open
+     - passes: protocol model with both cases covered, bench runs overtake and workload with no flag
    * - R4
      - Head = raw next was written at stage 3 with SEC-DED at stage 4. A
        one-bit upset in c1's next was forwarded to the next dequeue, which
@@ -65,7 +65,7 @@ the test or run exists in the plan of work but has not passed yet.
        ``broken``. Pops follow the same rule.
      - Bench run injecting single and double errors into next fields under
        back-to-back dequeues and pops, checked against the reference model.
-     - open
+     - passes: bench run inject, every response agreeing with the reference model
    * - R5
      - A walk added walked plus removed cells to the rebuilt total, which also
        followed each later dequeue. A 4-cell snapshot with one dequeue during
@@ -75,7 +75,7 @@ the test or run exists in the plan of work but has not passed yet.
        and then follows later commands. The walk's own check compares walked
        plus removed with the count.
      - Directed bench case, and the workload run raising no accounting flag.
-     - open
+     - passes: bench run latency (accounting case over two passes, all 64 counters read)
    * - R6
      - ``core_rst_n`` fell between two edges; the port flops reset
        synchronously, so ready stayed high to the next edge, where an enqueue
@@ -88,7 +88,7 @@ the test or run exists in the plan of work but has not passed yet.
      - Bench runs asserting each reset alone at random phases in mid-traffic
        with a handshake monitor, and an access in the first cycle after each
        reset and after initialization.
-     - open
+     - passes: bench run resets (each reset alone twice, handshake monitor, first-cycle accesses)
    * - R7
      - The single free stack handed out cells in bank order. With only egress
        port 0 running, every circulating cell stayed in bank 0, which needed
@@ -99,7 +99,7 @@ the test or run exists in the plan of work but has not passed yet.
        holds while no bank carries more than 40% of circulating cells.
      - Bench run of this case printing min_command_rate, pass_cycles and
        accesses per bank.
-     - open
+     - passes: bench run bank_hot, min_command_rate 0.5000
    * - R8
      - The walker loop was budgeted at 90 ps of wire and 210 ps of logic. With
        the LEF pin positions, a full arbiter on the late path and hold buffers
@@ -112,7 +112,7 @@ the test or run exists in the plan of work but has not passed yet.
        address nets need no hold buffers. Budget about 815 ps.
      - First placement timing at SS and FF, reporting the worst bank-to-bank
        loop after hold repair, which must keep 10% of the period.
-     - open
+     - open: the loop had +16.5 ps at SS in flow run 03 before the clock tree; hold repair is not built yet
    * - R9
      - With SEC-DED in a fourth stage the dequeue response was sampled five
        cycles after the request, exactly the limit, and the stage-2 wire was
@@ -123,4 +123,139 @@ the test or run exists in the plan of work but has not passed yet.
        face the descriptor macros, about 100 um away.
      - Uncontended bench run printing deq_latency_cycles, and stage-2 and
        stage-3 timing at the first placement.
+     - partly: deq_latency_cycles is 4 (bench run latency); stage 2 met with +50.9 ps and stage 3 missed by 212 ps in flow run 03
+
+Review of the changed plan
+--------------------------
+
+The plan changed during the trial netlist (four walkers, deeper write buffers
+with drains ahead of the walkers, parity groups, the pass number moving at the
+end of the sweep, stack 0 walked last, delayed free-stack events, MBIST holding
+the functional units, injection at drain). A second review with the
+requirements and the changed specification and interface alone found the
+faults below. Its cases came from hand analysis and a small cycle model of the
+bank arbitration; nothing else was simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - The specification said a walk ends when cells walked plus removals
+       reach the count. Queue A1 to A6 with three dequeues of cells already
+       walked ends the walk two cells short, or raises count_mismatch on a
+       full walk (6 + 3 against 6).
+     - critical
+     - The specification now says what the RTL does: the walk ends at the
+       tail at position count, or when removals reach the count; removals of
+       passed cells only move the overtaking point.
+     - Bench runs overtake and workload (no flag over three passes).
+     - passes
+   * - F2
+     - A corrected head C is queued for write-back, C is freed and its push
+       drains first, then the write-back restores C's queued entry, so a later
+       pop can link a cell that is still on a queue.
+     - critical
+     - A queued write-back is cancelled when any write to its entry is posted
+       after the read (the RTL's rule, now stated).
+     - A directed case of a corrected read followed by a free of that cell is
+       still missing from the bench.
      - open
+   * - F3
+     - Busy at 10 of 16 entries lay below the drain-priority level of 12, so a
+       long walk on one bank kept the command links stalled for about 2,400
+       cycles a pass.
+     - major
+     - Drains move ahead of the walkers from three entries of 20, busy at 14.
+     - Bench runs workload, hot_class, hot_queue and bank_hot:
+       min_command_rate 0.5000; hot_queue pass 16,957 against P = 24,576.
+     - passes
+   * - F4
+     - An enqueue followed under the old parity and still in flight when the
+       pass number moves is added to the new total and counted again by its
+       queue's new snapshot, so a false accounting flag fires.
+     - major
+     - The totals ignore events from ``pass_end`` until the first snapshot
+       answer of the next pass (the RTL's rule, now stated).
+     - Workload run over three passes with no accounting flag; the accounting
+       unit's pass-boundary case.
+     - passes
+   * - F5
+     - A broken queue's tail is never walked, so after two passes it is
+       reclaimed and reused; the next enqueue to the broken queue rewrites it
+       and cuts the chain of the queue that now holds it.
+     - major
+     - Proposed: the walker marks the snapshot tail of a broken queue each
+       pass, so the tail stays owned while the queue is broken. Not built.
+     - No test yet.
+     - open
+   * - F6
+     - One node in reset or MBIST held every ring request for it, and so the
+       whole ring, until the chip reset its core.
+     - major
+     - The registers answer during initialization and MBIST; only an asserted
+       core reset holds the ring.
+     - No bench case reads a register during MBIST yet.
+     - open
+   * - F7
+     - A ring reset of one node alone can take a data flit held in its
+       neighbor for a header and write a register.
+     - major
+     - The interface requires the whole ring to be reset together.
+     - Requirement on the chip; no test.
+     - stated
+   * - F8
+     - Reclaim pushes seemed not to be gated by ``wbuf_busy``, so a buffer
+       could overflow.
+     - minor
+     - They are gated; the specification now states the worst fill (busy at
+       14 plus six writes in flight, 20 entries).
+     - Bench runs at full rate and the reclaim run.
+     - passes
+   * - F9
+     - FLAG_LOG's 9-bit list field logs queue 510 and free stack 2 alike.
+     - minor
+     - Proposed: a 10-bit list field with a stack bit. Not built.
+     - No test yet.
+     - open
+   * - F10
+     - A start with mask zero during a run was both ignored and a stop.
+     - minor
+     - A mask of zero stops the engine; any other start during a run is
+       ignored.
+     - Not covered by a committed test.
+     - stated
+   * - F11
+     - ``free_ready`` was said to depend on the freed cell's bank and not on
+       ``free_cell``.
+     - minor
+     - The interface states the actual condition.
+     - Bench workload run (free at full rate).
+     - passes
+   * - F12
+     - An arm could inject a second old-tail write posted before the first
+       drained.
+     - minor
+     - One error per arm, taken when the write is posted.
+     - Bench run inject.
+     - passes
+   * - F13
+     - Figures were given for eight walkers while the build has four.
+     - minor
+     - P = 24,576 cycles (28.9 us) is stated for this build.
+     - Bench reads CONFIG and checks P.
+     - passes
+   * - F14
+     - A wrong-bank pop was said to raise uncorrectable; "full rate for any
+       neighbor order" overstated; the bank data-in pins were placed in the
+       top 28 um.
+     - minor
+     - Wording fixed in the specification and the interface.
+     - Documents only.
+     - fixed

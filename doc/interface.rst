@@ -131,9 +131,11 @@ The links are ready when these hold:
    * - ``deq_ready``
      - Initialization is done.
    * - ``free_ready``
-     - Initialization is done, no write buffer is near full, and the free
-       stack of the freed cell's bank can take a push. ``free_ready`` does not
-       depend on ``free_cell``; when a push cannot be taken it stays low.
+     - Initialization is done, no write buffer is near full, ``free_valid``
+       was high in the cycle before, and the push slot is not given to
+       reclaim. It never depends on ``free_cell``. A neighbor that holds
+       ``free_valid`` high, or raises it in the odd cycle after a transfer,
+       gets one free every two cycles.
    * - ``alloc_valid``
      - Initialization is done and the prefetch buffer holds a cell.
 
@@ -141,8 +143,9 @@ At full rate, with all four links busy, the block accepts one transfer on each
 link every two cycles (425 million a second each way). That holds while no
 link bank carries more than 40% of the cells in circulation (allocated and not
 yet freed). The block picks the bank of every allocated cell at random among the
-non-empty free stacks, so this holds for any order in which the neighbors use
-their cells.
+non-empty free stacks, so the banks' shares stay near 25% whatever order the
+neighbors use their cells in. A burst of commands on cells of one bank can
+still fill that bank's write buffer and hold a link off for a few cycles.
 
 Enqueue
 ~~~~~~~
@@ -188,9 +191,10 @@ twice without a free, enqueue and dequeue, or reclaim in between.
 
 A pop whose link word is uncorrectable, or whose next pointer cannot belong to
 the stack (another bank, or an end of list while the count says more), cuts
-that stack to empty. The popped cell is still offered, the uncorrectable flag
-rises, and the rest of the stack's cells become orphans that reclaim returns
-two passes later.
+that stack to empty. The popped cell is still offered, and the rest of the
+stack's cells become orphans that reclaim returns two passes later. An
+uncorrectable word raises the uncorrectable flag; an inconsistent next raises
+none of its own.
 
 Neighbor requirements
 ~~~~~~~~~~~~~~~~~~~~~
@@ -198,8 +202,8 @@ Neighbor requirements
 The block relies on these rules, which the neighbors must keep:
 
 * A cell that is allocated is enqueued or freed, and a cell that is dequeued
-  is freed or enqueued again, within P cycles (12,288 cycles, 14.5 us, with
-  eight walkers). A cell held longer may be reclaimed as an orphan and handed
+  is freed or enqueued again, within P cycles (24,576 cycles, 28.9 us, with
+  the four walkers of this build). A cell held longer may be reclaimed as an orphan and handed
   out again.
 * A cell is freed once for each allocation or dequeue, and enqueued only while
   the ingress holds it.
@@ -255,9 +259,10 @@ free stack.
      - The read returns the buffered data.
    * - Two walkers or a walker and a command on one bank
      - Served in the order dequeue read, free-list pop, walker reads
-       (rotating), write-buffer drain, reclaim, scrub write-back. A write
-       buffer three-quarters full moves ahead of the walkers. Command latency
-       never changes.
+       (rotating), write-buffer drain, reclaim, scrub write-back. A drain
+       moves ahead of the walkers once its buffer holds three writes, and a
+       scrub write-back once it has waited 15 cycles. Command latency never
+       changes.
 
 Register ring
 -------------
@@ -299,9 +304,12 @@ ignore writes. Forwarded flits and
 responses leave in arrival order of their requests, so a request for this node
 holds the input until its response has left. Registers live in the core
 domain, so a request reaches them over a handshake crossing and takes a few
-core and ring cycles. While the core is in reset, initializing or held by
-MBIST, a request for this node waits, and with it the ring, and is answered
-once initialization ends.
+core and ring cycles. While the core reset is asserted, a request for this
+node waits, and with it the ring. During initialization and MBIST the
+registers answer as usual, and ADMIT reads during initialization are
+undefined. The ring reset must be asserted for the whole ring at once, because
+flits carry no header marker and a node reset alone can take a data flit held
+in its neighbor for a header.
 
 Registers
 ~~~~~~~~~
@@ -376,8 +384,8 @@ with a one (RW1C).
      - [0] arm, [1] double, [5:2] bit of the next field (0 to 12), [6] target:
        0 for the next old-tail link that an enqueue posts (an enqueue that
        finds its queue empty in command order posts none), 1 for the next
-       push of a free or a reclaim. The arm bit clears when the error is
-       written. A read that takes the entry from a write buffer before it
+       push of a free or a reclaim. One error is taken per arm, when
+       the write is posted, and the arm bit then clears. A read that takes the entry from a write buffer before it
        drains reports the error as the stored word will.
    * - 0x0D
      - ACCT_LOG
@@ -466,8 +474,8 @@ and 8 and 9 for bitmaps 0 and 1. A run takes 20,484 core cycles from the start
 pulse to done. From its start until the next core reset the functional units
 are held in reset, so no command link is ready and ring requests wait. The
 core must be reset after MBIST, because the macros no longer hold the ledger.
-A start during a run is ignored, and a mask of zero stops the engine with done
-left at 0. When several macros fail, the lowest-numbered one is
+A start during a run is ignored unless its mask is zero, which stops the engine
+with done left at 0. When several macros fail, the lowest-numbered one is
 reported, at its first failing address.
 
 Resets
@@ -496,7 +504,7 @@ after the reset falls.
      - The ring node drops the flits inside it. ``ring_in_ready`` and
        ``ring_out_valid`` fall at once. A register write already handed to the
        core completes; its response is dropped. Core traffic and register
-       contents are unaffected.
+       contents are unaffected. The whole ring must be reset together.
    * - ``tap_trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected. test_mode and
        the MBIST start and mask return to 0. A running MBIST stops, and the

@@ -247,10 +247,19 @@ Link array
 ----------
 
 Per bank and cycle the arbiter grants one access in this order: dequeue read,
-free-list pop, walker reads (rotating), write-buffer drain, reclaim, scrub
-write-back. A write buffer that is three-quarters full moves ahead of the
-walkers. Dequeue reads come in even cycles and pops in odd cycles, so neither
-ever waits.
+free-list pop, urgent drain, aged scrub write-back, walker reads (rotating),
+write-buffer drain, reclaim, scrub write-back. A drain is urgent once its
+buffer holds three of its 20 writes, and a scrub write-back is aged once it has
+waited 15 cycles. Dequeue reads come in even cycles and pops in odd cycles, so
+neither ever waits. ``wbuf_busy`` rises in the cycle after any buffer holds 14
+writes. The commands taken before the ready falls can post at most six more
+(two enqueues and a free, or a reclaim push in place of the free), so a buffer
+never holds more than 20. Reclaim pushes are gated by ``wbuf_busy`` like frees.
+
+A scrub write-back is cancelled when any write to its entry is posted after
+the read that found the error, so it never restores a stale word over a newer
+one. A late grant that the walker does not take is a wasted read and is not
+checked.
 
 Every link read returns data that includes every write posted before the read
 was issued, from the write buffer when the bank does not hold it yet.
@@ -353,7 +362,8 @@ Walk, mark, sweep and reclaim
 -----------------------------
 
 A pass walks all 512 queues and the four free stacks. Passes start every
-P = 12,288 x 8 / min(``WALKERS``, 8) cycles. A period begins with the sweep of
+P = 12,288 x 8 / min(``WALKERS``, 8) cycles, 24,576 cycles (28.9 us) with the
+four walkers of this build. A period begins with the sweep of
 the pass before and then walks its own pass.
 
 A walker chases from the snapshot head, one cell a cycle when its bank is
@@ -394,7 +404,11 @@ A walker raises at most one flag a cycle, in the order uncorrectable,
 cross_link, broken_list, count_mismatch. After a cross_link the walk goes on so
 that live cells are still marked, with at most one cross_link per walk. An
 uncorrectable word, broken_list, count_mismatch or completion by removals ends
-the walk. A broken or zero-count snapshot is skipped with no flag. A cell on a
+the walk. A broken or zero-count snapshot is skipped with no flag. The walk
+ends at the snapshot tail when the walker has reached position count, or
+earlier when the removals reach the count. Removals of cells the walker has
+already passed only move the point at which it would be overtaken; they are
+not added to the cells walked. A cell on a
 free stack must be free with owner 0. ``flag_kind`` is the FLAGS bit number.
 
 The free-stack walk marks the cells in the prefetch buffer when it ends, in
@@ -424,7 +438,10 @@ The accounting unit moves each port's admission counter (port = queue[8:3])
 by enqueue and dequeue. A rebuilt total adds each queue snapshot's count once,
 at the snapshot, and from then follows every followed enqueue and dequeue of
 the port's queues. At ``pass_end`` each rebuilt total must equal its counter.
-The totals start again from zero with the next pass.
+The totals start again from zero with the next pass. From ``pass_end`` until
+the first snapshot answer of the next pass the totals ignore events, because a
+command that was followed under the old parity and is still in flight is
+counted again by its queue's new snapshot.
 
 Clocks, resets and modes
 ------------------------
@@ -514,17 +531,101 @@ neighbor order, and the interface states the 40% condition.
 
 The walkers share the 1.5 accesses a cycle left over, and the bitmap's one
 write port limits marking to one cell a cycle in all. A pass walks every cell
-in circulation and every free cell once, 8,192 in all, so with eight walkers
-the pass takes at least 8,192 cycles when the work spreads, and about 10,900
-when one queue holds nearly every cell and its walker loses its bank to
-dequeue and pop reads one cycle in four. The sweep takes about 130 cycles
-(128 bitmap words), the clear of the older bitmap another 128, and the 516
-snapshots at one per even cycle overlap the walks. Against P = 12,288 cycles
-that leaves about 10% margin, which the workload run must show in
-``pass_cycles``. With fewer than eight walkers P grows as 8 / ``WALKERS``.
+in circulation and every free cell once, 8,192 in all, so the pass takes at
+least 8,192 cycles when the work spreads. When one queue holds nearly every
+cell, its walker loses its bank to dequeue and pop reads and to urgent drains,
+and the bench measured 16,957 cycles for a 7,700-cell queue. The sweep takes
+about 130 cycles (128 bitmap words), and the 516 snapshots at one per even
+cycle overlap the walks. With four walkers P is 24,576 cycles, which leaves
+31% margin over the hot-queue pass and 55% over the workload's 11,033 (both
+``pass_cycles`` of the bench). The walker count was set from the first
+synthesis, which gave 61,465 cells with eight walkers and 53,574 with four;
+four is the count nearest the planned 53,000.
 
 Reclaim gives a cell back only after it has been unmarked in two consecutive
 passes. Sweeps are P apart and every snapshot of a pass comes before its
-sweep, so a reclaimed cell has been off every list for more than P, 12,288
-cycles or 14.5 us with eight walkers. This is the limit the neighbors must
+sweep, so a reclaimed cell has been off every list for more than P, 24,576
+cycles or 28.9 us with four walkers. This is the limit the neighbors must
 keep.
+
+Floorplan
+---------
+
+The outline is 1.5 times as tall as wide, with the core at 53% utilization of
+the synthesized cells and the macros. The four link banks take 4 x 3,387 um2
+and the six regfiles 6 x 281 um2, 15,233 um2 in all. The flow reads the cell
+area from the synthesized netlist and sizes the core from it. In flow run 03
+(four walkers) the cells were 8,548 um2, so the core is
+
+.. math::
+
+   A = (8{,}548 + 15{,}233) / 0.53 = 44{,}870~\mu m^2, \quad
+   w = \sqrt{A / 1.5} = 173~\mu m, \quad h = 1.5\,w = 261~\mu m
+
+and the flow placed a core of 172.96 by 260.55 um. The die adds a margin of
+about 1 um for the pins.
+
+.. code-block:: text
+
+   north
+   +--------------------------------------------------------------+
+   | ingress | B0 > | channel | < B1 B2 > | channel | < B3 | egress |
+   | enqueue,|      | arbiter |           | arbiter |      | dequeue,|
+   | allocate|      | wbuf ECC|           | wbuf ECC|      | free    |
+   |  (west) |      | walkers |           | walkers |      | (east)  |
+   |--------------------------------------------------------------|
+   |  D0 D1 M0 under the west channel   M1 D2 D3 under the east one |
+   |  accounting, MBIST, ring node, registers, TAP                   |
+   +--------------------------------------------------------------+
+   south: ring, TAP, scan, core_clk and resets
+
+The link banks (20.33 by 166.6 um) stand in the upper two thirds as two
+mirrored pairs, flush with the top edge. Their pins are on one long edge: the
+data outputs in the lower 68 um of the unflipped macro, the data inputs from
+70 to 138 um, and the address, enables and clock in its top 28 um. A bank west of its channel is turned R180 and
+one east of it MX, so that both pin edges face the channel and the address
+pins end up at the southern end, near the descriptor regfiles. B1 and B2 meet
+back to back in the middle. The regfiles sit in a row under each channel, with
+their pins toward the channel's middle. Every macro has a 2.16 um halo with
+the rows cut, and the pins follow the interfaces: ingress west, egress east,
+ring, TAP, scan, clocks and resets south, with ``core_clk`` at the middle of
+the south edge.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7
+straps that join them, and an M8 and M9 mesh whose M9 straps are 50 um apart
+per rail, under the bump sites. Macro grids join the macros' M4 pins with M5
+straps.
+
+Timing budgets
+--------------
+
+All budgets are at SS (0.63 V, 100 C) with 35 ps of setup uncertainty, 5%
+OCV on cells and nets and 10% on the macros, whose views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - Budget
+     - Derivation
+   * - West input to first flop
+     - 671 ps
+     - 1,176 - 470 - 35
+   * - East output from last flop
+     - 551 ps
+     - 1,176 - 590 - 35
+   * - Walker loop, bank output to bank address
+     - about 815 ps
+     - 240 clock to output, 140 wire, 300 logic, 55 setup, 35 uncertainty,
+       45 clock OCV and skew
+   * - Dequeue stage 2, descriptor output to bank address
+     - about 750 ps
+     - 240 clock to output, 100 um of wire, forwarding and arbiter
+   * - Dequeue stage 3, bank output to response register
+     - about 650 ps
+     - 240 clock to output, SEC-DED, response select
+
+The macros are clocked up to 40 ps before the flops, inside the 80 ps skew
+limit, so that their input nets, which the walker loop shares, need no hold
+buffers. Every macro input needs about 55 ps of hold (50 ps plus derate).

@@ -18,6 +18,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 global_connect
+
+# Setup repair may swap to SLVT, which the flow otherwise keeps back, so that
+# the share is spent only on failing paths (28% ceiling).
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells *_SL]
+repair_timing -setup -max_passes 200
+set_dont_use $dont_use_cells
+detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
