@@ -3,9 +3,10 @@
 // Each link bank has one free stack threaded through its own entries, held as
 // top, bottom and count registers. Frees and reclaimed cells are pushed in odd
 // cycles with one link write each. Pops are planned in even cycles on a stack
-// picked by an LFSR among the non-empty ones, and are issued in the odd cycle
-// that follows; the popped top's checked entry gives the new top and the cell
-// goes into an eight-cell prefetch buffer, which offers cells in even cycles.
+// picked by an LFSR among the non-empty ones and issued from registers in the
+// odd cycle that follows. The popped cell goes into an eight-cell prefetch
+// buffer, which offers cells in even cycles, and its checked entry is
+// registered and gives the new top one cycle later.
 module bls_freelist
   import hollyford_bls_pkg::*;
 (
@@ -76,20 +77,30 @@ module bls_freelist
   logic recent_push_valid_q;
   logic [BANK_W-1:0] recent_push_stack_q;
 
-  // Pop plan, issue and completion
+  // Pop plan, issue, read and completion
   logic [15:0] lfsr_q;
   logic [NUM_BANKS-1:0] eligible;
   logic plan_valid;
   logic [BANK_W-1:0] plan_stack;
-  logic plan_valid_q;
-  logic [BANK_W-1:0] plan_stack_q;
-  logic pop_go;
+  logic issue_valid_q;
+  logic [CELL_W-1:0] issue_cell_q;
+  logic [BANK_W-1:0] issue_stack;
   logic pop_k_valid_q;
   logic [BANK_W-1:0] pop_k_stack_q;
   logic [CELL_W-1:0] pop_k_cell_q;
   logic pop_k_followed_q;
+  logic done_valid_q;
+  logic [BANK_W-1:0] done_stack_q;
+  logic [CELL_W-1:0] done_cell_q;
+  logic [CELL_W-1:0] done_next_q;
+  logic done_uncorrectable_q;
+  logic done_followed_q;
   logic [CELL_W-1:0] pop_next;
   logic pop_cut;
+
+  // Stack state with the completing pop applied
+  logic [NUM_BANKS-1:0][ROW_W-1:0] top_now;
+  logic [NUM_BANKS-1:0][STACK_W-1:0] count_now;
 
   // Prefetch buffer
   logic [PREFETCH-1:0][CELL_W-1:0] pf_cell_q;
@@ -143,20 +154,26 @@ module bls_freelist
     recent_push_stack_q <= push_stack;
   end
 
-  // Push: the freed cell's entry points at the old top
+  // Push: the freed cell's entry points at the old top. A pop of the same
+  // stack may complete in the push's cycle, so the push takes the state with
+  // that pop applied.
   assign push_stack = push_cell_q[BANK_W-1:0];
-  assign push_empty = count_q[push_stack] == '0;
+  assign push_empty = count_now[push_stack] == '0;
   assign push_lw_valid = push_valid_q;
   assign push_lw_cell = push_cell_q;
-  assign push_lw_data = make_entry(push_empty ? push_cell_q : {top_q[push_stack], push_stack}, 1'b0, '0, STATE_FREE, pass_num);
+  assign push_lw_data = make_entry(push_empty ? push_cell_q : {top_now[push_stack], push_stack}, 1'b0, '0, STATE_FREE, pass_num);
 
   // Pop plan. A stack pushed in the last cycle or about to be pushed is left
-  // out, so a push and a pop of one stack are never in flight together and a
-  // freed cell comes back no sooner than eight cycles after its free.
+  // out, so a freed cell comes back no sooner than eight cycles after its
+  // free. The stack popped last is left out too, because its top is known
+  // only when that pop completes, after the next issue.
   always_comb begin
     for (int s = 0; s < NUM_BANKS; s++) begin
       eligible[s] = count_q[s] != '0;
       if (recent_push_valid_q && recent_push_stack_q == BANK_W'(s)) begin
+        eligible[s] = 1'b0;
+      end
+      if (pop_k_valid_q && pop_k_stack_q == BANK_W'(s)) begin
         eligible[s] = 1'b0;
       end
       if (free_ready && free_bank_q == BANK_W'(s)) begin
@@ -175,44 +192,68 @@ module bls_freelist
     plan_valid = even_cycle & init_done & (|eligible) & (pf_count_q + PREFETCH_W'(pop_k_valid_q) < PREFETCH_W'(PREFETCH));
   end
 
+  // Stack registers change only at the edges that end odd cycles, so the
+  // planned stack's top is registered in the even cycle and issued from flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lfsr_q <= 16'hACE1;
-      plan_valid_q <= 1'b0;
+      issue_valid_q <= 1'b0;
     end else begin
       lfsr_q <= {lfsr_q[14:0], lfsr_q[15] ^ lfsr_q[13] ^ lfsr_q[12] ^ lfsr_q[10]};
-      plan_valid_q <= plan_valid;
+      issue_valid_q <= plan_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    plan_stack_q <= plan_stack;
+    issue_cell_q <= {top_q[plan_stack], plan_stack};
   end
 
   // Pop issue, odd cycles
-  assign pop_go = plan_valid_q & (count_q[plan_stack_q] != '0) & ~(push_valid_q & (push_stack == plan_stack_q));
-  assign pop_lr_valid = pop_go;
-  assign pop_lr_cell = {top_q[plan_stack_q], plan_stack_q};
+  assign issue_stack = issue_cell_q[BANK_W-1:0];
+  assign pop_lr_valid = issue_valid_q;
+  assign pop_lr_cell = issue_cell_q;
 
-  // Pop completion, even cycles. An uncorrectable or inconsistent next cuts
-  // the stack; its remaining cells become orphans for reclaim.
-  assign pop_next = pop_lr_uncorrectable ? pop_k_cell_q : pop_lr_entry[E_NEXT_LSB +: CELL_W];
-  assign pop_cut = pop_lr_uncorrectable
-                 | ((count_q[pop_k_stack_q] != '0)
-                    & ((pop_next[BANK_W-1:0] != pop_k_stack_q) | (pop_next == pop_k_cell_q)));
-
+  // Pop read, even cycles: the checked next is registered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_k_valid_q <= 1'b0;
+      done_valid_q <= 1'b0;
     end else begin
-      pop_k_valid_q <= pop_go;
+      pop_k_valid_q <= issue_valid_q;
+      done_valid_q <= pop_k_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    pop_k_stack_q <= plan_stack_q;
-    pop_k_cell_q <= pop_lr_cell;
-    pop_k_followed_q <= snap_parity_q[plan_stack_q] == pass_num[0];
+    pop_k_stack_q <= issue_stack;
+    pop_k_cell_q <= issue_cell_q;
+    pop_k_followed_q <= snap_parity_q[issue_stack] == pass_num[0];
+    done_stack_q <= pop_k_stack_q;
+    done_cell_q <= pop_k_cell_q;
+    done_next_q <= pop_lr_entry[E_NEXT_LSB +: CELL_W];
+    done_uncorrectable_q <= pop_lr_uncorrectable;
+    done_followed_q <= pop_k_followed_q;
+  end
+
+  // Pop completion, odd cycles. An uncorrectable or inconsistent next cuts
+  // the stack; its remaining cells become orphans for reclaim.
+  assign pop_next = done_uncorrectable_q ? done_cell_q : done_next_q;
+  assign pop_cut = done_uncorrectable_q
+                 | ((count_q[done_stack_q] != '0)
+                    & ((pop_next[BANK_W-1:0] != done_stack_q) | (pop_next == done_cell_q)));
+
+  always_comb begin
+    for (int s = 0; s < NUM_BANKS; s++) begin
+      top_now[s] = top_q[s];
+      count_now[s] = count_q[s];
+      if (done_valid_q && done_stack_q == BANK_W'(s)) begin
+        if (pop_cut) begin
+          count_now[s] = '0;
+        end else begin
+          top_now[s] = pop_next[CELL_W-1:BANK_W];
+        end
+      end
+    end
   end
 
   // Stack registers
@@ -224,33 +265,29 @@ module bls_freelist
         count_q[s] <= STACK_W'(ROWS);
       end
     end else begin
+      top_q <= top_now;
+      count_q <= count_now;
+      if (pop_lr_valid) begin
+        count_q[issue_stack] <= count_q[issue_stack] - 1'b1;
+      end
       if (push_valid_q) begin
         top_q[push_stack] <= push_cell_q[CELL_W-1:BANK_W];
-        count_q[push_stack] <= count_q[push_stack] + 1'b1;
+        count_q[push_stack] <= count_now[push_stack] + 1'b1;
         if (push_empty) begin
           bottom_q[push_stack] <= push_cell_q[CELL_W-1:BANK_W];
-        end
-      end
-      if (pop_go) begin
-        count_q[plan_stack_q] <= count_q[plan_stack_q] - 1'b1;
-      end
-      if (pop_k_valid_q) begin
-        if (pop_cut) begin
-          count_q[pop_k_stack_q] <= '0;
-        end else begin
-          top_q[pop_k_stack_q] <= pop_next[CELL_W-1:BANK_W];
         end
       end
     end
   end
 
-  // Pop and push events. They leave two cycles late, so that an event after a
-  // stack's snapshot never reaches its walker before the snapshot answer does.
-  logic [2:0]              pop_event_valid_q;
-  logic [2:0][BANK_W-1:0]  pop_event_stack_q;
-  logic [2:0][CELL_W-1:0]  pop_event_cell_q;
-  logic [2:0][CELL_W-1:0]  pop_event_next_q;
-  logic [2:0]              pop_event_followed_q;
+  // Pop and push events. They leave two cycles after the completion, so that
+  // an event after a stack's snapshot never reaches its walker before the
+  // snapshot answer does.
+  logic [1:0]              pop_event_valid_q;
+  logic [1:0][BANK_W-1:0]  pop_event_stack_q;
+  logic [1:0][CELL_W-1:0]  pop_event_cell_q;
+  logic [1:0][CELL_W-1:0]  pop_event_next_q;
+  logic [1:0]              pop_event_followed_q;
   logic [2:0]              push_event_valid_q;
   logic [2:0][BANK_W-1:0]  push_event_stack_q;
   logic [2:0][CELL_W-1:0]  push_event_cell_q;
@@ -261,26 +298,26 @@ module bls_freelist
       pop_event_valid_q <= '0;
       push_event_valid_q <= '0;
     end else begin
-      pop_event_valid_q <= {pop_event_valid_q[1:0], pop_k_valid_q};
+      pop_event_valid_q <= {pop_event_valid_q[0], done_valid_q};
       push_event_valid_q <= {push_event_valid_q[1:0], push_valid_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    pop_event_stack_q <= {pop_event_stack_q[1:0], pop_k_stack_q};
-    pop_event_cell_q <= {pop_event_cell_q[1:0], pop_k_cell_q};
-    pop_event_next_q <= {pop_event_next_q[1:0], pop_next};
-    pop_event_followed_q <= {pop_event_followed_q[1:0], pop_k_followed_q};
+    pop_event_stack_q <= {pop_event_stack_q[0], done_stack_q};
+    pop_event_cell_q <= {pop_event_cell_q[0], done_cell_q};
+    pop_event_next_q <= {pop_event_next_q[0], pop_next};
+    pop_event_followed_q <= {pop_event_followed_q[0], done_followed_q};
     push_event_stack_q <= {push_event_stack_q[1:0], push_stack};
     push_event_cell_q <= {push_event_cell_q[1:0], push_cell_q};
     push_event_followed_q <= {push_event_followed_q[1:0], snap_parity_q[push_stack] == pass_num[0]};
   end
 
-  assign pop_ev_valid = pop_event_valid_q[2];
-  assign pop_ev_stack = pop_event_stack_q[2];
-  assign pop_ev_cell = pop_event_cell_q[2];
-  assign pop_ev_next = pop_event_next_q[2];
-  assign pop_ev_followed = pop_event_followed_q[2];
+  assign pop_ev_valid = pop_event_valid_q[1];
+  assign pop_ev_stack = pop_event_stack_q[1];
+  assign pop_ev_cell = pop_event_cell_q[1];
+  assign pop_ev_next = pop_event_next_q[1];
+  assign pop_ev_followed = pop_event_followed_q[1];
   assign push_ev_valid = push_event_valid_q[2];
   assign push_ev_stack = push_event_stack_q[2];
   assign push_ev_cell = push_event_cell_q[2];
@@ -317,8 +354,9 @@ module bls_freelist
 
   assign prefetch_cell = pf_cell_q;
 
-  // Stack snapshots: requested in even cycle s, taken from the registers in
-  // s+1 (every push and pop before s has landed), answered in s+3
+  // Stack snapshots: requested in even cycle s, taken in s+1 with the pop
+  // that completes there (every push and pop before s has landed), answered
+  // in s+3
   logic snap_req_q;
   logic [BANK_W-1:0] snap_stack_q;
   logic snap_taken_q;
@@ -344,12 +382,12 @@ module bls_freelist
     snap_stack_q <= snap_req_stack;
     if (snap_req_q) begin
       snap_rsp_stack <= snap_stack_q;
-      snap_rsp_count <= COUNT_W'(count_q[snap_stack_q]);
-      if (count_q[snap_stack_q] == '0) begin
+      snap_rsp_count <= COUNT_W'(count_now[snap_stack_q]);
+      if (count_now[snap_stack_q] == '0) begin
         snap_rsp_head <= '0;
         snap_rsp_tail <= '0;
       end else begin
-        snap_rsp_head <= {top_q[snap_stack_q], snap_stack_q};
+        snap_rsp_head <= {top_now[snap_stack_q], snap_stack_q};
         snap_rsp_tail <= {bottom_q[snap_stack_q], snap_stack_q};
       end
     end
@@ -362,9 +400,15 @@ module bls_freelist
         assert (free_cell[BANK_W-1:0] == free_bank_q);
       end
       if (push_valid_q) begin
-        assert (count_q[push_stack] < STACK_W'(ROWS));
+        assert (count_now[push_stack] < STACK_W'(ROWS));
       end
-      assert (!(pop_go && even_cycle));
+      if (pop_lr_valid) begin
+        assert (!even_cycle);
+        assert (count_q[issue_stack] != '0);
+        assert (issue_cell_q[CELL_W-1:BANK_W] == top_q[issue_stack]);
+        assert (!(push_valid_q && push_stack == issue_stack));
+        assert (!(done_valid_q && done_stack_q == issue_stack));
+      end
       assert (!(alloc_take && pf_count_q == '0));
     end
   end

@@ -8,7 +8,8 @@
 // grant to the address pins, and the walker learns from wk_rd_grant whether
 // the read was the one it asked for. Writes wait in the buffers as clean data,
 // so a read that hits one is served without the decoder, and the bank output
-// is checked a cycle later; a walker whose checked entry differs replays.
+// is checked a cycle later. A walker whose checked next differs from the raw
+// one is told a cycle after the checked entry, and replays.
 module bls_link_array
   import hollyford_bls_pkg::*;
 (
@@ -96,18 +97,6 @@ module bls_link_array
       return !(int'(last) >= first && int'(last) < second);
     end
     return int'(last) >= second && int'(last) < first;
-  endfunction
-
-  // Write buffer age: entries run from the head, oldest first
-  function automatic logic entry_younger(
-    input int first,
-    input int second,
-    input logic [WBUF_PTR_W-1:0] head
-  );
-    if (first > second) begin
-      return !(int'(head) > second && int'(head) <= first);
-    end
-    return int'(head) > first && int'(head) <= second;
   endfunction
 
   function automatic logic [WBUF_PTR_W-1:0] wbuf_step(
@@ -625,7 +614,11 @@ module bls_link_array
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
     logic [WBUF_DEPTH-1:0] match_old;
+    logic [WBUF_DEPTH-1:0] wrapped;
+    logic [WBUF_DEPTH-1:0] match_wrapped;
+    logic [WBUF_DEPTH-1:0] match_upper;
     logic [WBUF_DEPTH-1:0] youngest;
+    logic wrapped_hit;
 
     // Writes posted in the read's own cycle are still marked fresh and are
     // left out, so a read sees exactly the writes posted before it.
@@ -633,19 +626,30 @@ module bls_link_array
       for (int i = 0; i < WBUF_DEPTH; i++) begin
         match_any[b][i] = wb_valid_q[b][i] & (wb_row_q[b][i] == rd_row_q[b]);
         match_old[i] = match_any[b][i] & ~wb_fresh_q[b][i];
+        wrapped[i] = WBUF_PTR_W'(i) < wb_head_q[b];
       end
+
+      // Youngest match: entries below the head have wrapped and are younger
+      // than those at or above it, and within each part the higher one is
+      // younger. Each entry ORs the matches above it on its own, because a
+      // shared running OR becomes a ripple chain on the dequeue's stage 3.
+      match_wrapped = match_old & wrapped;
+      match_upper = match_old & ~wrapped;
+      wrapped_hit = |match_wrapped;
+      for (int i = 0; i < WBUF_DEPTH; i++) begin
+        logic [WBUF_DEPTH-1:0] above;
+        above = ~((WBUF_DEPTH'(2) << i) - WBUF_DEPTH'(1));
+        if (wrapped[i]) begin
+          youngest[i] = match_old[i] & ~|(match_wrapped & above);
+        end else begin
+          youngest[i] = match_old[i] & ~|(match_upper & above) & ~wrapped_hit;
+        end
+      end
+
       fwd_data[b] = '0;
       fwd_single[b] = 1'b0;
       fwd_double[b] = 1'b0;
       for (int i = 0; i < WBUF_DEPTH; i++) begin
-        logic newer;
-        newer = 1'b0;
-        for (int j = 0; j < WBUF_DEPTH; j++) begin
-          if (j != i && match_old[j] && entry_younger(j, i, wb_head_q[b])) begin
-            newer = 1'b1;
-          end
-        end
-        youngest[i] = match_old[i] & ~newer;
         fwd_data[b] = fwd_data[b] | (youngest[i] ? wb_data_q[b][i] : '0);
         fwd_single[b] = fwd_single[b] | (youngest[i] & wb_inject_q[b][i] & ~wb_double_q[b][i]);
         fwd_double[b] = fwd_double[b] | (youngest[i] & wb_inject_q[b][i] & wb_double_q[b][i]);
@@ -701,7 +705,7 @@ module bls_link_array
 
   // Checked entries to the walkers, one cycle after the raw data
   logic [NUM_BANKS-1:0][ENTRY_W-1:0] chk_data_q;
-  logic [NUM_BANKS-1:0][ENTRY_W-1:0] chk_raw_q;
+  logic [NUM_BANKS-1:0][CELL_W-1:0] chk_raw_next_q;
   logic [NUM_BANKS-1:0] chk_uncorrectable_q;
   logic [WALKERS-1:0][NUM_BANKS-1:0] chk_src_q;
 
@@ -717,31 +721,47 @@ module bls_link_array
     chk_src_q <= wk_src_q;
     for (int b = 0; b < NUM_BANKS; b++) begin
       chk_data_q[b] <= chk_data[b];
-      chk_raw_q[b] <= bank_rdata[b][ENTRY_W-1:0];
+      chk_raw_next_q[b] <= bank_rdata[b][E_NEXT_LSB +: CELL_W];
       chk_uncorrectable_q[b] <= chk_uncorrectable[b];
-    end
-  end
-
-  // The raw word is compared with the checked one here, a cycle after the
-  // bank output, to keep the compare off the check path.
-  logic [NUM_BANKS-1:0] chk_differs;
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      chk_differs[b] = chk_data_q[b] != chk_raw_q[b];
     end
   end
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
       wk_chk_entry[w] = '0;
-      wk_chk_replay[w] = 1'b0;
       wk_chk_uncorrectable[w] = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         wk_chk_entry[w] = wk_chk_entry[w] | (chk_src_q[w][b] ? chk_data_q[b] : '0);
-        wk_chk_replay[w] = wk_chk_replay[w] | (wk_chk_valid[w] & chk_src_q[w][b] & chk_differs[b]);
         wk_chk_uncorrectable[w] = wk_chk_uncorrectable[w] | (wk_chk_valid[w] & chk_src_q[w][b] & chk_uncorrectable_q[b]);
       end
+    end
+  end
+
+  // Replay. Only the next pointer steers the walk, so only it is compared,
+  // and the compare gets a cycle of its own to keep it off the walkers' issue
+  // and grant logic.
+  logic [NUM_BANKS-1:0] replay_differs_q;
+  logic [WALKERS-1:0][NUM_BANKS-1:0] replay_src_q;
+  logic [WALKERS-1:0] replay_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid_q <= '0;
+    end else begin
+      replay_valid_q <= wk_chk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_src_q <= chk_src_q;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      replay_differs_q[b] <= chk_data_q[b][E_NEXT_LSB +: CELL_W] != chk_raw_next_q[b];
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      wk_chk_replay[w] = replay_valid_q[w] & (|(replay_src_q[w] & replay_differs_q));
     end
   end
 

@@ -58,10 +58,12 @@ module bls_walker
   // A walker takes the snapshot of its list and follows the next pointers from
   // the head, one read a cycle while its bank is granted. The next address is
   // taken from the raw bank output in the cycle after the read, and the checked
-  // entry one cycle later confirms the cell (mark, owner, end and count checks)
-  // or replays the read from the checked next. We count the followed removals
-  // from the list; one that passes our position squashes the reads in flight and
-  // we resume at the next of the removed cell.
+  // entry one cycle later confirms the cell (mark, owner, end and count checks).
+  // When the checked next differs from the raw one, the replay comes a cycle
+  // after the checked entry: we drop every read issued since and read again
+  // from the checked next. We count the followed removals from the list; one
+  // that passes our position squashes the reads in flight and we resume at the
+  // next of the removed cell.
 
   // Room for the marks of two reads in flight, one being issued and one waiting
   localparam int MARK_DEPTH = 4;
@@ -103,7 +105,10 @@ module bls_walker
   logic                 raw_out_q;
   logic                 chk_live_q;
   logic [CELL_W-1:0]    chk_cell_q;
+  logic                 chk_at_tail_q;
   logic                 chk_out_q;
+  logic                 replay_armed_q;
+  logic [CELL_W-1:0]    replay_cell_q;
 
   // Mark queue
   logic [MARK_DEPTH-1:0][CELL_W-1:0] mq_cell_q;
@@ -149,32 +154,40 @@ module bls_walker
   assign removal = deq_hit || (pop_hit && above_zero_q);
   assign removal_next = is_stack_q ? pop_ev_next : deq_ev_next;
 
+  // Replay of the read checked in the last cycle. The cell being checked now
+  // was read from that read's raw next, so its check is dropped too.
+  logic                 replay;
+
+  assign replay = walking && replay_armed_q && chk_replay;
+
   // Checked stage: confirm the cell at position pos_q + 1
   logic                 chk_here;
   logic [CELL_W-1:0]    chk_next;
-  logic                 chk_at_tail;
   logic                 chk_at_end;
   logic                 owner_ok;
   logic                 chk_bad;
   logic                 chk_stop;
-  logic                 replay;
+  logic                 issue_stop;
   logic                 flag_xlink;
   logic                 flag_broken;
   logic                 flag_mismatch;
 
-  assign chk_here = walking && chk_live_q && chk_valid;
+  assign chk_here = walking && chk_live_q && chk_valid && !replay;
   assign chk_next = chk_entry[E_NEXT_LSB +: CELL_W];
-  assign chk_at_tail = (chk_cell_q == tail_q);
   assign chk_at_end = (chk_next == chk_cell_q);
   assign owner_ok = is_stack_q ? (chk_entry[E_STATE] == STATE_FREE && chk_entry[E_OWNER_LSB +: QUEUE_W] == '0)
                                : (chk_entry[E_STATE] == STATE_QUEUED && chk_entry[E_OWNER_LSB +: QUEUE_W] == list_q);
   assign chk_bad = chk_here && chk_uncorrectable;
-  assign chk_stop = chk_here && (chk_uncorrectable || chk_at_tail || chk_at_end || last1_q);
-  assign replay = chk_here && chk_replay && !chk_stop;
+  assign chk_stop = chk_here && (chk_uncorrectable || chk_at_tail_q || chk_at_end || last1_q);
+
+  // Reads are stopped without the end-of-list compare, which is too deep for
+  // the grant. A read issued in the cycle in which a walk meets an end of list
+  // is dropped in DRAIN.
+  assign issue_stop = chk_here && (chk_uncorrectable || chk_at_tail_q || last1_q);
 
   assign flag_xlink = chk_here && !chk_uncorrectable && !owner_ok && !overtaken_q && !xlink_seen_q;
-  assign flag_mismatch = chk_here && !chk_uncorrectable && chk_at_tail && !last1_q;
-  assign flag_broken = chk_here && !chk_uncorrectable && !chk_at_tail && (chk_at_end || last1_q);
+  assign flag_mismatch = chk_here && !chk_uncorrectable && chk_at_tail_q && !last1_q;
+  assign flag_broken = chk_here && !chk_uncorrectable && !chk_at_tail_q && (chk_at_end || last1_q);
 
   // Walk end and overtaking
   logic                 complete;
@@ -204,13 +217,13 @@ module bls_walker
   assign raw_is_last = chk_live_q ? last2_q : last1_q;
   assign room = ({1'b0, mq_count_q} + {3'b0, chk_live_q} + {3'b0, raw_live_q}) < 4'(MARK_DEPTH);
 
-  assign want_raw = raw_here && !raw_is_tail && !raw_is_last && !replay && !end_now && !overtake;
-  assign want_chk = replay && !complete;
-  assign want_iss = walking && iss_pend_q && !replay && !end_now && !overtake;
+  assign want_raw = raw_here && !raw_is_tail && !raw_is_last && !replay && !issue_stop && !complete && !overtake;
+  assign want_chk = replay && !complete && !overtake;
+  assign want_iss = walking && iss_pend_q && !replay && !issue_stop && !complete && !overtake;
   assign want = want_raw || want_chk || want_iss;
 
   assign rd_valid = want && room;
-  assign rd_cell = want_raw ? raw_next : (want_chk ? chk_next : iss_cell_q);
+  assign rd_cell = want_raw ? raw_next : (want_chk ? replay_cell_q : iss_cell_q);
   assign granted = rd_valid && rd_grant;
 
   // Mark sources
@@ -334,6 +347,10 @@ module bls_walker
 
     raw_cell_q <= rd_cell;
     chk_cell_q <= raw_cell_q;
+    chk_at_tail_q <= raw_is_tail;
+    if (chk_here) begin
+      replay_cell_q <= chk_next;
+    end
   end
 
   // Walk control
@@ -345,6 +362,7 @@ module bls_walker
       chk_live_q <= 1'b0;
       raw_out_q <= 1'b0;
       chk_out_q <= 1'b0;
+      replay_armed_q <= 1'b0;
       overtaken_q <= 1'b0;
       xlink_seen_q <= 1'b0;
       pf_mask_q <= '0;
@@ -353,6 +371,7 @@ module bls_walker
       chk_out_q <= raw_out_q;
       raw_live_q <= granted;
       chk_live_q <= walking && raw_live_q && !replay && !end_now && !overtake;
+      replay_armed_q <= chk_here && !chk_stop;
 
       if (overtake) begin
         iss_pend_q <= 1'b1;
