@@ -103,7 +103,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/hollyford_bls.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench mutants early model test reset-xcheck ci signoff-check
+.PHONY: bench mutants early model check-log test reset-xcheck ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -117,18 +117,36 @@ early: place
 model:
 	murphi/run_models.sh
 
+# Every run of the last bench replayed through the reference model
+BENCH_LOGS ?= build/signoff/mutants/bench
+check-log:
+	@logs=$$(ls $(BENCH_LOGS)/run.test=*.log 2>/dev/null); \
+	test -n "$$logs" || { echo "check-log: no bench logs in $(BENCH_LOGS)"; exit 1; }; \
+	for log in $$logs; do \
+	  out=$$(python3 model/check_log.py "$$log") || { echo "$$out" | tail -n 3; echo "check-log: FAIL on $$log"; exit 1; }; \
+	  echo "$$out" | tail -n 1; \
+	done
+
 test:
 	python3 -m pytest -q tests
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
-# Continuous integration: every step runs, and the last line counts them
+# Continuous integration. The mutants run beside the flow (6 and 8 threads);
+# every step runs, and the last line counts them.
 ci:
-	@pass=0; fail=0; \
-	for step in mutants ci-flow early test; do \
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=6 > build/ci/mutants.log 2>&1 & mutants_pid=$$!; \
+	pass=0; fail=0; \
+	for step in ci-flow early test; do \
 	  echo "== ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci: $$step FAILED"; fi; \
 	done; \
+	echo "== ci: mutants"; \
+	if wait $$mutants_pid; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci: mutants FAILED"; fi; \
+	grep -E '^(PASS|FAIL|SIGNOFF|  +fail|  +note)' build/ci/mutants.log | cut -c1-300; \
+	echo "== ci: check-log"; \
+	if $(MAKE) --no-print-directory check-log; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci: check-log FAILED"; fi; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0

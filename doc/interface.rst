@@ -243,8 +243,9 @@ free stack.
      - The order is free. A freed cell can be offered again at the earliest
        eight cycles after its free edge.
    * - Free and a free-list pop of one stack
-     - Never in flight together. The free waits (``free_ready`` low) or the
-       pop goes to another stack.
+     - The free is never held off for a pop. A pop is not issued on a stack
+       with a push in flight, and a push that lands as a pop of its stack
+       completes links to the top that the pop leaves.
    * - Reclaim and an enqueue or free of the same cell
      - The command wins. Reclaim abandons the cell when an enqueue or free
        writes its link entry, or links to it, between reclaim's read and

@@ -292,7 +292,16 @@ relative to the request.
        (buffered write data where one is pending) and
        ``deq_lr_uncorrectable`` its status.
    * - ``pop_lr_*``
-     - The same for ``bls_freelist`` pops, which come in odd cycles.
+     - The same for ``bls_freelist`` pops, which come in odd cycles. A pop is
+       planned in even cycle e, issued from registers in e+1, its checked
+       entry registered in e+2, and the stack's top and count updated at the
+       edge ending e+3 (a cut sets the count to 0 there). ``pop_ev`` leaves
+       in e+5. The planner skips a stack that is empty, was pushed in the
+       last cycle, is about to be pushed, or was popped by the previous plan,
+       so with one non-empty stack pops come every fourth cycle. A push may
+       land in the cycle in which a pop of its stack completes, and links to
+       the top that pop leaves. A snapshot taken in that cycle sees the pop
+       applied.
    * - ``wk_rd_*``, ``wk_raw_*``, ``wk_chk_*``
      - A walker raises ``wk_rd_valid`` with a cell in cycle k and sees
        ``wk_rd_grant`` in the same cycle. A walker granted in k-1 is granted
@@ -300,15 +309,19 @@ relative to the request.
        at least a cycle, as does a request that differs from the walker's
        request in k-1. When granted, ``wk_raw_valid`` and
        the raw bank data (uncorrected, unforwarded) follow in k+1, and
-       ``wk_chk_valid`` with the checked entry, ``wk_chk_replay`` and
-       ``wk_chk_uncorrectable`` in k+2. ``wk_chk_replay`` means the raw data
-       differed from the checked entry, and the walker must drop any read it
-       issued from the raw data in k+1 and continue from the checked entry.
+       ``wk_chk_valid`` with the checked entry and ``wk_chk_uncorrectable``
+       in k+2. ``wk_chk_replay`` comes in k+3 and means that the raw next
+       differed from the checked next; no other field causes a replay. The
+       walker then drops the check of k+3 and every read issued since k+1,
+       and reissues from the checked next in k+3, granted in k+4 at the
+       earliest. A walker may issue one read in the cycle in which its walk
+       meets an end of list; that read is dropped and costs one bank
+       access.
    * - ``enq_lw_*``, ``push_lw_*``
      - Posted writes, taken unconditionally into the write buffers. Up to two
        enqueue writes and one push a cycle.
    * - ``wbuf_busy``
-     - High in the cycle after any write buffer holds 10 of its 16 writes.
+     - High in the cycle after any write buffer holds 14 of its 20 writes.
        Command links that post writes are not ready while it is high.
    * - ``rc_rd_*``
      - Reclaim raises ``rc_rd_valid`` and holds it until ``rc_rd_grant``. The

@@ -47,3 +47,21 @@ one is an estimate.
      - 0.10
      - not run
      - 25,920
+   * - `03 <03_four_walkers.rst>`_
+     - 63,370
+     - detailed placement
+     - -303.6
+     - -151,518
+     - -10.3
+     - 0.10
+     - not run
+     - 25,580
+   * - `04 <04_placed_timing.rst>`_
+     - 60,902
+     - detailed placement with setup repair
+     - -8.9
+     - -22.4
+     - -13.4
+     - 0.10
+     - not run
+     - 25,270

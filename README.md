@@ -8,7 +8,7 @@ a pass to find cross-linked, broken and orphaned cells and to check the 64
 admission counters. It is a flat ASAP7 block at 850 MHz with ten SRAM macros,
 placed four times on the chip, once per pipe.
 
-![Placed layout](runs/03_four_walkers.jpg)
+![Placed layout](runs/04_placed_timing.jpg)
 
 The design is described in [doc/spec.rst](doc/spec.rst) and what the neighbors
 see in [doc/interface.rst](doc/interface.rst). The block is **not signed off**:
@@ -19,14 +19,14 @@ sign-off are the next work.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed | 1,176 ps, within 5% at first placement | WNS RUN03_WNS ps, TNS RUN03_TNS ns (ideal clocks) | flow run 03 |
+| Core clock at SS, placed | 1,176 ps, within 5% (58.8 ps) at first placement | WNS -8.9 ps, TNS -22.4 ps, ideal clocks | flow run 04 |
 | Pass bound, pass_cycles x walkers_credited | at most 98,304 | 16,957 x 4 = 67,828 (hot queue), 11,033 x 4 (workload) | bench |
 | Lowest command rate | at least 0.5 a cycle | 0.5000 in every full-rate run | bench |
 | Dequeue latency, uncontended | at most 5 cycles | 4 | bench |
-| Cells | plan about 53,000, ceiling 106,000 | 63,370 synthesized | flow run 03 |
-| Utilization, outline | 53%, 1.5 to 1 | 52.8% at the floorplan, 57% placed; 172.96 x 260.55 um core | flow run 03 |
-| SLVT share | at most 28% | 0% (LVT and RVT only) | flow run 03 |
-| Hold at SS and FF | closed | RUN03_HOLD ps before the clock tree | flow run 03 |
+| Cells | plan about 53,000, ceiling 106,000 | 60,902 synthesized, four walkers | flow run 04 |
+| Utilization, outline | 53%, 1.5 to 1 | 52.8% at the floorplan, 57% placed; 172.26 x 259.47 um core | flow run 04 |
+| SLVT share | at most 28% | 0.6% of placed cells | flow run 04 |
+| Hold at SS and FF | closed | -13.4 ps before the clock tree | flow run 04 |
 | Insertion delay, skew | at most 350 ps, 80 ps | no clock tree yet | |
 | Static IR drop | at most 3% at 1.25 x the heaviest load | not analyzed yet | |
 | Scan | 16 chains within one flop | 516 and 515 flops, one lockup latch (trial database) | doc/dft.rst |
