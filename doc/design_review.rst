@@ -191,9 +191,10 @@ bank arbitration; nothing else was simulated.
        reclaimed and reused; the next enqueue to the broken queue rewrites it
        and cuts the chain of the queue that now holds it.
      - major
-     - Proposed: the walker marks the snapshot tail of a broken queue each
-       pass, so the tail stays owned while the queue is broken. Not built.
-     - No test yet.
+     - The walker marks the snapshot tail of a broken queue each pass, so
+       the tail stays owned while the queue is broken.
+     - The bench has no case of a broken queue held over two passes and
+       then enqueued to.
      - open
    * - F6
      - One node in reset or MBIST held every ring request for it, and so the

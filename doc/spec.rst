@@ -417,7 +417,9 @@ A walker raises at most one flag a cycle, in the order uncorrectable,
 cross_link, broken_list, count_mismatch. After a cross_link the walk goes on so
 that live cells are still marked, with at most one cross_link per walk. An
 uncorrectable word, broken_list, count_mismatch or completion by removals ends
-the walk. A broken or zero-count snapshot is skipped with no flag. The walk
+the walk. A broken or zero-count snapshot is skipped with no flag, but the
+snapshot tail of a broken queue is marked, because the next enqueue to the
+queue still rewrites that cell's link and reclaim must not give it away. The walk
 ends at the snapshot tail when the walker has reached position count, or
 earlier when the removals reach the count. Removals of cells the walker has
 already passed only move the point at which it would be overtaken; they are

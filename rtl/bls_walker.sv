@@ -249,9 +249,16 @@ module bls_walker
   assign pf_pick_any = |pf_mask_q;
   assign pf_push = (state_q == PREFETCH) && pf_pick_any && prefetch_valid[pf_pick] && (mq_count_q < 3'(MARK_DEPTH));
 
-  // Prefetch and uncorrectable marks carry the current pass, so the marker skips its check
-  assign mq_push = chk_here || pf_push;
-  assign mq_push_cell = chk_here ? chk_cell_q : prefetch_cell[pf_pick];
+  // A broken queue is not walked, but its tail is marked, because the next
+  // enqueue to it still rewrites the tail's link and reclaim must not hand
+  // that cell to another list meanwhile.
+  logic                 tail_push;
+
+  assign tail_push = snap_hit && !is_stack_q && qsnap_rsp_broken;
+
+  // Prefetch, tail and uncorrectable marks carry the current pass, so the marker skips its check
+  assign mq_push = chk_here || pf_push || tail_push;
+  assign mq_push_cell = chk_here ? chk_cell_q : (tail_push ? snap_tail : prefetch_cell[pf_pick]);
   assign mq_push_arrival = (chk_here && !chk_uncorrectable) ? chk_entry[E_PASS_LSB +: 2] : pass_num;
   assign mq_pop = mark_valid && mark_ready;
 
