@@ -24,7 +24,7 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/corners.tcl flow/floorplan.tcl)
 PDN_KEY := $(call key,$(FLOORPLAN_KEY),flow/pdn.tcl)
 TAP_KEY := $(call key,$(PDN_KEY),flow/tap.tcl)
 SCAN_KEY := $(call key,$(TAP_KEY),flow/scan.tcl)
-PLACE_KEY := $(call key,$(SCAN_KEY),flow/place.tcl $(CONSTRAINTS))
+PLACE_KEY := $(call key,$(SCAN_KEY),flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS))
 
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(SYNTH_KEY)
 FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan/$(FLOORPLAN_KEY)
@@ -103,7 +103,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/hollyford_bls.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench mutants early model check-log test reset-xcheck ci
+.PHONY: bench mutants early model check-log test reset-xcheck scan-sim ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -130,8 +130,12 @@ check-log:
 test:
 	python3 -m pytest -q tests
 
-reset-xcheck:
-	scripts/reset_xcheck.sh
+# Four-state reset check and scan shift simulation, on the placed netlist
+reset-xcheck: place
+	scripts/reset_xcheck.sh --netlist $(PLACE_DIR)/6_place.v --out build/dft/reset
+
+scan-sim: place
+	python3 scripts/scan_shift_sim.py $(PLACE_DIR)/6_place.v $(PLACE_DIR)/chains.csv --out build/dft/scan
 
 # Continuous integration. The mutants run beside the flow (6 and 8 threads);
 # every step runs, and the last line counts them.

@@ -164,9 +164,10 @@ bank arbitration; nothing else was simulated.
      - critical
      - A queued write-back is cancelled when any write to its entry is posted
        after the read (the RTL's rule, now stated).
-     - A directed case of a corrected read followed by a free of that cell is
-       still missing from the bench.
-     - open
+     - Bench run inject: eight rounds of a corrected word dequeued during an
+       enqueue burst on its bank and freed at once; the next cell is never
+       offered.
+     - passes
    * - F3
      - Busy at 10 of 16 entries lay below the drain-priority level of 12, so a
        long walk on one bank kept the command links stalled for about 2,400
@@ -202,8 +203,10 @@ bank arbitration; nothing else was simulated.
      - major
      - The registers answer during initialization and MBIST; only an asserted
        core reset holds the ring.
-     - No bench case reads a register during MBIST yet.
-     - open
+     - Bench runs ring_mbist and mbist_fault read and write registers while
+       MBIST runs and while it holds the core, and read STATUS during
+       initialization.
+     - passes
    * - F7
      - A ring reset of one node alone can take a data flit held in its
        neighbor for a header and write a register.

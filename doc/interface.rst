@@ -473,7 +473,8 @@ boundary scan lies outside it.
 Macros are numbered 0 to 3 for link banks 0 to 3, 4 to 7 for descriptors 0 to 3
 and 8 and 9 for bitmaps 0 and 1. A run takes 20,484 core cycles from the start
 pulse to done. From its start until the next core reset the functional units
-are held in reset, so no command link is ready and ring requests wait. The
+are held in reset, so no command link is ready, while the registers still
+answer over the ring. The
 core must be reset after MBIST, because the macros no longer hold the ledger.
 A start during a run is ignored unless its mask is zero, which stops the engine
 with done left at 0. When several macros fail, the lowest-numbered one is

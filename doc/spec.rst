@@ -485,7 +485,11 @@ with held data. Each reset is asserted asynchronously and released through a
 ``bls_reset_sync`` in its own domain. Flops take a synchronous reset from that
 synchronizer, because ASAP7 has no scan flop with an asynchronous reset. The
 synchronizer output falls asynchronously, and every handshake output is also
-gated by it.
+gated by it. The core synchronizer ends in one output flop per unit, each
+cleared asynchronously, so every unit leaves reset at the same edge, the third
+after the release, and no reset net spans the block. While ``bist_sel`` is
+high the functional units are held in reset. In scan test mode each output
+passes the reset pin straight through.
 
 .. list-table::
    :header-rows: 1

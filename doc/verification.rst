@@ -20,7 +20,7 @@ runs at 10 ns and ``tap_tck`` at 40 ns, with unrelated phases. All three
 resets are held low from time zero and released at random phases, and nothing
 the design drives is judged before its reset has acted. Every run ends with
 ``BENCH PASS`` or stops at the first ``BENCH FAIL``; a watchdog ends a run that
-is still going after 200 us of simulated time.
+is still going after 400 us of simulated time.
 
 Neighbors
 ~~~~~~~~~
@@ -51,15 +51,30 @@ egress, lost to a broken queue, or abandoned by the bench). It checks:
   is ready within 2,048 cycles of the core reset release and that one is
   ready within 2,600;
 * that no handshake output is high at or after a reset edge while that reset
-  is asserted, including 1 ps after the reset falls;
+  is asserted, including 1 ps after the reset falls, and that no command link
+  is ready while MBIST holds the core;
 * the ring output flit by flit: forwarded flits with the hop decremented and
   every other bit unchanged, and for each request one response with the
   return field as hop and the address echoed, in arrival order;
-* registers, flags and counters read over the ring at the end of each case.
+* registers, flags and counters read over the ring at the end of each case,
+  with the exact set of flags and the FLAG_LOG flag number wherever a case
+  raises one;
+* in the runs that report ``pass_cycles``, that PASS_BUSY_MAX equals the
+  largest PASS_BUSY_LAST, which is read every 1,500 cycles from the release
+  on, far more often than periods end.
 
 Injected errors follow the INJECT register. A single error changes nothing
-that is seen. A double error in an old tail's next makes the dequeue that reads
-it answer ERROR, and the queue answers ERROR until the next core reset.
+that is seen but the corrected flag and count. A double error in an old tail's
+next makes the dequeue that reads it answer ERROR, and the queue answers ERROR
+until the next core reset. A double error in a pushed cell's next is found
+uncorrectable when the cell is popped.
+
+A link bank's write buffer holds 20 writes and takes them in order, so the
+bench counts the link writes it causes in each bank (the new cell of every
+enqueue, the old tail of an enqueue to a queue that holds cells, and every
+free). The error sweeps of the inject run use this count to place one injected
+write at each buffer position, padding with enqueues of one cell to an empty
+queue, each of which posts exactly one write.
 
 Reference model and transaction log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,13 +110,13 @@ Runs
 ----
 
 Each run is one ``+test=`` entry of the bench, built by Verilator with
-``--binary --timing``. Times are wall-clock seconds on one thread for the RTL
-as it stood when the runs were measured, where most runs stop at their first
-failure; the cycle count is the run's length when it passes.
+``--binary --timing``. Cycles and wall-clock seconds on one thread are from
+the signoff bench check on the current RTL, where the twelve runs took 22.2 s
+together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 10 10 8
+   :widths: 12 50 10 10 8
 
    * - Run
      - What it checks
@@ -111,12 +126,13 @@ failure; the cycle count is the run's length when it passes.
    * - workload
      - All four links at full rate for 3 P + 1,000 cycles over random
        queues, cells held by the neighbors for up to 4,000 cycles. Full rate
-       on every link, no flag, at least three passes, admission counters.
-       Prints ``pass_cycles``, ``walkers_credited``, ``min_command_rate``.
-       This run gives the activity for power.
+       on every link, no flag, at least three passes, admission counters,
+       PASS_BUSY_MAX against every PASS_BUSY_LAST. Prints ``pass_cycles``,
+       ``walkers_credited``, ``min_command_rate``. This run gives the
+       activity for power.
      - R3, R5
-     - 46,000
-     - 1.6
+     - 89,178
+     - 2.3
    * - latency
      - A dequeue and an allocation waiting through initialization are taken
        at the first ready edge. Uncontended latency (``deq_latency_cycles``).
@@ -127,92 +143,111 @@ failure; the cycle count is the run's length when it passes.
        64 ports dequeued and refilled for two passes, with no flag and every
        ADMIT counter equal to the scoreboard's.
      - R5, R9
-     - 29,000
-     - 0.9
+     - 59,628
+     - 1.4
    * - hot_class
      - Full rate with every queue 8 x port (one descriptor macro and half)
        for 2 P + 2,000 cycles. ``pass_cycles`` within P, no flag.
      - R1
-     - 34,000
-     - 1.2
+     - 58,523
+     - 1.5
    * - hot_queue
-     - One queue grown to 7,700 cells, then full rate on it for 2 P + 1,000
+     - Queue 54 grown to 7,700 cells, then full rate on it for 2 P + 1,000
        cycles. The growth pops every free stack with no pushes, so the stack
-       walks are overtaken. ``pass_cycles`` within P, no flag.
+       walks are overtaken. ``pass_cycles`` within P, no flag, every ADMIT
+       counter and ACCT_LOG, while port 6's counter and rebuilt total run
+       through every bit up to 7,700.
      - R1, R3
-     - 45,000
-     - 1.6
+     - 75,402
+     - 1.9
    * - overtake
      - 96 short queues emptied in back-to-back bursts and refilled, with
        allocation bursts without frees, for two passes. No flag.
      - R3
-     - 30,000
-     - 1.1
+     - 54,892
+     - 1.3
    * - reclaim
      - Light load. Cells held for 9,000 and for 12,000 cycles after they were
-       allocated or dequeued, started every 700 cycles, and two cells never
-       returned. RECLAIM_COUNT equals exactly the two, only orphan is flagged,
-       and FLAG_LOG names one of them; no live cell is ever offered.
+       allocated or dequeued, started every 700 cycles, and 300 cells never
+       returned (299 allocated, one dequeued). RECLAIM_COUNT equals exactly
+       the 300, only orphan is flagged, and FLAG_LOG names one of them; no
+       live cell is ever offered.
      - R2
-     - 66,000
-     - 2.1
+     - 127,741
+     - 2.9
    * - inject
      - Single errors on four old tails, each followed by back-to-back
-       dequeues through it, and on one freed cell, followed by allocation of
-       every free cell back to back, which must offer each free cell once.
-       Double errors on an old tail (ERROR from then on, also for a later
-       enqueue) and on a freed cell (no live cell offered). Checked against
-       the model.
-     - R4
-     - 31,000
-     - 0.7
+       dequeues. A sweep of 80 single errors on old tails, one at each of the
+       20 write-buffer positions of every bank, the next bit stepping through
+       0 to 12, left on their queues until a later pass has walked them:
+       every walker that reads one replays from the corrected next, the walks
+       complete, FLAGS is corrected alone, and every cell then dequeues OK.
+       Eight corrected words dequeued during a burst of ten enqueues to the
+       same bank and freed at once, so that the scrub write-back is still
+       waiting when the free is posted; the next cell stays queued and is
+       never offered. Then every free cell allocated back to back, each
+       offered once. A sweep of 20 double errors on frees of one bank 0 cell,
+       one at each buffer position, each found uncorrectable when popped,
+       with reclaim off. Double errors on an old tail (ERROR from then on,
+       also for a later enqueue) and on a freed cell (no live cell offered).
+     - R4, F2
+     - 121,729
+     - 2.7
    * - resets
      - Full-rate traffic, ring flits and TAP scans, with each reset alone at
        a random phase, twice: ``core_rst_n`` (a STATUS read waits and is
-       answered after initialization, flags and registers clear, the first
+       answered after the release, flags and registers clear, the first
        access after initialization), ``ring_rst_n`` (registers kept, a read in
        the first ring cycle after the release) and ``tap_trst_n`` in the middle
        of a scan (IDCODE at the first scan after the release).
      - R6
-     - 25,000
-     - 0.8
+     - 30,130
+     - 0.7
    * - bank_hot
      - Full rate on port 0's queues only. Prints accesses per bank, the
        largest bank share of circulating cells (at most 40%),
        ``min_command_rate`` and ``pass_cycles``.
      - R7
-     - 34,000
-     - 1.2
+     - 58,523
+     - 1.5
    * - neighbors
-     - A cell enqueued on two queues raises cross_link and FLAG_LOG names the
-       cell. A cell freed twice, with allocation held off, raises
-       broken_list on its bank's free stack and no cross_link. FLAG_LOG clears
-       with FLAGS. A cell never returned is the reclaim run's case.
+     - Cells read on queue 0 at the start of a pass, while the walkers of the
+       full free stacks are marking, then moved to queue 1 and walked again in
+       that pass: no flag, because their entries were written in the pass. A
+       cell enqueued on two queues gives cross_link alone, and FLAG_LOG names
+       the cell. A cell freed twice, with allocation held off, gives
+       broken_list alone on its bank's free stack. A queue whose count wraps
+       below its length (two linked cells, then 16,383 enqueues of the tail to
+       itself) gives broken_list alone on that queue. FLAG_LOG clears with
+       FLAGS.
      - flags
-     - 50,000
-     - 0.5
+     - 148,779
+     - 3.4
    * - ring_mbist
      - Register reset values, read-only registers ignoring writes, RW
        registers, 754 flits for other nodes forwarded among register accesses
        under random gaps and back-pressure, ``ring_irq`` from a corrected word,
        FLAG_LOG. TAP: IR capture, IDCODE, BYPASS, an unused code. MBIST on
-       clean models (done, no fail), then a core reset and traffic.
+       clean models (done, no fail), with ID, IRQ_MASK and CONFIG read and
+       written while MBIST runs and while it holds the core, and no command
+       link ready. Then a core reset, STATUS and ID read in the first cycles
+       of initialization (answered with init_done 0), and traffic.
      - test
-     - 60,000
-     - 1.2
+     - 61,491
+     - 1.3
    * - mbist_fault
      - Stuck-at faults seeded in link bank 2 (address 1234) and bitmap 1
        (address 5) through the models' ``+bist_fault``. MBIST reports bank 2 at
        1234, then bitmap 1 at 5 with bank 2 masked out, then no fail with both
-       masked out.
+       masked out. Registers are checked during each MBIST as in ring_mbist.
      - test
-     - 70,000
-     - 0.9
+     - 73,035
+     - 1.4
 
 Figures
 -------
 
-Measured on the RTL with eight walkers, in the runs above.
+Measured on the RTL with four walkers, in the runs above.
 
 .. list-table::
    :header-rows: 1
@@ -228,46 +263,102 @@ Measured on the RTL with eight walkers, in the runs above.
      - at most 5
    * - ``pass_cycles``
      - workload
-     - 8,801
-     - ``pass_cycles`` x ``walkers_credited`` at most 98,304
+     - 10,634
+     - within P (24,576)
    * - ``walkers_credited``
      - workload
-     - 8
+     - 4
      -
    * - ``min_command_rate``
      - workload
-     - 0.366
+     - 0.5
      - at least 0.5
    * - ``pass_cycles``
      - hot_class, hot_queue, bank_hot
-     - 8,849, 11,033 to 14,159, 8,820
+     - 11,194, 16,607, 11,364
      - within P
    * - ``min_command_rate``
      - hot_class, hot_queue, bank_hot
-     - 0.349, 0.367, 0.346
+     - 0.5, 0.5, 0.5
      - at least 0.5
 
-Open failures
--------------
+Mutants
+-------
 
-The runs stand as written and every one fails on the RTL measured here. The
-causes found so far are in the design:
+The mutants check of the signoff command draws 30 mutants over all modules
+and 20 in control logic. The table gives the two earlier draws with the
+bench as it stood before these runs, and the draw on the current RTL with the
+runs above.
 
-* A walk of free stack 2 raises count_mismatch (FLAG_LOG list 0x1FE, cell
-  8190) in the first pass after reset even with no command traffic at all.
-  Every run that reads FLAGS stops on it.
-* ``free_ready`` is low in about 27% of the free slots and ``enq_ready`` in
-  about 9% at full rate, with no bank above 27% of the circulating cells, so
-  no full-rate run reaches one transfer every two cycles.
-* ``pass_cycles`` of the hot queue run was 14,159 in one measurement, over P.
-* An assertion in the free-list unit stops the simulation during MBIST with
-  the command links idle.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Draw and bench
+     - All modules (bar 26)
+     - Control logic (bar 14)
+   * - First draw, bench before these runs
+     - 20 of 30
+     - 14 of 20
+   * - Second draw (changed RTL), bench before these runs
+     - 18 of 30
+     - 14 of 20
+   * - Current RTL, the runs above
+     - 26 of 30
+     - 16 of 20
+
+The new cases answer these survivors of the earlier draws: a broken_list
+reported under another flag (count wrap in neighbors), fixed priority in the
+mark arbiter (queue 0 to queue 1 move in neighbors), RECLAIM_COUNT above
+eight bits (reclaim), a decoder term that turns single errors in next bits
+2, 6, 8, 10 and 12 of bank 3 into uncorrectable ones, the double-error flag
+of a buffered write inverted or left stale, a scrub write-back granted only
+beside a dequeue read (all in the inject sweeps), an accounting read fault on
+port 6 (hot_queue), and a stuck bit of PASS_BUSY_MAX (the PASS_BUSY_LAST
+watch).
+
+These survivors change nothing that the interface lets a bench tell apart:
+
+* ``bls_reset_sync`` copy 7 (accounting) never reset: that copy falls at the
+  first core edge after ``core_rst_n`` instead of at once and rises at the same
+  edge as the others, so the accounting unit, which drives no port, is still
+  reset for at least two edges.
+* ``marker_init_done`` stuck at 1: the bitmaps clear in 128 cycles and the link
+  banks in 2,048, from resets released at the same edge, so init_done never
+  waits for the marker.
+* A stored injection bit position inverted or stuck (``wb_bit_q``): the
+  injected error moves to another bit of the same word and stays single or
+  double, every reader corrects or rejects it as before, and only the walker's
+  raw chase, which is checked and replayed, sees the bit.
+* ``~deq_s2_hit_deq`` inverted in the dequeue word's total parity check: no
+  input gives a descriptor parity error, and a forwarded read returns the old
+  word, whose parity is good, so the term is 0 in both forms.
+* ``state_q == ACCESS`` inverted for the ring read data (earlier draws): the
+  read data is taken a core cycle later, still inside the request's
+  handshake, and no register has a read side effect.
+
+These survivors of the current draw can change what is seen, but no run
+reaches them yet:
+
+* ``above_next`` bit 6 stuck at 1 in walker 2, which walks free stack 3: it
+  needs a push to that stack after its snapshot, then pops that overtake the
+  walker and cells enqueued before it reaches them. Early frees during the
+  hot_queue growth were tried and did not get there.
+* ``mq_arrival_q`` of mark-queue entry 3 in walker 3 written every cycle: it
+  needs a cell marked twice in one pass with its mark held in that entry while
+  another push carries a different arrival pass.
+* ``assign_now`` stuck at 1 for ``stack_walker_q``: with every walker busy,
+  walker 0's stack bit is cleared and stack 0 can start before stack 1's walk
+  ends, which shows only as a cell held by the ingress and missed in two
+  passes.
 
 What is not checked
 -------------------
 
 The bench does not check SCAN and ``test_mode``, the scan chains (the scan
-shift simulation covers them), a descriptor parity error, or an MBIST stopped
-by ``tap_trst_n``. The cell that FLAG_LOG gives for broken_list and
-count_mismatch is not checked, because the interface does not say which cell
-it is.
+shift simulation covers them), or an MBIST stopped by ``tap_trst_n``. No input
+sequence gives a descriptor parity error, because initialization writes every
+descriptor word with good parity and every later write carries its group's
+parity, so the ERROR answer for a parity error is not reached. The cell that
+FLAG_LOG gives for broken_list and count_mismatch is not checked, because the
+interface does not say which cell it is.

@@ -14,8 +14,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
+
+# The func constraints hold scan_en, test_mode and bist_sel, and repair leaves
+# a constant net alone, so their nets (10,000 SE pins, the reset bypasses and
+# the macro multiplexers) get their buffers with the cases lifted.
+set test_controls [list [get_ports scan_en] [get_pins u_tap.test_mode_q_reg/QN] [get_pins u_mbist.bist_sel_q_reg/QN]]
+foreach control $test_controls {
+  unset_case_analysis $control
+}
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_pins u_tap.test_mode_q_reg/QN]
+set_case_analysis 1 [get_pins u_mbist.bist_sel_q_reg/QN]
 detailed_placement
 global_connect
 
@@ -68,3 +80,4 @@ report_cell_usage -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $stage_dir/6_place.odb
+write_verilog $stage_dir/6_place.v

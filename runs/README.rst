@@ -65,3 +65,21 @@ one is an estimate.
      - 0.10
      - not run
      - 25,270
+   * - `05 <05_scan_stitched.rst>`_
+     - 61,174
+     - detailed placement, chains stitched
+     - -6.6
+     - -12.6
+     - -3.1
+     - 0.10
+     - not run
+     - 25,495
+   * - `06 <05_scan_stitched.rst>`_
+     - 61,174
+     - detailed placement, test controls buffered
+     - -0.2
+     - -0.2
+     - -3.1
+     - 0.10
+     - not run
+     - 25,513

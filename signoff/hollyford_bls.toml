@@ -44,6 +44,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from ring_clk flops to core_clk flops"
+
 # Resets: asserted asynchronously, released by a two-flop synchronizer in
 # their own domain. Scan test bypasses the core and ring synchronizers.
 [[crossing]]

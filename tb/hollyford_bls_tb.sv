@@ -167,6 +167,7 @@ module hollyford_bls_tb;
   int admit [PORTS];
   bit admit_known = 1'b1;
   int circ_bank [BANKS];
+  int bank_writes [BANKS];
 
   typedef struct {
     int unsigned taken_edge;
@@ -244,6 +245,7 @@ module hollyford_bls_tb;
   bit parity_known = 1'b0;
   int unsigned parity_edge = 0;
   int core_resets = 0;
+  bit mbist_hold = 1'b0;
 
   // Counters
   int unsigned last_enq_edge = 0;
@@ -293,8 +295,10 @@ module hollyford_bls_tb;
     end
     for (int p = 0; p < PORTS; p++)
       admit[p] = 0;
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < BANKS; b++) begin
       circ_bank[b] = 0;
+      bank_writes[b] = 0;
+    end
     admit_known = 1'b1;
     ingress_pool.delete();
     egress_pool.delete();
@@ -373,6 +377,7 @@ module hollyford_bls_tb;
     last_enq_edge = now;
     enq_done++;
     bank_access[bank_of(cell_id)]++;
+    bank_writes[bank_of(cell_id)]++;
     cell_fault[cell_id] = 0;
     if (queue_broken[queue]) begin
       lose_cell(cell_id);
@@ -382,6 +387,7 @@ module hollyford_bls_tb;
     if (queue_cells[queue].size() != 0) begin
       tail = int'(queue_cells[queue][$] & 13'h1FFF);
       bank_access[bank_of(tail)]++;
+      bank_writes[bank_of(tail)]++;
       cell_fault[tail] = 0;
       if (inject_armed && !inject_target) begin
         cell_fault[tail] = inject_double ? 2 : 1;
@@ -402,6 +408,7 @@ module hollyford_bls_tb;
     last_free_edge = now;
     free_done++;
     bank_access[bank_of(cell_id)]++;
+    bank_writes[bank_of(cell_id)]++;
     circ_bank[bank_of(cell_id)]--;
     cell_state[cell_id] = CS_FREE;
     cell_free_edge[cell_id] = int'(now);
@@ -559,6 +566,7 @@ module hollyford_bls_tb;
     if (!core_rst_n) begin
       if (enq_ready || deq_ready || free_ready || alloc_valid || deq_rsp_valid)
         fail("a core handshake output is high while core_rst_n is asserted");
+      mbist_hold = 1'b0;
       if (!in_reset) begin
         in_reset = 1'b1;
         init_seen = 1'b0;
@@ -619,6 +627,9 @@ module hollyford_bls_tb;
         seen_alloc_fire = 1'b1;
         first_alloc_fire = now;
       end
+
+      if (mbist_hold && (enq_ready || deq_ready || free_ready || alloc_valid || deq_rsp_valid))
+        fail("a command link is ready while MBIST holds the core");
 
       if (alloc_valid)
         check_offer(now, int'(alloc_cell));
@@ -1159,9 +1170,51 @@ module hollyford_bls_tb;
         fail($sformatf("link %0d took %0d transfers in %0d cycles, below one every two cycles", k, window_count[k], length));
   endtask
 
+  // PASS_BUSY_LAST is sampled every 1,500 cycles from the first pass on, far
+  // more often than periods end, so every value it takes is seen
+  bit busy_watch_on = 1'b0;
+  int busy_seen_max = 0;
+  int busy_seen_count = 0;
+
+  task automatic busy_watch();
+    logic [31:0] data;
+    busy_seen_max = 0;
+    busy_seen_count = 0;
+    while (busy_watch_on) begin
+      ring_read(REG_PASS_BUSY_LAST, data);
+      if (int'(data[15:0]) > busy_seen_max)
+        busy_seen_max = int'(data[15:0]);
+      busy_seen_count++;
+      wait_edges(1500);
+    end
+  endtask
+
+  task automatic start_busy_watch();
+    busy_watch_on = 1'b1;
+    fork
+      busy_watch();
+    join_none
+  endtask
+
   task automatic report_pass_figures();
     logic [31:0] busy;
-    ring_read(REG_PASS_BUSY_MAX, busy);
+    logic [31:0] last_before;
+    logic [31:0] last_after;
+    if (busy_watch_on) begin
+      busy_watch_on = 1'b0;
+      do begin
+        ring_read(REG_PASS_BUSY_LAST, last_before);
+        ring_read(REG_PASS_BUSY_MAX, busy);
+        ring_read(REG_PASS_BUSY_LAST, last_after);
+      end while (last_before != last_after);
+      if (int'(last_after[15:0]) > busy_seen_max)
+        busy_seen_max = int'(last_after[15:0]);
+      $display("PASS_BUSY_LAST read %0d times, largest %0d; PASS_BUSY_MAX %0d", busy_seen_count, busy_seen_max, busy[15:0]);
+      if (int'(busy[15:0]) != busy_seen_max)
+        fail($sformatf("PASS_BUSY_MAX %0d differs from the largest PASS_BUSY_LAST seen, %0d", busy[15:0], busy_seen_max));
+    end else begin
+      ring_read(REG_PASS_BUSY_MAX, busy);
+    end
     $display("FIGURE pass_cycles %0d", busy[15:0]);
     $display("FIGURE walkers_credited %0d", walkers < 8 ? walkers : 8);
     if (int'(busy[15:0]) > pass_period)
@@ -1266,9 +1319,16 @@ module hollyford_bls_tb;
       if (polls > 100)
         fail("MBIST did not finish");
       wait_edges(2000);
+      // The registers answer while MBIST holds the functional units
+      mbist_hold = 1'b1;
+      expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during MBIST");
+      ring_write(REG_IRQ_MASK, 32'(polls + 1));
+      expect_reg(REG_IRQ_MASK, 32'hFF, 32'(polls + 1), "IRQ_MASK during MBIST");
       tap_dr(32'd0, 17, data);
       polls++;
     end
+    expect_reg(REG_CONFIG, 32'hFFFF_FF0F, (32'(pass_period) << 8) | 32'(walkers), "CONFIG after MBIST, core held");
+    ring_write(REG_IRQ_MASK, 32'h0);
     status = data[16:0];
     $display("MBIST mask %03h at %0t: done %0d, fail %0d, macro %0d, address %0d", mask, $time, status[0], status[1], status[5:2], status[16:6]);
   endtask
@@ -1281,6 +1341,7 @@ module hollyford_bls_tb;
     int passes;
     int length;
     bring_up();
+    start_busy_watch();
     ingress_hold = 150;
     egress_hold = 150;
     ingress_cap = 2000;
@@ -1424,6 +1485,7 @@ module hollyford_bls_tb;
   task automatic run_hot_class();
     real min_rate;
     bring_up();
+    start_busy_watch();
     ingress_hold = 150;
     egress_hold = 150;
     ingress_cap = 2000;
@@ -1444,15 +1506,17 @@ module hollyford_bls_tb;
     expect_flags(8'h00, "after the hot class");
   endtask
 
-  // One hot queue holding nearly every cell, which is the longest walk
+  // One hot queue holding nearly every cell, which is the longest walk. Its
+  // port's counters run through every bit up to 7,700.
   task automatic run_hot_queue();
     real min_rate;
     bring_up();
+    start_busy_watch();
     ingress_hold = 20;
     egress_hold = 100;
     ingress_cap = 200;
     queue_mode = QM_HOT;
-    hot_queue = 300;
+    hot_queue = 54;
     traffic_alloc = 1'b1;
     traffic_enq = 1'b1;
     while (queue_cells[hot_queue].size() < 7700)
@@ -1468,6 +1532,8 @@ module hollyford_bls_tb;
     check_full_rate(2 * pass_period + 1000);
     stop_traffic();
     expect_flags(8'h00, "after the hot queue");
+    check_admit_all();
+    expect_reg(REG_ACCT_LOG, 32'h8000_0000, 32'h0, "ACCT_LOG.valid after the hot queue");
   endtask
 
   // Walks overtaken on queues and on free stacks
@@ -1538,13 +1604,16 @@ module hollyford_bls_tb;
     start_traffic(QM_ALL);
     wait_edges(1500);
 
-    // Two cells never returned: one allocated, one dequeued
-    grab_cells(1);
-    cell_id = take_test_cell();
-    cell_state[cell_id] = CS_ABANDONED;
-    abandoned.push_back(cell_id);
-    if (txn_log)
-      $display("TXN %0d ABANDON %0d", edge_no, cell_id);
+    // Cells never returned: 299 allocated and one dequeued, so that
+    // RECLAIM_COUNT runs past eight bits
+    grab_cells(299);
+    while (test_cells.size() != 0) begin
+      cell_id = take_test_cell();
+      cell_state[cell_id] = CS_ABANDONED;
+      abandoned.push_back(cell_id);
+      if (txn_log)
+        $display("TXN %0d ABANDON %0d", edge_no, cell_id);
+    end
     while (test_egress.size() == 0) begin
       queue = pick_deq_queue();
       deq_now(queue < 0 ? 0 : queue);
@@ -1603,8 +1672,84 @@ module hollyford_bls_tb;
       fail($sformatf("RECLAIM_COUNT %0d, expected exactly the %0d cells never returned", data[15:0], abandoned.size()));
     expect_flags(8'h10, "after reclaim");
     ring_read(REG_FLAG_LOG, data);
-    if (!data[31] || data[24:22] != F_ORPHAN || (int'(data[12:0]) != abandoned[0] && int'(data[12:0]) != abandoned[1]))
+    if (!data[31] || data[24:22] != F_ORPHAN || !(int'(data[12:0]) inside {abandoned}))
       fail($sformatf("FLAG_LOG %08h does not name an abandoned cell as orphan", data));
+  endtask
+
+  // Error sweeps over the write buffers. A bank's buffer holds 20 writes and
+  // takes them in order, so the bench steers each injected write to the next
+  // buffer position by counting the writes it posts to that bank.
+  localparam int WBUF_WRITES = 20;
+
+  function automatic int take_bank_cell(input int bank);
+    int cell_id;
+    foreach (test_cells[i]) begin
+      if (bank_of(int'(test_cells[i])) == bank) begin
+        cell_id = int'(test_cells[i]);
+        test_cells.delete(i);
+        return cell_id;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Grabs cells until the ingress holds the count asked for of each bank,
+  // and frees the rest
+  task automatic grab_banks(input int need [BANKS]);
+    int have [BANKS];
+    int keep [$];
+    bit short;
+    short = 1'b1;
+    while (short) begin
+      for (int b = 0; b < BANKS; b++)
+        have[b] = 0;
+      foreach (test_cells[i])
+        have[bank_of(int'(test_cells[i]))]++;
+      short = 1'b0;
+      for (int b = 0; b < BANKS; b++)
+        short |= have[b] < need[b];
+      if (short)
+        grab_cells(8);
+    end
+    for (int b = 0; b < BANKS; b++)
+      have[b] = 0;
+    while (test_cells.size() != 0) begin
+      int cell_id;
+      cell_id = take_test_cell();
+      if (have[bank_of(cell_id)] < need[bank_of(cell_id)]) begin
+        have[bank_of(cell_id)]++;
+        keep.push_back(cell_id);
+      end else begin
+        free_now(cell_id);
+      end
+    end
+    foreach (keep[i])
+      test_cells.push_back(keep[i]);
+  endtask
+
+  // One write to the bank of the pad cell: an enqueue to an empty queue
+  // posts only the new cell's link
+  task automatic pad_write(inout int pad_cell);
+    int queue;
+    queue = QUEUES - 1;
+    while (queue_cells[queue].size() != 0 || queue_broken[queue])
+      queue--;
+    enq_now(queue, pad_cell, 1'b0);
+    deq_now(queue);
+    wait_responses();
+    pad_cell = int'(test_egress.pop_back());
+  endtask
+
+  task automatic pad_until(inout int pad_cell, input int offset, input int position);
+    while ((bank_writes[bank_of(pad_cell)] + offset) % WBUF_WRITES != position)
+      pad_write(pad_cell);
+  endtask
+
+  task automatic release_test_cells();
+    while (test_cells.size() != 0)
+      free_now(take_test_cell());
+    while (test_egress.size() != 0)
+      free_now(int'(test_egress.pop_front()));
   endtask
 
   // Single and double errors in next fields, under back-to-back dequeues and pops
@@ -1628,6 +1773,87 @@ module hollyford_bls_tb;
         deq_directed.push_back(queue);
       wait_responses();
       wait_inject_written();
+    end
+
+    // Single errors on old tails of every bank, one at each write-buffer
+    // position and next bit, left on their queues until a walker has read
+    // them and replayed from the corrected next
+    begin
+      int pad;
+      int need [BANKS];
+      int sweep_queue [$];
+      int tail_cell;
+      release_test_cells();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 0; k < BANKS; k++)
+          need[k] = k == b ? WBUF_WRITES + 1 : (k == (b + 1) % BANKS ? WBUF_WRITES : 0);
+        grab_banks(need);
+        pad = take_bank_cell(b);
+        for (int r = 0; r < WBUF_WRITES; r++) begin
+          queue = 160 + WBUF_WRITES * b + r;
+          sweep_queue.push_back(queue);
+          pad_until(pad, 1, (3 * r) % WBUF_WRITES);
+          tail_cell = take_bank_cell(b);
+          enq_now(queue, tail_cell, 1'b0);
+          wait_edges(12);
+          arm_inject(1'b0, 1'b0, r % 13);
+          enq_now(queue, take_bank_cell((b + 1) % BANKS), 1'b1);
+          wait_inject_written();
+          if (inject_cell != tail_cell)
+            fail("the bench did not place the injected error on the old tail");
+        end
+        free_now(pad);
+      end
+      release_test_cells();
+      wait_passes(2);
+      expect_flags(8'h20, "after walks over corrected words");
+      ring_read(REG_CORRECTED, data);
+      if (data[15:0] < 16'(BANKS * WBUF_WRITES))
+        fail($sformatf("CORRECTED_COUNT %0d after %0d single errors", data[15:0], BANKS * WBUF_WRITES));
+      @(negedge core_clk);
+      foreach (sweep_queue[i]) begin
+        deq_directed.push_back(sweep_queue[i]);
+        deq_directed.push_back(sweep_queue[i]);
+      end
+      wait_responses();
+      release_test_cells();
+    end
+
+    // A corrected word freed while its scrub write-back waits behind a burst
+    // of writes to the same bank. The write-back must be dropped, or the
+    // free stack would lead back into the queue that still holds the next.
+    begin
+      int tail_cell;
+      int next_cell;
+      int need [BANKS];
+      for (int b = 0; b < BANKS; b++)
+        need[b] = 24;
+      grab_banks(need);
+      for (int round = 0; round < 2 * BANKS; round++) begin
+        int bank;
+        bank = round % BANKS;
+        queue = 240 + round;
+        tail_cell = take_bank_cell(bank);
+        next_cell = take_bank_cell(bank);
+        enq_now(queue, tail_cell, 1'b0);
+        wait_edges(12);
+        arm_inject(1'b0, 1'b0, $urandom_range(12, 0));
+        enq_now(queue, next_cell, 1'b0);
+        wait_inject_written();
+        wait_edges(20);
+        for (int i = 0; i < 10; i++)
+          enq_directed.push_back('{queue: 250 + round, cell_id: take_bank_cell(bank), eop: 1'b0});
+        deq_directed.push_back(queue);
+        while (!(tail_cell inside {test_egress}))
+          @(negedge core_clk);
+        foreach (test_egress[i])
+          if (int'(test_egress[i]) == tail_cell)
+            test_egress.delete(i);
+        free_directed.push_back(tail_cell);
+        wait_responses();
+      end
+      release_test_cells();
+      grab_cells(4);
     end
 
     // Single error on a freed cell, then every free cell allocated back to back
@@ -1678,6 +1904,46 @@ module hollyford_bls_tb;
     deq_pct = 100;
     wait_edges(3000);
     stop_traffic();
+
+    // Double errors on frees at every write-buffer position of bank 0, each
+    // popped back at once. Reclaim is off, so the bench posts every write to
+    // the bank, and INJECT.double is 0 for every write but the injected ones.
+    begin
+      int pad;
+      int victim;
+      int need [BANKS];
+      logic [31:0] count_before;
+      ring_write(REG_CTRL, 32'h0);
+      ring_write(REG_INJECT, 32'h0);
+      need = '{2, 0, 0, 0};
+      grab_banks(need);
+      pad = take_bank_cell(0);
+      victim = take_bank_cell(0);
+      repeat (WBUF_WRITES)
+        pad_write(pad);
+      for (int r = 0; r < WBUF_WRITES; r++) begin
+        pad_until(pad, 0, (3 * r) % WBUF_WRITES);
+        ring_read(REG_UNCORRECTABLE, count_before);
+        arm_inject(1'b1, 1'b1, r % 12);
+        free_now(victim);
+        wait_inject_written();
+        ring_write(REG_INJECT, 32'h0);
+        for (int k = 0; k < 64 && !(victim inside {test_cells}); k++)
+          grab_cells(1);
+        if (!(victim inside {test_cells}))
+          fail($sformatf("cell %0d with a double error was not offered after 64 allocations", victim));
+        foreach (test_cells[i])
+          if (int'(test_cells[i]) == victim)
+            test_cells.delete(i);
+        ring_read(REG_UNCORRECTABLE, data);
+        if (data[15:0] == count_before[15:0])
+          fail($sformatf("the pop of cell %0d found no uncorrectable word after a double error", victim));
+      end
+      free_now(pad);
+      free_now(victim);
+      release_test_cells();
+      ring_write(REG_CTRL, 32'h1);
+    end
     grab_cells(8);
     queue = 0;
     for (int q = 1; q < QUEUES; q++)
@@ -1822,6 +2088,7 @@ module hollyford_bls_tb;
     real min_rate;
     int length;
     bring_up();
+    start_busy_watch();
     ingress_hold = 150;
     egress_hold = 150;
     ingress_cap = 2000;
@@ -1854,6 +2121,8 @@ module hollyford_bls_tb;
     int cell_c;
     logic [31:0] flags;
     logic [31:0] data;
+    int passes;
+    int now_passes;
     bring_up();
     ingress_hold = 50;
     egress_hold = 50;
@@ -1865,6 +2134,36 @@ module hollyford_bls_tb;
     for (int q = 64; q < 512; q++)
       queue_list.push_back(q);
     start_traffic(QM_LIST);
+
+    // Cells read on queue 0 at the start of pass 2, while the full free
+    // stacks keep the other walkers marking, then moved to queue 1 and walked
+    // again in the same pass. Their entries were written in this pass, so no
+    // cross_link may come, whichever walker's mark reaches the marker first.
+    grab_cells(8);
+    pass_count(passes);
+    for (int i = 0; i < 7; i++)
+      enq_directed.push_back('{queue: 0, cell_id: take_test_cell(), eop: 1'b0});
+    enq_now(0, take_test_cell(), 1'b1);
+    now_passes = passes;
+    while (now_passes == passes)
+      pass_count(now_passes);
+    @(negedge core_clk);
+    repeat (4)
+      deq_directed.push_back(0);
+    wait_responses();
+    while (test_egress.size() != 0)
+      enq_directed.push_back('{queue: 1, cell_id: int'(test_egress.pop_front()), eop: 1'b1});
+    wait_responses();
+    wait_passes(1);
+    expect_flags(8'h00, "after cells moved between queues during their walks");
+    @(negedge core_clk);
+    repeat (4)
+      deq_directed.push_back(0);
+    repeat (4)
+      deq_directed.push_back(1);
+    wait_responses();
+    while (test_egress.size() != 0)
+      free_now(int'(test_egress.pop_front()));
 
     // Double enqueue: c sits on queues 1 and 2 at once
     grab_cells(3);
@@ -1883,6 +2182,8 @@ module hollyford_bls_tb;
     wait_flag(F_CROSS_LINK, 3 * pass_period, flags);
     ring_read(REG_FLAG_LOG, data);
     $display("double enqueue: FLAGS %02h, FLAG_LOG %08h", flags[7:0], data);
+    if (flags[7:0] != 8'h01)
+      fail($sformatf("FLAGS %02h after a double enqueue, expected cross_link alone", flags[7:0]));
     if (!data[31] || data[24:22] != F_CROSS_LINK || int'(data[12:0]) != cell_c || (data[21:13] != 1 && data[21:13] != 2))
       fail($sformatf("FLAG_LOG %08h does not name cell %0d on queue 1 or 2 as cross-linked", data, cell_c));
 
@@ -1908,10 +2209,10 @@ module hollyford_bls_tb;
     wait_flag(F_BROKEN_LIST, 3 * pass_period, flags);
     ring_read(REG_FLAG_LOG, data);
     $display("double free: FLAGS %02h, FLAG_LOG %08h", flags[7:0], data);
-    if (!data[31] || int'(data[21:13]) != FREE_STACK_LIST + bank_of(cell_a))
-      fail($sformatf("FLAG_LOG %08h does not name free stack %0d", data, bank_of(cell_a)));
-    if (flags[F_CROSS_LINK])
-      fail("double free raised cross_link");
+    if (!data[31] || data[24:22] != F_BROKEN_LIST || int'(data[21:13]) != FREE_STACK_LIST + bank_of(cell_a))
+      fail($sformatf("FLAG_LOG %08h does not name free stack %0d as broken", data, bank_of(cell_a)));
+    if (flags[7:0] != 8'h02)
+      fail($sformatf("FLAGS %02h after a double free, expected broken_list alone", flags[7:0]));
 
     // Flags clear with a write of ones, and the log with them
     ring_write(REG_FLAGS, 32'hFF);
@@ -1919,6 +2220,32 @@ module hollyford_bls_tb;
     read_flags(flags);
     if (flags[7:0] == 0 && data[31])
       fail("FLAG_LOG still valid after FLAGS was written to zero");
+    pulse_core_reset(4);
+    wait_init();
+
+    // A queue whose count wraps below its length. Two linked cells, then
+    // 16,383 enqueues of the tail to itself, which link nothing new and leave
+    // a count of one modulo 2^14. The walk passes its count at the head,
+    // before the snapshot tail.
+    grab_cells(2);
+    cell_a = take_test_cell();
+    cell_b = take_test_cell();
+    enq_now(1, cell_a, 1'b0);
+    enq_now(1, cell_b, 1'b1);
+    if (txn_log)
+      $display("TXN %0d UNTRACKED", edge_no);
+    misuse = 1'b1;
+    txn_log = 1'b0;
+    for (int k = 0; k < 16383; k++)
+      enq_directed.push_back('{queue: 1, cell_id: cell_b, eop: 1'b1});
+    wait_responses();
+    txn_log = !$test$plusargs("quiet");
+    ring_write(REG_FLAGS, 32'hFF);
+    wait_flag(F_BROKEN_LIST, 2 * pass_period + 4000, flags);
+    ring_read(REG_FLAG_LOG, data);
+    $display("count wrapped below the length: FLAGS %02h, FLAG_LOG %08h", flags[7:0], data);
+    if (flags[7:0] != 8'h02 || !data[31] || data[24:22] != F_BROKEN_LIST || data[21:13] != 9'd1)
+      fail($sformatf("FLAGS %02h, FLAG_LOG %08h after a walk past its count, expected broken_list alone on queue 1", flags[7:0], data));
     pulse_core_reset(4);
     wait_init();
   endtask
@@ -2014,6 +2341,13 @@ module hollyford_bls_tb;
       fail("MBIST failed on clean macros");
     tap_reset();
     pulse_core_reset(4);
+
+    // A register read in the first cycles of initialization is answered
+    // before it ends
+    ring_read(REG_STATUS, data);
+    if (data[0] || init_seen)
+      fail($sformatf("STATUS read at the start of initialization answered %08h after the initialization", data));
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during initialization");
     wait_init();
     start_traffic(QM_ALL);
     wait_edges(3000);
@@ -2059,7 +2393,7 @@ module hollyford_bls_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     txn_log = !$test$plusargs("quiet");
-    limit_us = 200.0;
+    limit_us = 400.0;
     fork
       begin
         #(limit_us * 1000.0);
