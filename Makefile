@@ -103,7 +103,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/hollyford_bls.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench mutants early model check-log test reset-xcheck scan-sim ci
+.PHONY: bench mutants early model check-log test vt-share reset-xcheck scan-sim ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -130,6 +130,11 @@ check-log:
 test:
 	python3 -m pytest -q tests
 
+# SLVT share of the placed cells (ceiling 28%)
+vt-share: place
+	@VT_INPUT=$(PLACE_DIR)/6_place.odb $(OPENROAD) scripts/vt_share.tcl 2>&1 | grep '^vt'; \
+	exit $${PIPESTATUS[0]}
+
 # Four-state reset check and scan shift simulation, on the placed netlist
 reset-xcheck: place
 	scripts/reset_xcheck.sh --netlist $(PLACE_DIR)/6_place.v --out build/dft/reset
@@ -143,7 +148,7 @@ ci:
 	@mkdir -p build/ci
 	@$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=6 > build/ci/mutants.log 2>&1 & mutants_pid=$$!; \
 	pass=0; fail=0; \
-	for step in ci-flow early test; do \
+	for step in ci-flow early vt-share test; do \
 	  echo "== ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci: $$step FAILED"; fi; \
 	done; \

@@ -46,6 +46,7 @@ views and is an estimate.
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
 | `make synth floorplan pdn tap scan place` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. |
 | `make check-floorplan` | Holds the placed database and the flow settings to the floorplan targets. |
+| `make vt-share` | SLVT share of the placed cells against the 28% ceiling (seen to fail with `VT_LIMIT_PCT=0.5`). |
 | `make model` | The two Murphi models (outside CI, about four minutes). |
 | `make reset-xcheck`, `make scan-sim` | Four-state reset check and scan shift simulation of every chain, in Icarus on the placed netlist (about three minutes each). |
 
