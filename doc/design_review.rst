@@ -32,7 +32,7 @@ the test or run exists in the plan of work but has not passed yet.
        ``snap_parity`` in flops.
      - Bench runs with all traffic on one class and on one hot queue at full
        rate, printing pass_cycles within the bound.
-     - passes: bench runs hot_class and hot_queue, pass_cycles 11,285 and 16,957 against P = 24,576 with four walkers
+     - passes: bench runs hot_class and hot_queue, pass_cycles 11,194 and 16,607 against P = 24,576 with four walkers
    * - R2
      - Passes were not paced. At light load a pass took about 8,400 cycles, so
        a cell dequeued just before its queue's snapshot and held 9,000 cycles
@@ -175,7 +175,7 @@ bank arbitration; nothing else was simulated.
      - major
      - Drains move ahead of the walkers from three entries of 20, busy at 14.
      - Bench runs workload, hot_class, hot_queue and bank_hot:
-       min_command_rate 0.5000; hot_queue pass 16,957 against P = 24,576.
+       min_command_rate 0.5000; hot_queue pass 16,607 against P = 24,576.
      - passes
    * - F4
      - An enqueue followed under the old parity and still in flight when the

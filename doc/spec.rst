@@ -553,10 +553,10 @@ write port limits marking to one cell a cycle in all. A pass walks every cell
 in circulation and every free cell once, 8,192 in all, so the pass takes at
 least 8,192 cycles when the work spreads. When one queue holds nearly every
 cell, its walker loses its bank to dequeue and pop reads and to urgent drains,
-and the bench measured 16,957 cycles for a 7,700-cell queue. The sweep takes
+and the bench measured 16,607 cycles for a 7,700-cell queue. The sweep takes
 about 130 cycles (128 bitmap words), and the 516 snapshots at one per even
 cycle overlap the walks. With four walkers P is 24,576 cycles, which leaves
-31% margin over the hot-queue pass and 55% over the workload's 11,033 (both
+32% margin over the hot-queue pass and 57% over the workload's 10,634 (both
 ``pass_cycles`` of the bench). The walker count was set from the first
 synthesis, which gave 61,465 cells with eight walkers and 53,574 with four;
 four is the count nearest the planned 53,000.

@@ -20,7 +20,7 @@ sign-off are the next work.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, placed | 1,176 ps, within 5% (58.8 ps) at first placement | WNS -0.2 ps, TNS -0.2 ps, ideal clocks | flow run 06 |
-| Pass bound, pass_cycles x walkers_credited | at most 98,304 | 16,957 x 4 = 67,828 (hot queue), 11,033 x 4 (workload) | bench |
+| Pass bound, pass_cycles x walkers_credited | at most 98,304 | 10,634 x 4 = 42,536 (workload); 16,607 x 4 = 66,428 (hot queue) | bench |
 | Lowest command rate | at least 0.5 a cycle | 0.5000 in every full-rate run | bench |
 | Dequeue latency, uncontended | at most 5 cycles | 4 | bench |
 | Cells | plan about 53,000, ceiling 106,000 | 61,174 synthesized, four walkers | flow run 06 |
@@ -34,7 +34,8 @@ sign-off are the next work.
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | bench |
 | MBIST | all ten macros, fault reporting | passes in the RTL bench with clean and seeded faults | bench |
 
-The bench figures come from `make bench` on the RTL with four walkers. Every
+The bench figures come from the bench's twelve runs on the RTL with four
+walkers, as `make mutants` ran them before drawing the mutants. Every
 timing figure that passes through a macro rests on the macros' typical-only
 views and is an estimate.
 
