@@ -25,6 +25,7 @@ PDN_KEY := $(call key,$(FLOORPLAN_KEY),flow/pdn.tcl)
 TAP_KEY := $(call key,$(PDN_KEY),flow/tap.tcl)
 SCAN_KEY := $(call key,$(TAP_KEY),flow/scan.tcl)
 PLACE_KEY := $(call key,$(SCAN_KEY),flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS))
+CTS_KEY := $(call key,$(PLACE_KEY),flow/cts.tcl $(CONSTRAINTS))
 
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(SYNTH_KEY)
 FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan/$(FLOORPLAN_KEY)
@@ -32,6 +33,7 @@ PDN_DIR := $(FLOW_BUILD)/pdn/$(PDN_KEY)
 TAP_DIR := $(FLOW_BUILD)/tap/$(TAP_KEY)
 SCAN_DIR := $(FLOW_BUILD)/scan/$(SCAN_KEY)
 PLACE_DIR := $(FLOW_BUILD)/place/$(PLACE_KEY)
+CTS_DIR := $(FLOW_BUILD)/cts/$(CTS_KEY)
 
 # Runs one stage in its folder, logs it, times it, and links its database
 # under the stage's plain name in build/flow
@@ -48,7 +50,7 @@ define stage
 	@ln -sfn $(patsubst $(FLOW_BUILD)/%,%,$(1))/$(2).log $(FLOW_BUILD)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn tap scan place ci-flow check-floorplan picture clean-flow
+.PHONY: synth floorplan pdn tap scan place cts ci-flow check-floorplan clock-report picture clean-flow
 
 synth: $(SYNTH_DIR)/1_synth.v
 floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
@@ -56,6 +58,7 @@ pdn: $(PDN_DIR)/3_pdn.odb
 tap: $(TAP_DIR)/4_tap.odb
 scan: $(SCAN_DIR)/5_scan.odb
 place: $(PLACE_DIR)/6_place.odb
+cts: $(CTS_DIR)/7_cts.odb
 
 $(SYNTH_DIR)/1_synth.v:
 	$(call stage,$(SYNTH_DIR),synth,$(YOSYS) -c flow/synth.tcl,1_synth.v)
@@ -75,6 +78,9 @@ $(SCAN_DIR)/5_scan.odb: $(TAP_DIR)/4_tap.odb
 $(PLACE_DIR)/6_place.odb: $(SCAN_DIR)/5_scan.odb
 	$(call stage,$(PLACE_DIR),place,STAGE_INPUT=$< $(OPENROAD) flow/place.tcl,6_place.odb)
 
+$(CTS_DIR)/7_cts.odb: $(PLACE_DIR)/6_place.odb
+	$(call stage,$(CTS_DIR),cts,STAGE_INPUT=$< $(OPENROAD) flow/cts.tcl,7_cts.odb)
+
 # The flow through placement, held to its constraints, macros and supplies.
 # A constraint that matches nothing is only a warning in the timer, so the
 # check's log is searched for the timer's not-found messages.
@@ -92,12 +98,18 @@ check-floorplan: place
 	@CHECK_INPUT=$(PLACE_DIR)/6_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(check|FAIL|Error)' ; \
 	exit $${PIPESTATUS[0]}
 
+# Core insertion delay and skew over every sink, macros included, at SS and FF
+clock-report: cts
+	@CLOCK_INPUT=$(CTS_DIR)/7_cts.odb $(OPENROAD) scripts/clock_report.tcl > $(CTS_DIR)/clock_report.log 2>&1; \
+	status=$$?; grep -E '^(clock|FAIL|Error)' $(CTS_DIR)/clock_report.log; \
+	if [ $$status -ne 0 ]; then echo "clock-report: FAIL, see $(CTS_DIR)/clock_report.log"; exit 1; fi
+
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_INPUT=$(PLACE_DIR)/6_place.odb PICTURE_OUTPUT=$(FLOW_BUILD)/6_place.png \
 	  $(OPENROAD) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/tap $(FLOW_BUILD)/scan $(FLOW_BUILD)/place
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/tap $(FLOW_BUILD)/scan $(FLOW_BUILD)/place $(FLOW_BUILD)/cts
 
 # Verification
 SIGNOFF_CONFIG := signoff/hollyford_bls.toml

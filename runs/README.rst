@@ -2,7 +2,7 @@ Flow runs
 =========
 
 Each row is a run of the flow that decided something. Timing is at the slow
-corner (SS) with ideal clocks, before the clock tree. Hold is the worst of SS
+corner (SS), with ideal clocks up to run 06 and propagated clocks after it. Hold is the worst of SS
 and FF. Area is the placed design area (cells and macros) from
 ``report_design_area``. Nothing has been routed yet, so there is no DRC count.
 The macros have a typical view alone, so every figure that passes through
@@ -83,3 +83,12 @@ one is an estimate.
      - 0.10
      - not run
      - 25,513
+   * - `07 <07_clock_tree.rst>`_
+     - 61,174
+     - clock tree with setup and hold repair
+     - -83.4
+     - -3,164.7
+     - -37.8
+     - 0.10
+     - not run
+     - 25,847
