@@ -24,7 +24,10 @@ if {$mode eq "scan_shift"} {
 } elseif {[llength $chain_heads]} {
   # Outside shift, scan_en holds every scan flop on its functional input, so
   # the chains carry nothing and the scan ports have no budget. We bound them
-  # at one core period to keep their paths timed.
+  # at one core period to keep their paths timed, and give the inputs a clock
+  # so that the chain heads' scan inputs are endpoints of timed paths.
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside 0 $inputs
   set_max_delay $max_crossing_delay -ignore_clock_latency -from $inputs
   set_max_delay $max_crossing_delay -ignore_clock_latency -to $outputs
 }
