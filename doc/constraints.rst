@@ -230,7 +230,9 @@ no full false path and no clock group.
      - ``scan_en`` holds every scan flop on its functional input, so the
        chains carry nothing. The bound keeps their paths timed, and it is set
        only once the chains are stitched, since before that the scan ports
-       reach nothing.
+       reach nothing. The inputs also get a zero input delay on
+       ``core_clk``, because an unclocked port starts no timed path and the
+       chain heads' scan inputs would be unconstrained endpoints.
 
 Test mode crosses from the TAP to the core and the ring node as a static
 signal that case analysis holds in every mode, so it needs no bound.
