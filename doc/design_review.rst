@@ -112,7 +112,7 @@ the test or run exists in the plan of work but has not passed yet.
        address nets need no hold buffers. Budget about 815 ps.
      - First placement timing at SS and FF, reporting the worst bank-to-bank
        loop after hold repair, which must keep 10% of the period.
-     - open: the loop had +16.5 ps at SS in flow run 03 before the clock tree; hold repair is not built yet
+     - open: the loop has +63.5 ps at SS in flow run 06 before the clock tree, and +2.3 ps after the first tree and hold repair (run 07, no hold buffer on it), short of the 10% asked
    * - R9
      - With SEC-DED in a fourth stage the dequeue response was sampled five
        cycles after the request, exactly the limit, and the stage-2 wire was
@@ -123,7 +123,7 @@ the test or run exists in the plan of work but has not passed yet.
        face the descriptor macros, about 100 um away.
      - Uncontended bench run printing deq_latency_cycles, and stage-2 and
        stage-3 timing at the first placement.
-     - partly: deq_latency_cycles is 4 (bench run latency); stage 2 met with +50.9 ps and stage 3 missed by 212 ps in flow run 03
+     - passes: deq_latency_cycles is 4 (bench run latency); stage 2 +127.7 ps and stage 3 +5.3 ps at SS in flow run 06
 
 Review of the changed plan
 --------------------------
