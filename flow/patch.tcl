@@ -218,59 +218,15 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Detailed route from the wires in memory
-# The router can stop on a pin that it finds no access to (DRT-1231), on a
-# net that the patch did not touch (in run 13 the scan enable pin of
-# u_accounting.admit_q[781]). The error carries only its code, so the pin is
-# read from this stage's log; that net's wire is taken out too, and the route
-# is run again.
-set stage_log $stage_dir/patch.log
-set handled {}
-set attempts 0
-while {[catch {detailed_route -droute_end_iter 64 -output_drc $stage_dir/patch_drc.rpt -verbose 1} message]} {
-  incr attempts
-  if {$attempts > 4 || ![string match "*DRT-1231*" $message] || ![file exists $stage_log]} {
-    error "patch: detailed route failed: $message"
-  }
-  set stream [open $stage_log]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  set found 0
-  foreach {line pin} $pins {
-    if {$pin in $handled} {
-      continue
-    }
-    lappend handled $pin
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "patch: no instance $inst_name in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "patch: no access point on $pin, net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr found
-  }
-  if {$found == 0} {
-    error "patch: detailed route failed with DRT-1231 on no pin that the log names"
-  }
+# The database as edited, before the route, for a later look
+write_db $stage_dir/9_patch_placed.odb
+source flow/route_rounds.tcl
+if {$route_markers > 0 || $route_violations > 0} {
+  error "patch: detailed route ended with $route_markers DRC markers and $route_violations violations in patch_drc.rpt"
 }
-set category [$block findMarkerCategory DRC]
-set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-set stream [open $stage_dir/patch_drc.rpt]
-set reported [regexp -all -line {^violation type} [read $stream]]
-close $stream
-if {$markers > 0 || $reported > 0} {
-  error "patch: detailed route ended with $markers DRC markers and $reported violations in patch_drc.rpt"
-}
-
-write_db $stage_dir/9_patch.odb
+# The routed database comes from the route's own session; this one keeps
+# the same netlist and takes its parasitics from the extraction below
+file rename -force $routed_db $stage_dir/9_patch.odb
 
 # Parasitics of the patched database, again from a session of its own
 exec env STAGE_INPUT=$stage_dir/9_patch.odb openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr

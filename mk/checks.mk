@@ -50,3 +50,15 @@ ir-drop:
 	  IR_MBIST_ACTIVITY=$(IR_OUT)/mbist.saif timeout $(IR_TIMEOUT) $(OPENROAD) scripts/ir_drop.tcl > $(IR_OUT)/ir_drop.log 2>&1; \
 	status=$$?; grep -E '^(ir:|Error)' $(IR_OUT)/ir_drop.log; \
 	if [ $$status -ne 0 ]; then echo "ir-drop: FAIL (exit $$status), see $(IR_OUT)/ir_drop.log"; exit 1; fi
+
+# The walker loop's own setup slack at SS (design review R8), on the newest
+# database with sign-off's slow-corner parasitics; a routed run without them
+# can name the flow's own extraction instead
+LOOP_INPUT ?= $(IR_INPUT)
+LOOP_SPEF ?= build/signoff/full/parasitics/ss.spef
+
+.PHONY: walker-loop
+walker-loop:
+	@LOOP_INPUT=$(LOOP_INPUT) LOOP_SPEF=$(LOOP_SPEF) $(OPENROAD) scripts/walker_loop.tcl > build/walker_loop.log 2>&1; \
+	status=$$?; grep '^loop' build/walker_loop.log; \
+	test $$status -eq 0 && grep -q '^loop: PASS' build/walker_loop.log

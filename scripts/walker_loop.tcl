@@ -1,0 +1,48 @@
+# The walker loop's own setup slack at SS in the functional mode (design
+# review R8): from a link bank's read output to a link bank's address, on a
+# routed database with the parasitics that sign-off extracted. The review
+# asks the loop to keep 10% of the core clock's period.
+source flow/settings.tcl
+set_thread_count $threads
+
+set margin_pct [expr {[info exists ::env(LOOP_MARGIN_PCT)] ? $::env(LOOP_MARGIN_PCT) : 10.0}]
+foreach name {LOOP_INPUT LOOP_SPEF} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "loop: FAIL no file in $name"
+    exit 1
+  }
+}
+
+read_db $::env(LOOP_INPUT)
+source flow/corners.tcl
+read_spef -corner ss $::env(LOOP_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+set from [get_pins -quiet {g_bank[*].u_ram.u_macro/rd_out[*]}]
+set to [get_pins -quiet {g_bank[*].u_ram.u_macro/addr_in[*]}]
+if {[llength $from] != 4 * 39 || [llength $to] != 4 * 11} {
+  puts "loop: FAIL found [llength $from] bank outputs and [llength $to] bank address pins, not 156 and 44"
+  exit 1
+}
+set period [expr {[get_property [get_clocks core_clk] period] * 1.0}]
+set margin [expr {$period * $margin_pct / 100.0}]
+
+set paths [find_timing_paths -from $from -to $to -path_delay max -corner ss -group_path_count 1]
+if {[llength $paths] == 0} {
+  puts "loop: FAIL no timed path from a bank output to a bank address"
+  exit 1
+}
+# The path's figures are read before any report, which frees the path
+set path [lindex $paths 0]
+set slack [get_property $path slack]
+set start [get_full_name [get_property $path startpoint]]
+set end [get_full_name [get_property $path endpoint]]
+report_checks -from $from -to $to -path_delay max -corner ss -fields {fanout cap slew} -digits 1
+puts [format "loop: worst walker loop %s to %s, slack %.1f ps at SS against %.1f ps (%.0f%% of %.0f ps)" \
+  $start $end $slack $margin $margin_pct $period]
+if {$slack < $margin} {
+  puts "loop: FAIL"
+  exit 1
+}
+puts "loop: PASS"
