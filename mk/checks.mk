@@ -55,7 +55,7 @@ ir-drop:
 # database with sign-off's slow-corner parasitics; a routed run without them
 # can name the flow's own extraction instead
 LOOP_INPUT ?= $(IR_INPUT)
-LOOP_SPEF ?= build/signoff/full/parasitics/ss.spef
+LOOP_SPEF ?= build/signoff/full/parasitics/SS.spef
 
 .PHONY: walker-loop
 walker-loop:

@@ -151,3 +151,12 @@ one is an estimate.
      - 0
      - 0
      - not read
+   * - `14 <14_clean_rebuild.rst>`_
+     - 64,818
+     - clean rebuild; patch routed in sessions of its own, ECO, GDS, whole sign-off
+     - +13.8
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 26,502
