@@ -8,24 +8,14 @@ a pass to find cross-linked, broken and orphaned cells and to check the 64
 admission counters. It is a flat ASAP7 block at 850 MHz with ten SRAM macros,
 placed four times on the chip, once per pipe.
 
-![Routed layout, run 11](runs/11_routed.jpg)
+![Routed layout, flow run 14](runs/14_routed_small.jpg)
 
-The design is described in [doc/spec.rst](doc/spec.rst) and what the neighbors
-see in [doc/interface.rst](doc/interface.rst). The block is **not signed off**.
-It has been taken through routing and a timing ECO to a GDS (flow run 11),
-and a whole `signoff run`, every group in all four modes at SS, TT and FF,
-has been recorded in [runs/signoff.csv](runs/signoff.csv). Its verdict is
-SIGNOFF OPEN: two items fail, each in [signoff/pending](signoff/pending) with its figure and cause:
-hold on one scan-input endpoint (-2.5 ps at FF) and the slew of one net's
-loads (up to 332.6 ps against 320 ps).
+The design is described in [doc/spec.rst](doc/spec.rst), what the neighbors
+see in [doc/interface.rst](doc/interface.rst), how the block is placed at the
+chip top in [doc/integration.rst](doc/integration.rst), and the release in
+[doc/release.rst](doc/release.rst).
 
-Flow run 13 ([runs/13_clean_rebuild.rst](runs/13_clean_rebuild.rst)) rebuilds
-the block from an empty `build/` with a wire estimate fitted to extraction and
-a routed patch stage that inserts and sizes cells. Routed and extracted, before
-any ECO, it has +13.6 ps of setup at SS and +1.1 ps of hold at FF in the
-functional view, against -1.1 and -13.4 ps in run 11. Its patch stage failed
-its own DRC check (the incremental route stalled at 291 violations), so run 13
-has no ECO, GDS or sign-off, and the figures below are still run 11's.
+**Status.** Flow run 14 rebuilt the block from an empty `build/` through routing, a routed patch that inserts and sizes cells, a threshold-voltage ECO (no swap was needed) and GDS. Its `signoff run` had passed every group it had finished (lock, size, placement, structure, design, grid, LVS, crossings, equivalence, bench, power, coverage, parasitics, electrical, slack in every mode at SS, TT and FF, corners, IR, macros, RTL, gate-level simulation, exceptions, constraints, clocks, SDC, DRC and routing) when this was written; the verdict was not yet in. The block is therefore **not yet signed off** here. One target of the design review is not met: the walker loop keeps 94.0 ps, not the 117.6 ps asked (row R8). Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -43,28 +33,34 @@ frozen RTL, 53% utilization gives this outline, which is now a target:
 
 ## Targets and results
 
-Figures are from run 11 on the frozen RTL, after the timing ECO, on which
-the sign-off of record was made, unless a row says otherwise.
+Every figure is from flow run 14 ([runs/14_clean_rebuild.rst](runs/14_clean_rebuild.rst)):
+`build/` empty, `make route` at commit `fc3f5ae`, then `make signoff` at
+commit `a0f2161`, which changes only the patch stage and the open list, so
+that make kept the earlier stages. Sign-off figures come from that
+`make signoff`'s `signoff run`, recorded in [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Source, run 14 |
 |---|---|---|---|
-| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +4.2 ps, TNS 0 in every mode | `signoff` slack, run 11 |
-| Hold at SS, TT and FF | no negative slack | -2.5 ps at FF in every mode (one endpoint, `scan_in[1]` to a chain head); +5.5 ps at TT, +12.9 ps at SS | `signoff` slack, run 11 |
-| Insertion delay, skew | at most 350 ps, 80 ps, every sink | 301.4 ps, 69.2 ps at SS; 219.3 ps, 60.5 ps at FF (routed) | `make clock-report-final`, run 11 |
-| Port registers from the mean clock arrival | at most 5% of the period, 58.8 ps | 18.8 ps at SS | `signoff` clocks, run 11 |
-| Static IR drop | at most 3% at 1.25 x the heaviest load | 1.35% (VSS, SS), 1.34% (VSS, FF); the workload is the heaviest load | `make ir-drop`, run 11 |
-| Pass bound, pass_cycles x walkers_credited | at most 98,304 | 10,919 x 4 = 43,676 (workload); 16,605 x 4 (hot queue); 12,430 x 4 (queue nearly full) | bench |
-| Lowest command rate | at least 0.5 a cycle | 0.5000 in every full-rate run, the nearly full case included | bench |
-| Dequeue latency, uncontended | at most 5 cycles | 4 | bench |
-| Cells | plan about 53,000, ceiling 106,000 | 64,818 synthesized | flow run 11 |
-| Utilization, outline | 53%, 1.5 to 1 | 52.7% at the floorplan, 58.0% routed; die 176.256 x 264.600 um (1.501) | `make floorplan-final`, run 11 |
-| SLVT share | at most 28% | 3.10% of the cells (fillers left out) | `make vt-share-final`, run 11 |
-| Scan | 16 chains within one flop, shift-simulated | 16 chains, every one flushed and shifted on the final netlist | `make scan-sim-final`, run 11 |
-| Four-state reset | no control output unknown after each reset | passes on the final netlist, power-up with TCK stopped included | `make reset-xcheck-final`, run 11 |
-| MBIST on the final netlist | all ten macros through the TAP, a seeded fault found in each | passes: a clean run over all ten macros at once, and a stuck bit seeded in each macro in turn reported at its macro and address (11 runs, full March over every word) | `make mbist-netlist`, run 11 |
-| Gate-level simulation | every bench run on both netlists, four starts | 24 of 24 | `signoff` gatesim, run 11 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 95.3% of branches | `signoff` coverage, run 11 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | `signoff` mutants, run 11 |
+| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +14.5 ps (functional, scan capture), +31.7 ps (MBIST), TNS 0 | `signoff` slack |
+| Hold at SS, TT and FF | no negative slack | +7.5 ps at FF, +17.2 ps at TT, +25.6 ps at SS (core clock, every mode) | `signoff` slack |
+| Slew, load, fanout | 320 ps and the libraries' limits | no pin over a limit at any corner | `signoff` electrical |
+| Insertion delay, skew | at most 350 ps, 80 ps, every sink | 306.6 ps, 68.8 ps at SS; 224.3 ps, 62.6 ps at FF (routed) | `make clock-report-final` |
+| Port registers from the mean clock arrival | at most 5% of the period, 58.8 ps | passes (44 of 44 clock items) | `signoff` clocks |
+| Walker loop (design review R8) | 10% of the period, 117.6 ps | +94.0 ps at SS: **not met** | `make walker-loop` with sign-off's parasitics |
+| Static IR drop | at most 3% at 1.25 x the heaviest load | not yet run on run 14 when this table was written; run 11: 1.35% (VSS, SS) | `make ir-drop` |
+| Pass bound, pass_cycles x walkers_credited | at most 98,304 | 10,919 x 4 = 43,676 (workload); 16,605 x 4 (hot queue); 12,430 x 4 (queue nearly full) | `signoff` bench |
+| Lowest command rate | at least 0.5 a cycle | 0.5000 in every full-rate run, the nearly full case included | `signoff` bench |
+| Dequeue latency, uncontended | at most 5 cycles | 4 | `signoff` bench |
+| Cells | plan about 53,000, ceiling 106,000 | 64,818 synthesized; 86,215 standard cells in the final database, fillers and decaps left out | synthesis, `make vt-share-final` |
+| Utilization, outline | 53%, 1.5 to 1 | 58.0% routed; die 176.256 x 264.600 um (1.501) | `make floorplan-final` |
+| SLVT share | at most 28% | 3.10% of the cells (fillers left out) | `make vt-share-final` |
+| Scan | 16 chains within one flop, shift-simulated | 16 chains of 669 to 670 flops, every one flushed and shifted on the final netlist | `make scan-sim-final` |
+| Four-state reset | no control output unknown after each reset | passes on the final netlist | `make reset-xcheck-final` |
+| MBIST on the final netlist | all ten macros through the TAP, a seeded fault found in each | running on run 14 when this table was written; run 11: passes (11 runs) | `make mbist-netlist` |
+| Gate-level simulation | every bench run on both netlists, four starts | 24 of 24 | `signoff` gatesim |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | running in the sign-off when this table was written; run 11: 26 of 30, 16 of 20 | `signoff` mutants |
+| Hand-off views | every view built from the final database and read back | 16 views; Liberty against flat timing within its tolerance at SS and FF | `make views` |
 
 Every timing figure that passes through a macro rests on the macros'
 typical-only views and is an estimate.
@@ -76,11 +72,12 @@ typical-only views and is an estimate.
 | `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the Python tests. `.ci/run` calls it. |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv`, and our own checks on the final database. It takes hours. |
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
-| `make synth floorplan pdn tap scan place cts grt route patch eco final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch; the ECO then swaps threshold-voltage flavors, which moves no wire. |
+| `make synth floorplan pdn tap scan place cts grt route patch eco final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire. |
 | `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at its ports ([doc/handoff.rst](doc/handoff.rst)). |
 | `make clock-report`, `make clock-report-final` | Core insertion delay and skew over every sink, macros included, at SS and FF, after the tree or on the routed block. |
 | `make check-floorplan`, `make vt-share` | Floorplan and utilization targets, and the SLVT share against the 28% ceiling. |
 | `make reset-xcheck`, `make scan-sim` | Four-state reset check and scan shift simulation of every chain, in Icarus (about three minutes each). |
+| `make walker-loop` | The walker loop's own setup slack at SS (design review R8) on the final database with sign-off's slow-corner parasitics, against 10% of the period. |
 | `make mbist-netlist`, `make ir-drop` | MBIST through the TAP on a netlist with a fault seeded in each macro in turn (about 30 minutes), and static IR drop per rail at 1.25 times the heaviest stated load. |
 | `make picture`, `make congestion` | Layout picture and global-route congestion map. |
 | `make model` | The two Murphi models (outside CI, about four minutes). |
