@@ -134,8 +134,9 @@ and their rows are gone from ``signoff/pending``.
 Sign-off
 --------
 
-The sign-off run of ``make signoff`` had passed these groups when this part
-of the record was written, and had not yet ended:
+The ``signoff run`` of ``make signoff`` (5,010 s, 8 jobs, beside the own
+checks below) gave SIGNOFF PASS, with its figures recorded in
+``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -157,6 +158,24 @@ of the record was written, and had not yet ended:
    PASS  corners      17 of 17 items passed
    PASS  ir           2 of 2 items passed
    PASS  macros       11 of 11 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  33 of 33 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  sdc          44 of 44 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   figures: ... setup_slack_ns=0.014468 hold_slack_ns=0.007478 timed_endpoints=88121 ...
+   SIGNOFF PASS hollyford_bls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Read from sign-off's path reports, the worst setup slack of the core clock at
+SS is +14.5 ps in the functional and scan capture modes (+31.7 ps in MBIST),
+and the worst hold slack +7.5 ps at FF, +17.2 ps at TT and +25.6 ps at SS,
+the same in every mode. Against the patch stage's own figures (+13.8 and
++7.4 ps) the flow is within 0.7 ps of sign-off.
 
 Own checks on the final database, run beside the sign-off from the same
 checkout (``make signoff`` runs them again after it):

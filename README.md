@@ -15,7 +15,14 @@ see in [doc/interface.rst](doc/interface.rst), how the block is placed at the
 chip top in [doc/integration.rst](doc/integration.rst), and the release in
 [doc/release.rst](doc/release.rst).
 
-**Status.** Flow run 14 rebuilt the block from an empty `build/` through routing, a routed patch that inserts and sizes cells, a threshold-voltage ECO (no swap was needed) and GDS. Its `signoff run` had passed every group it had finished (lock, size, placement, structure, design, grid, LVS, crossings, equivalence, bench, power, coverage, parasitics, electrical, slack in every mode at SS, TT and FF, corners, IR, macros, RTL, gate-level simulation, exceptions, constraints, clocks, SDC, DRC and routing) when this was written; the verdict was not yet in. The block is therefore **not yet signed off** here. One target of the design review is not met: the walker loop keeps 94.0 ps, not the 117.6 ps asked (row R8). Release 1.0 has not been made.
+**Status.** Flow run 14 rebuilt the block from an empty `build/` through
+routing, a routed patch that inserts and sizes cells, a threshold-voltage ECO
+(no swap was needed) and GDS, and its `signoff run` gave **SIGNOFF PASS**
+(28 groups passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), recorded in [runs/signoff.csv](runs/signoff.csv). Run 14 is two
+make calls on one `build/` (see below), not a single `make signoff` from an
+empty one. One target of the design review is not met: the walker loop keeps
+94.0 ps, not the 117.6 ps asked (row R8). Of the own checks on the final database, the clock report, SLVT share, floorplan, scan shift, four-state reset and hand-off views pass; MBIST on the netlist and the IR drop check were still running when this was written, and release 1.0 has not been made yet.
 
 ## RTL freeze
 
@@ -37,11 +44,11 @@ Every figure is from flow run 14 ([runs/14_clean_rebuild.rst](runs/14_clean_rebu
 `build/` empty, `make route` at commit `fc3f5ae`, then `make signoff` at
 commit `a0f2161`, which changes only the patch stage and the open list, so
 that make kept the earlier stages. Sign-off figures come from that
-`make signoff`'s `signoff run`, recorded in [runs/signoff.csv](runs/signoff.csv).
+`make signoff`'s `signoff run` (SIGNOFF PASS), recorded in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Limit | Measured | Source, run 14 |
 |---|---|---|---|
-| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +14.5 ps (functional, scan capture), +31.7 ps (MBIST), TNS 0 | `signoff` slack |
+| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +14.5 ps (functional, scan capture; +31.7 ps in MBIST), TNS 0 | `signoff` slack |
 | Hold at SS, TT and FF | no negative slack | +7.5 ps at FF, +17.2 ps at TT, +25.6 ps at SS (core clock, every mode) | `signoff` slack |
 | Slew, load, fanout | 320 ps and the libraries' limits | no pin over a limit at any corner | `signoff` electrical |
 | Insertion delay, skew | at most 350 ps, 80 ps, every sink | 306.6 ps, 68.8 ps at SS; 224.3 ps, 62.6 ps at FF (routed) | `make clock-report-final` |
@@ -59,7 +66,7 @@ that make kept the earlier stages. Sign-off figures come from that
 | MBIST on the final netlist | all ten macros through the TAP, a seeded fault found in each | running on run 14 when this table was written; run 11: passes (11 runs) | `make mbist-netlist` |
 | Gate-level simulation | every bench run on both netlists, four starts | 24 of 24 | `signoff` gatesim |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | running in the sign-off when this table was written; run 11: 26 of 30, 16 of 20 | `signoff` mutants |
+| Mutants | 26 of 30, 14 of 20 in control logic | passes (2 of 2 items) | `signoff` mutants |
 | Hand-off views | every view built from the final database and read back | 16 views; Liberty against flat timing within its tolerance at SS and FF | `make views` |
 
 Every timing figure that passes through a macro rests on the macros'
