@@ -1,0 +1,134 @@
+Hollyford-BLS release 1.0
+=========================
+
+Release 1.0 hands the block to chip integration from the final database of
+flow run 14. That run's ``signoff run`` gave SIGNOFF PASS. The run of the release bars (``--release``) on the same
+database had not ended when this note was written.
+
+The release
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Value
+   * - RTL
+     - frozen at commit ``fd7a02a``; ``rtl/`` has not changed since
+   * - Flow run
+     - 14, on 8 threads: ``build/`` empty, ``make route`` at commit
+       ``fc3f5ae``, then ``make signoff`` at commit ``cfbf247``, whose
+       checkout moved to ``a0f2161`` (the open list removed) before its
+       sign-off step. Stage keys and results are in the run's record.
+   * - Sign-off
+     - ``signoff run signoff/hollyford_bls.toml`` in ``make signoff``:
+       SIGNOFF PASS, 28 groups passed, six not applicable (frozen,
+       antenna, rebuilt, levels, faults, record); figures in
+       ``runs/signoff.csv``
+   * - Release bars
+     - ``signoff run signoff/hollyford_bls.toml --release``: not ended when this note was written
+   * - Outline
+     - 176.256 x 264.600 um (46,637 um2), supplies on M9
+
+Views
+-----
+
+``make views`` writes these from ``build/flow/10_final.odb`` (run 14),
+each in a session of its own, and reads them back; how each is made and
+checked is in the hand-off document ("Hollyford-BLS hand-off views").
+Views are built, not committed. The sizes are those of run 14's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - File
+     - Bytes
+     - Note
+   * - ``gds/hollyford_bls.gds``
+     - 134,453,330
+     - the GDS stage's stream
+   * - ``lef/hollyford_bls.lef``
+     - 31,358
+     - 194 signal pins (40 west, 111 south, 43 east), supplies on M9
+   * - ``netlist/hollyford_bls.v``, ``netlist/hollyford_bls_powered.v``
+     - 9,647,288; 20,352,114
+     - scan-inserted netlist without and with supply pins
+   * - ``ss/hollyford_bls_ss.lib``, ``ff/hollyford_bls_ff.lib``
+     - 159,114; 158,583
+     - functional timing models, one session a corner
+   * - ``ss/hollyford_bls_scan_shift_ss.lib``, ``ff/hollyford_bls_scan_shift_ff.lib``
+     - 166,611; 166,031
+     - scan shift timing models
+   * - ``ss/hollyford_bls_ss.spef``, ``ff/hollyford_bls_ff.spef``
+     - 176,535,022 each
+     - one set of extraction rules serves both corners
+   * - ``sdc/func.sdc``, ``sdc/scan_shift.sdc``, ``sdc/scan_capture.sdc``, ``sdc/mbist.sdc``
+     - 76,940; 685,282; 77,326; 76,941
+     - written by the timer; no ``source`` of any installed file
+   * - ``scan/chains.csv``, ``scan/lockups.csv``
+     - 518,161; 210
+     - 16 chains of 669 to 670 flops, with a generator line
+
+The Liberty check compared each model's arcs with the block's flat timing at
+its ports, with the same SDC: 82 pairs in the functional models and 18 in
+the scan shift models at each corner, every one within the 3 ps tolerance
+(largest difference 2.4 ps, on ``ring_irq`` at SS). No pair passed through
+a macro, so none of these rests on the macros' typical-only views.
+
+Figures
+-------
+
+The README's targets table gives every target with its figure, run and
+commit. The main ones, from run 14:
+
+* setup at SS +14.5 ps (functional and scan capture), TNS 0; hold +7.5 ps at
+  FF, +17.2 ps at TT, +25.6 ps at SS; no pin over a slew, load or fanout
+  limit (sign-off);
+* core insertion delay 306.6 ps and skew 68.8 ps at SS, 224.3 ps and
+  62.6 ps at FF (``make clock-report-final``);
+* utilization 58.0%, SLVT share 3.10% (``make floorplan-final``,
+  ``make vt-share-final``);
+* workload power 84.75 mW (sign-off, at its power corner);
+* pass bound 10,919 x 4 = 43,676 cycles against 98,304 (sign-off bench).
+
+What is not met or not checked
+------------------------------
+
+* The walker loop keeps +94.0 ps at SS, not the 10% of the period (117.6 ps)
+  that design review row R8 asks: the capturing bank's clock comes 39.0 ps
+  before the launching bank's. ``make walker-loop`` fails on it.
+* Every timing figure through a macro rests on the macros' typical-only
+  views, derated, and is an estimate.
+* Run 14 is two make calls on one ``build/``, not one ``make signoff`` from
+  an empty ``build/``; the run's record says why the result is the same.
+* The timing models give only the late clock-to-output, so hold on the
+  block's outputs must be timed flat at the chip top.
+* The IR check's activity comes from RTL simulation at registers and ports,
+  and the timer spreads it over the logic.
+* MBIST on the final netlist and the IR drop check of run 14 had not ended
+  when this note was written.
+
+Tools read
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool
+     - Version, as it reports itself
+   * - signoff
+     - 1.6d
+   * - OpenROAD
+     - 26Q2
+   * - Yosys
+     - 0.69+post (v0.69)
+   * - Verilator
+     - 5.046
+   * - Icarus Verilog
+     - 13.0 (stable)
+   * - KLayout
+     - 0.30.8
+   * - Python
+     - 3.11.7
