@@ -238,16 +238,42 @@ say so in their logs. This serves only for trials before routing.
 Results
 -------
 
-The views have not yet been written from the final database, since flow
-run 13 had not reached it when these notes were written. Every target but
-``views-gds`` and ``views-spef`` has been run on the run's clock-tree
-database (``7_cts.odb``), where the extraction is skipped and the timing
-sessions estimate parasitics from placement, and all of them passed there
-at a tolerance of 2 ps. On the routed database (``9_route.odb``) the
-extraction (78,686 routed signal nets, a 177 MB SPEF), the SS SPEF view
-(every loaded driver annotated, 14 clock buffers without loads) and the
-functional SS model and its check have been run. That check's figures are
-in the first row, from the run after the fix above.
+On the final database of flow run 14 (the signed-off one) ``make views``
+built all 16 views and read them back, and every check passed: the abstract
+reads back with 194 signal pins (40 west, 111 south, 43 east) and its
+supplies on M9; 188 delay arcs of the functional FF model and 202 of the scan
+shift FF model are faster than at SS; and each Liberty model agrees with the
+flat timing at its ports within 3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model against flat timing, run 14, routed
+     - Pairs
+     - Inputs, largest difference
+     - Outputs, model less flat
+   * - functional, SS
+     - 82
+     - 0.0 ps
+     - -2.4 to -0.9 ps
+   * - functional, FF
+     - 82
+     - 0.0 ps
+     - -1.5 to -0.6 ps
+   * - scan shift, SS
+     - 18
+     - 0.0 ps
+     - -2.2 to -0.9 ps
+   * - scan shift, FF
+     - 18
+     - 0.0 ps
+     - -1.5 to -0.7 ps
+
+That run wrote its views outside ``build/``, beside the ``make signoff`` of
+the same checkout, which builds them again. The table below is from earlier
+trials: the first row from run 13's routed database, the others from its
+clock-tree database, where the extraction is skipped and the timing sessions
+estimate parasitics from placement.
 
 .. list-table::
    :header-rows: 1
@@ -301,11 +327,8 @@ scan flops in 16 chains and one lockup latch, equal to the placement map.
 Not checked
 -----------
 
-* On a routed database only the extraction, the SS SPEF view and the
-  functional SS model with its check have been run, and that check was run
-  at 2 ps, where two outputs (2.4 ps) failed. It has not been run again at
-  3 ps. The FF and scan shift models, the SDC files, the GDS and
-  ``views-check`` have not been made from a routed database.
+* The Liberty check uses a tolerance of 3 ps; on routed databases the
+  outputs have come within 2.4 ps, so a tolerance of 2 ps would fail them.
 
 * The written SDC files are read against the netlist, but the slack that
   they give was not compared with the slack of the project's own
