@@ -218,45 +218,45 @@ in phase. Insertion is measured from the block's clock pin.
      - SS
      - FF
      - Limit
-     - Source, run 11
+     - Source, run 14
    * - ``core_clk`` insertion, latest of 10,623 sinks (16 macro clock pins)
-     - 301.4 ps
-     - 219.3 ps
+     - 306.6 ps
+     - 224.3 ps
      - 350 ps
      - own clock report
    * - ``core_clk`` skew over every sink
-     - 69.2 ps
-     - 60.5 ps
+     - 68.8 ps
+     - 62.6 ps
      - 80 ps
      - own clock report
    * - ``core_clk`` mean arrival at the registers
-     - 274.6 ps
-     - 191.7 ps
+     - 277.9 ps
+     - 193.7 ps
      -
      - ``signoff`` clocks
    * - ``core_clk`` port registers (186), farthest from that mean
-     - 18.8 ps
-     - 16.4 ps
+     - 20.8 ps
+     - 17.3 ps
      - 58.8 ps
      - ``signoff`` clocks
    * - ``ring_clk`` mean arrival, farthest of 108 port registers
-     - 62.5 ps, 3.7 ps
-     - 40.5 ps, 4.0 ps
+     - 61.4 ps, 1.5 ps
+     - 39.6 ps, 1.5 ps
      - 500 ps
      - ``signoff`` clocks
    * - ``tap_tck`` mean arrival, farthest of 23 port registers
-     - 66.9 ps, 8.8 ps
-     - 42.5 ps, 3.2 ps
+     - 71.3 ps, 9.2 ps
+     - 45.2 ps, 4.3 ps
      - 2 ns
      - ``signoff`` clocks
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. This is the latency that the queue-manager
 neighbors balance against. For example, at SS an ingress writer flop that is
-clocked 274.6 ps after ``core_clk`` reaches the block's pin has exactly the
+clocked 277.9 ps after ``core_clk`` reaches the block's pin has exactly the
 470 ps west budget from its clock edge to the block's pin. Clocking it earlier
 or later moves the difference straight into that budget, and the port
-registers themselves lie within 18.8 ps of the mean.
+registers themselves lie within 20.8 ps of the mean (run 14).
 
 The top times the block with the Liberty models of the hand-off views, one at
 SS and one at FF, each written in a session of its own corner from the

@@ -52,7 +52,7 @@ that make kept the earlier stages. Sign-off figures come from that
 | Hold at SS, TT and FF | no negative slack | +7.5 ps at FF, +17.2 ps at TT, +25.6 ps at SS (core clock, every mode) | `signoff` slack |
 | Slew, load, fanout | 320 ps and the libraries' limits | no pin over a limit at any corner | `signoff` electrical |
 | Insertion delay, skew | at most 350 ps, 80 ps, every sink | 306.6 ps, 68.8 ps at SS; 224.3 ps, 62.6 ps at FF (routed) | `make clock-report-final` |
-| Port registers from the mean clock arrival | at most 5% of the period, 58.8 ps | passes (44 of 44 clock items) | `signoff` clocks |
+| Port registers from the mean clock arrival | at most 5% of the period, 58.8 ps | 20.8 ps at SS, 17.3 ps at FF (186 registers; mean 277.9 and 193.7 ps) | `signoff` clocks |
 | Walker loop (design review R8) | 10% of the period, 117.6 ps | +94.0 ps at SS: **not met** | `make walker-loop` with sign-off's parasitics |
 | Static IR drop | at most 3% at 1.25 x the heaviest load | not yet run on run 14 when this table was written; run 11: 1.35% (VSS, SS) | `make ir-drop` |
 | Pass bound, pass_cycles x walkers_credited | at most 98,304 | 10,919 x 4 = 43,676 (workload); 16,605 x 4 (hot queue); 12,430 x 4 (queue nearly full) | `signoff` bench |
