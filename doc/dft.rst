@@ -270,12 +270,14 @@ Icarus 13 crashes on ``atoi()`` called on an element of a string array.
 Results on the final netlist
 ----------------------------
 
-Flow run 11 (the frozen RTL, routed and through the timing ECO) ran both
-simulations on its final netlist (``10_final.v``). The shift simulation
+Flow run 14 (the frozen RTL, signed off) ran both simulations on its final
+netlist (``10_final.v``), as flow run 11 had before it. The shift simulation
 (``make scan-sim-final``) used the chain map of the run's placement stage.
 Its log prints the mismatches of each chain and ends with ``SCAN SHIFT PASS:
 16 chains, 2680 shift cycles``. The flop counts, clocks and inversions below
-are from the chain map, since the log does not print them.
+are from the chain map, since the log does not print them; run 14's map gives
+the same lengths, clock order and inversions as run 11's, and the mismatch
+counts of both runs are zero.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +395,21 @@ simulation, and done is read at the first poll, at most 21,225 core cycles
 after the start. The script's own summary lines are not kept with run 11's
 outputs, so the last column compares each log's status line with its seeded
 fault, which is the test the script makes.
+
+On run 14's final netlist (``make mbist-netlist``, three simulations at a
+time, about 20 minutes each) the script compared every run with its plan
+and passed:
+
+.. code-block:: text
+
+   mbist_netlist: clean (no fault): done 1 fail 0 macro 0 address 0, expected done, no fail: ok
+   mbist_netlist: macro0 (+bist_fault=g_bank[0].u_ram.u_macro:550:36:0): done 1 fail 1 macro 0 address 550, expected fail on macro 0 at 550: ok
+   mbist_netlist: macro4 (+bist_fault=g_desc[0].u_ram.u_macro:7:49:1): done 1 fail 1 macro 4 address 7, expected fail on macro 4 at 7: ok
+   mbist_netlist: macro9 (+bist_fault=g_bitmap[1].u_ram.u_macro:108:3:0): done 1 fail 1 macro 9 address 108, expected fail on macro 9 at 108: ok
+   mbist_netlist: PASS, 11 runs
+
+(four of its twelve lines; the other seven fault runs read alike, each
+reported at its own macro and address). The table below is run 11's.
 
 .. list-table::
    :header-rows: 1

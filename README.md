@@ -22,7 +22,7 @@ routing, a routed patch that inserts and sizes cells, a threshold-voltage ECO
 applicable), recorded in [runs/signoff.csv](runs/signoff.csv). Run 14 is two
 make calls on one `build/` (see below), not a single `make signoff` from an
 empty one. One target of the design review is not met: the walker loop keeps
-94.0 ps, not the 117.6 ps asked (row R8). Of the own checks on the final database, the clock report, SLVT share, floorplan, scan shift, four-state reset and hand-off views pass; MBIST on the netlist and the IR drop check were still running when this was written, and release 1.0 has not been made yet.
+94.0 ps, not the 117.6 ps asked (row R8). Of the own checks on the final database, the clock report, SLVT share, floorplan, scan shift, four-state reset and hand-off views pass; MBIST on the netlist passes too; the IR drop check was still running when this was written, and release 1.0 has not been made yet.
 
 ## RTL freeze
 
@@ -63,7 +63,7 @@ that make kept the earlier stages. Sign-off figures come from that
 | SLVT share | at most 28% | 3.10% of the cells (fillers left out) | `make vt-share-final` |
 | Scan | 16 chains within one flop, shift-simulated | 16 chains of 669 to 670 flops, every one flushed and shifted on the final netlist | `make scan-sim-final` |
 | Four-state reset | no control output unknown after each reset | passes on the final netlist | `make reset-xcheck-final` |
-| MBIST on the final netlist | all ten macros through the TAP, a seeded fault found in each | running on run 14 when this table was written; run 11: passes (11 runs) | `make mbist-netlist` |
+| MBIST on the final netlist | all ten macros through the TAP, a seeded fault found in each | passes: a clean run over all ten macros at once, and a stuck bit seeded in each macro in turn reported at its macro and address (11 runs) | `make mbist-netlist` |
 | Gate-level simulation | every bench run on both netlists, four starts | 24 of 24 | `signoff` gatesim |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | passes (2 of 2 items) | `signoff` mutants |
