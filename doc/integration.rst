@@ -187,12 +187,15 @@ to the block's M9 straps, within 3% less the block's share.
    * - Block drop, worst rail
      - Value
      - Source
-   * - Own check at 1.25 x the workload (52.9 mW), SS
-     - 1.23% (7.8 mV) on VSS
-     - ``make ir-drop``, run 13, global route
+   * - Own check at 1.25 x the workload (59.3 mW), SS
+     - 1.45% (9.1 mV) on VSS
+     - ``make ir-drop``, run 14
+   * - Own check at 1.25 x the workload (79.0 mW), FF
+     - 1.40% (10.8 mV) on VSS
+     - ``make ir-drop``, run 14
    * - Sign-off's static IR check, its own power at TT
-     - 1.77% (12.4 mV) on VSS
-     - ``signoff`` ir, run 11
+     - 1.83% (12.8 mV) on VSS
+     - ``signoff`` ir, run 14
 
 The own check takes the workload and MBIST activity from the RTL bench, as
 the specification describes under IR drop. Sign-off's check charges the

@@ -107,8 +107,11 @@ What is not met or not checked
   block's outputs must be timed flat at the chip top.
 * The IR check's activity comes from RTL simulation at registers and ports,
   and the timer spreads it over the logic.
-* MBIST on the final netlist and the IR drop check of run 14 had not ended
-  when this note was written.
+* The own checks on the final database all pass: clock report, SLVT share,
+  floorplan, scan shift, four-state reset, MBIST on the netlist (11 runs),
+  IR drop (1.45% at SS and 1.40% at FF on VSS at 1.25 times the workload;
+  sign-off's own check read 1.83%) and the views. They ran from run 14's
+  checkout beside its ``make signoff``, which runs them again in turn.
 
 Tools read
 ----------

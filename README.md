@@ -22,7 +22,7 @@ routing, a routed patch that inserts and sizes cells, a threshold-voltage ECO
 applicable), recorded in [runs/signoff.csv](runs/signoff.csv). Run 14 is two
 make calls on one `build/` (see below), not a single `make signoff` from an
 empty one. One target of the design review is not met: the walker loop keeps
-94.0 ps, not the 117.6 ps asked (row R8). Of the own checks on the final database, the clock report, SLVT share, floorplan, scan shift, four-state reset and hand-off views pass; MBIST on the netlist passes too; the IR drop check was still running when this was written, and release 1.0 has not been made yet.
+94.0 ps, not the 117.6 ps asked (row R8). Of the own checks on the final database, the clock report, SLVT share, floorplan, scan shift, four-state reset and hand-off views pass; MBIST on the netlist and the IR drop check pass too, and release 1.0 has not been made yet.
 
 ## RTL freeze
 
@@ -54,7 +54,7 @@ that make kept the earlier stages. Sign-off figures come from that
 | Insertion delay, skew | at most 350 ps, 80 ps, every sink | 306.6 ps, 68.8 ps at SS; 224.3 ps, 62.6 ps at FF (routed) | `make clock-report-final` |
 | Port registers from the mean clock arrival | at most 5% of the period, 58.8 ps | 20.8 ps at SS, 17.3 ps at FF (186 registers; mean 277.9 and 193.7 ps) | `signoff` clocks |
 | Walker loop (design review R8) | 10% of the period, 117.6 ps | +94.0 ps at SS: **not met** | `make walker-loop` with sign-off's parasitics |
-| Static IR drop | at most 3% at 1.25 x the heaviest load | not yet run on run 14 when this table was written; run 11: 1.35% (VSS, SS) | `make ir-drop` |
+| Static IR drop | at most 3% at 1.25 x the heaviest load | 1.45% (VSS, SS, 59.3 mW), 1.40% (VSS, FF, 79.0 mW); the workload is the heaviest load. Sign-off's own check at its power: 1.83% (VSS) | `make ir-drop` |
 | Pass bound, pass_cycles x walkers_credited | at most 98,304 | 10,919 x 4 = 43,676 (workload); 16,605 x 4 (hot queue); 12,430 x 4 (queue nearly full) | `signoff` bench |
 | Lowest command rate | at least 0.5 a cycle | 0.5000 in every full-rate run, the nearly full case included | `signoff` bench |
 | Dequeue latency, uncontended | at most 5 cycles | 4 | `signoff` bench |
