@@ -191,6 +191,28 @@ checkout (``make signoff`` runs them again after it):
    scan_shift_sim: chains of 669 to 670 flops, 10715 in all
    reset_xcheck: PASS
 
+The longer own checks were started by hand from the same checkout on the
+same final database, beside the sign-off, because ``make signoff`` runs its
+own checks one after another after the sign-off, and its MBIST step alone
+takes about 80 minutes: ``make views`` (output outside ``build/``),
+``make mbist-netlist`` and ``make ir-drop``. All passed:
+
+.. code-block:: text
+
+   views: PASS, 16 views in /var/cache/hollyford_bls/run14_views
+   liberty_check: func ss, 82 pairs, 0 failed at 3.0 ps, 0 through a typical-only macro
+   liberty_check: func ff, 82 pairs, 0 failed at 3.0 ps, 0 through a typical-only macro
+   liberty_check: scan_shift ss, 18 pairs, 0 failed at 3.0 ps, 0 through a typical-only macro
+   liberty_check: scan_shift ff, 18 pairs, 0 failed at 3.0 ps, 0 through a typical-only macro
+   mbist_netlist: PASS, 11 runs
+   ir: ss VSS worst drop 9.1 mV, 1.45% of 0.63 V, limit 3.0%: ok
+   ir: ff VSS worst drop 10.8 mV, 1.40% of 0.77 V, limit 3.0%: ok
+   ir: PASS
+
+Within ``make signoff`` itself, the clock report, SLVT share, floorplan,
+scan shift and four-state reset steps had passed when this record was
+last written, and its MBIST, IR and views steps were still to run.
+
 Walker loop (review row R8), ``make walker-loop`` with sign-off's SS
 parasitics:
 
