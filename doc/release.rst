@@ -2,8 +2,9 @@ Hollyford-BLS release 1.0
 =========================
 
 Release 1.0 hands the block to chip integration from the final database of
-flow run 14. That run's ``signoff run`` gave SIGNOFF PASS. The run of the release bars (``--release``) on the same
-database had not ended when this note was written.
+flow run 14. That run's ``signoff run`` gave SIGNOFF PASS. The run of the release bars (``signoff run signoff/hollyford_bls.toml
+--release``, 6 jobs) on the same database and checkout ended with
+``SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 
 The release
 -----------
@@ -27,7 +28,7 @@ The release
        antenna, rebuilt, levels, faults, record); figures in
        ``runs/signoff.csv``
    * - Release bars
-     - ``signoff run signoff/hollyford_bls.toml --release``: not ended when this note was written
+     - ``signoff run signoff/hollyford_bls.toml --release``: ``SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
    * - Outline
      - 176.256 x 264.600 um (46,637 um2), supplies on M9
 

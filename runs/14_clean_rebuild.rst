@@ -213,6 +213,13 @@ Within ``make signoff`` itself, the clock report, SLVT share, floorplan,
 scan shift and four-state reset steps had passed when this record was
 last written, and its MBIST, IR and views steps were still to run.
 
+Release 1.0 was made from this database: ``signoff run signoff/hollyford_bls.toml --release -j 6
+--out build/signoff/release`` from the same checkout ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Walker loop (review row R8), ``make walker-loop`` with sign-off's SS
 parasitics:
 

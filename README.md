@@ -22,7 +22,7 @@ routing, a routed patch that inserts and sizes cells, a threshold-voltage ECO
 applicable), recorded in [runs/signoff.csv](runs/signoff.csv). Run 14 is two
 make calls on one `build/` (see below), not a single `make signoff` from an
 empty one. One target of the design review is not met: the walker loop keeps
-94.0 ps, not the 117.6 ps asked (row R8). Of the own checks on the final database, the clock report, SLVT share, floorplan, scan shift, four-state reset and hand-off views pass; MBIST on the netlist and the IR drop check pass too, and release 1.0 has not been made yet.
+94.0 ps, not the 117.6 ps asked (row R8). Of the own checks on the final database, the clock report, SLVT share, floorplan, scan shift, four-state reset and hand-off views pass; MBIST on the netlist and the IR drop check pass too. Release 1.0 ([doc/release.rst](doc/release.rst)) was made from run 14: its release bars run (`signoff run --release`) ended with `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, recorded at the commit that adds this sentence.
 
 ## RTL freeze
 
