@@ -216,12 +216,19 @@ scan-sim: place
 	python3 scripts/scan_shift_sim.py $(PLACE_DIR)/6_place.v $(PLACE_DIR)/chains.csv --out build/dft/scan
 
 # Sign-off: every stage from a clean checkout to GDS, the command in every
-# mode, and our own scripts on the final database and netlist. Every step
-# runs, and the last line counts them.
+# mode, and our own scripts on the final database and netlist. The command
+# runs in the background with SIGNOFF_JOBS jobs, and the own scripts run one
+# after another beside it with at most SIGNOFF_OWN_THREADS threads, so that
+# the two together stay within the machine's 15 cores and the own scripts
+# (about an hour and a half in turn) end within the command's time. Every
+# step runs, and the last line counts them. signoff-steps does the same on
+# stages already built.
 FINAL_CHECKS := clock-report-final vt-share-final floorplan-final scan-sim-final reset-xcheck-final \
   mbist-netlist ir-drop views
+SIGNOFF ?= signoff
+SIGNOFF_OWN_THREADS ?= 6
 
-.PHONY: signoff clock-report-final vt-share-final floorplan-final scan-sim-final reset-xcheck-final
+.PHONY: signoff signoff-steps clock-report-final vt-share-final floorplan-final scan-sim-final reset-xcheck-final
 
 vt-share-final: final
 	@VT_INPUT=$(FINAL_DIR)/10_final.odb $(OPENROAD) scripts/vt_share.tcl 2>&1 | grep '^vt'; \
@@ -238,16 +245,28 @@ reset-xcheck-final: final
 	scripts/reset_xcheck.sh --netlist $(FINAL_DIR)/10_final.v --out build/dft/reset_final
 
 signoff: gds
+	@$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	@mkdir -p build/signoff
 	@pass=0; fail=0; \
-	echo "== signoff: command"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full --record; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== signoff: command FAILED"; fi; \
+	echo "== signoff: command, in the background, log build/signoff/command.log"; \
+	start=$$(date +%s); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full --record > build/signoff/command.log 2>&1 & \
+	command_pid=$$!; \
 	for step in $(FINAL_CHECKS); do \
 	  echo "== signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step MBIST_NETLIST=$(FINAL_DIR)/10_final.v IR_INPUT=$(FINAL_DIR)/10_final.odb \
-	    VIEWS_INPUT=$(FINAL_DIR)/10_final.odb VIEWS_GDS=$(GDS_DIR)/10_final.gds; then \
+	    VIEWS_INPUT=$(FINAL_DIR)/10_final.odb VIEWS_GDS=$(GDS_DIR)/10_final.gds MBIST_JOBS=$(SIGNOFF_OWN_THREADS) \
+	    IR_THREADS=$(SIGNOFF_OWN_THREADS) VIEWS_THREADS=$(SIGNOFF_OWN_THREADS); then \
 	    pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== signoff: $$step FAILED"; fi; \
+	  echo "== signoff: $$step ended at $$(( $$(date +%s) - start )) s"; \
 	done; \
+	echo "== signoff: command"; \
+	if wait $$command_pid; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== signoff: command FAILED"; fi; \
+	echo "== signoff: command ended at $$(( $$(date +%s) - start )) s"; \
+	grep -E '^(PASS|FAIL|SIGNOFF|  +fail|  +note|  +figures)' build/signoff/command.log | cut -c1-300; \
+	grep -q '^SIGNOFF ' build/signoff/command.log || { echo "== signoff: the command's log has no verdict line"; fail=$$((fail + 1)); }; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
