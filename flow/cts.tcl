@@ -6,6 +6,7 @@ set stage_dir $::env(STAGE_DIR)
 read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
 read_sdc $::env(FUNC_SDC)
+source flow/walker_margin.tcl
 source $platform/setRC.tcl
 source flow/wire_rc.tcl
 
@@ -409,6 +410,7 @@ source flow/wire_rc.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+source flow/walker_margin.tcl
 
 proc report_corners {label} {
   foreach corner $::corners {

@@ -23,6 +23,7 @@ foreach corner $corners {
 # budgets' reference register is chosen as they are read
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+source flow/walker_margin.tcl
 
 proc report_corners {label} {
   foreach corner $::corners {

@@ -35,6 +35,7 @@ estimate_parasitics -global_routing
 # the port budgets' reference register is chosen as they are read
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+source flow/walker_margin.tcl
 report_corners "first route"
 
 # Slew and load, with the test controls' cases lifted as in placement

@@ -24,6 +24,7 @@ foreach corner $corners {
 # Constraints after the parasitics, as sign-off reads them
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+source flow/walker_margin.tcl
 
 # Pins over their limits, from the timer's own report
 proc limit_violators {} {

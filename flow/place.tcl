@@ -6,6 +6,7 @@ set stage_dir $::env(STAGE_DIR)
 read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
 read_sdc $::env(FUNC_SDC)
+source flow/walker_margin.tcl
 source $platform/setRC.tcl
 source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -38,7 +38,18 @@ set path [lindex $paths 0]
 set slack [get_property $path slack]
 set start [get_full_name [get_property $path startpoint]]
 set end [get_full_name [get_property $path endpoint]]
-report_checks -from $from -to $to -path_delay max -corner ss -fields {fanout cap slew} -digits 1
+# The clock paths are expanded, so that the report shows each bank's clock
+# arrival with its derate and the pessimism given back on their common path
+sta::redirect_string_begin
+report_checks -from $from -to $to -path_delay max -corner ss -fields {fanout cap slew} -digits 1 \
+  -format full_clock_expanded
+set report [sta::redirect_string_end]
+puts -nonewline $report
+if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $report -> crpr]} {
+  puts "loop: FAIL the path report has no clock reconvergence pessimism line"
+  exit 1
+}
+puts [format "loop: clock reconvergence pessimism given back on the worst loop %.1f ps" $crpr]
 puts [format "loop: worst walker loop %s to %s, slack %.1f ps at SS against %.1f ps (%.0f%% of %.0f ps)" \
   $start $end $slack $margin $margin_pct $period]
 if {$slack < $margin} {
