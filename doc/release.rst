@@ -98,12 +98,17 @@ What is not met or not checked
 ------------------------------
 
 * The walker loop keeps +94.0 ps at SS, not the 10% of the period (117.6 ps)
-  that design review row R8 asks: the capturing bank's clock comes 39.0 ps
-  before the launching bank's. ``make walker-loop`` fails on it.
+  that design review row R8 asks. ``make walker-loop`` fails on it. The
+  capturing bank's clock comes 39.0 ps before the launching bank's, most of
+  it the on-chip variation derate on the clock paths that the two banks do
+  not share (flow run 15's record).
 * Every timing figure through a macro rests on the macros' typical-only
   views, derated, and is an estimate.
-* Run 14 is two make calls on one ``build/``, not one ``make signoff`` from
-  an empty ``build/``; the run's record says why the result is the same.
+* Run 14 is two make calls on one ``build/``. Flow run 15, one
+  ``make signoff`` at commit ``0300c43`` from an empty ``build/``, built the
+  same stages (every key the same) and ended with SIGNOFF PASS and all
+  nine steps passed; the figures it recorded equal run 14's. The release
+  bars were not run again on run 15.
 * The timing models give only the late clock-to-output, so hold on the
   block's outputs must be timed flat at the chip top.
 * The IR check's activity comes from RTL simulation at registers and ports,

@@ -160,3 +160,12 @@ one is an estimate.
      - 0
      - 0
      - 26,502
+   * - `15 <15_single_signoff.rst>`_
+     - 64,818
+     - one ``make signoff`` from an empty build; run 14's stages, whole sign-off and own checks in one call
+     - +13.8
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 26,502

@@ -8,21 +8,24 @@ a pass to find cross-linked, broken and orphaned cells and to check the 64
 admission counters. It is a flat ASAP7 block at 850 MHz with ten SRAM macros,
 placed four times on the chip, once per pipe.
 
-![Routed layout, flow run 14](runs/14_routed_small.jpg)
+![Routed layout, flow run 15](runs/15_routed_small.jpg)
 
 The design is described in [doc/spec.rst](doc/spec.rst), what the neighbors
 see in [doc/interface.rst](doc/interface.rst), how the block is placed at the
 chip top in [doc/integration.rst](doc/integration.rst), and the release in
 [doc/release.rst](doc/release.rst).
 
-**Status.** Flow run 14 rebuilt the block from an empty `build/` through
-routing, a routed patch that inserts and sizes cells, a threshold-voltage ECO
-(no swap was needed) and GDS, and its `signoff run` gave **SIGNOFF PASS**
+**Status.** Flow run 15 is one `make signoff` at commit `0300c43` from an
+empty `build/`: every stage from synthesis to GDS, the whole `signoff run`
+and our own checks in a single call, which ended with **SIGNOFF PASS**
 (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), recorded in [runs/signoff.csv](runs/signoff.csv). Run 14 is two
-make calls on one `build/` (see below), not a single `make signoff` from an
-empty one. One target of the design review is not met: the walker loop keeps
-94.0 ps, not the 117.6 ps asked (row R8). Of the own checks on the final database, the clock report, SLVT share, floorplan, scan shift, four-state reset and hand-off views pass; MBIST on the netlist and the IR drop check pass too. Release 1.0 ([doc/release.rst](doc/release.rst)) was made from run 14: its release bars run (`signoff run --release`) ended with `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, recorded at the commit that adds this sentence.
+applicable) and `9 passed, 0 failed` for its nine steps. Its stages and
+figures are those of run 14, from which release 1.0 was made: every stage
+key is the same, and the figures recorded in [runs/signoff.csv](runs/signoff.csv)
+did not change. One target of the design review is not met on that
+database: the walker loop keeps 94.0 ps, not the 117.6 ps asked (row R8).
+Release 1.0 ([doc/release.rst](doc/release.rst)) was made from run 14: its
+release bars run (`signoff run --release`) ended with `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
 ## RTL freeze
 
@@ -40,13 +43,15 @@ frozen RTL, 53% utilization gives this outline, which is now a target:
 
 ## Targets and results
 
-Every figure is from flow run 14 ([runs/14_clean_rebuild.rst](runs/14_clean_rebuild.rst)):
-`build/` empty, `make route` at commit `fc3f5ae`, then `make signoff` at
-commit `a0f2161`, which changes only the patch stage and the open list, so
-that make kept the earlier stages. Sign-off figures come from that
-`make signoff`'s `signoff run` (SIGNOFF PASS), recorded in [runs/signoff.csv](runs/signoff.csv).
+Every figure is from flow run 15 ([runs/15_single_signoff.rst](runs/15_single_signoff.rst)):
+one `make signoff` at commit `0300c43` from an empty `build/`. Sign-off
+figures come from that call's `signoff run` (SIGNOFF PASS), recorded in
+[runs/signoff.csv](runs/signoff.csv); own figures from the own steps of the
+same call, except the walker loop, which `make walker-loop` read afterwards
+on the same database. Run 15 has the stage keys and figures of run 14, the
+run of release 1.0.
 
-| Target | Limit | Measured | Source, run 14 |
+| Target | Limit | Measured | Source, run 15 |
 |---|---|---|---|
 | Core clock at SS, routed | 1,176 ps, no negative slack | WNS +14.5 ps (functional, scan capture; +31.7 ps in MBIST), TNS 0 | `signoff` slack |
 | Hold at SS, TT and FF | no negative slack | +7.5 ps at FF, +17.2 ps at TT, +25.6 ps at SS (core clock, every mode) | `signoff` slack |
@@ -77,7 +82,7 @@ typical-only views and is an estimate.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the Python tests. `.ci/run` calls it. |
-| `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv`, and our own checks on the final database. It takes hours. |
+| `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the nine steps. About three hours from an empty `build/` on 15 cores (run 15). `make signoff-steps` runs the same steps on stages already built. |
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
 | `make synth floorplan pdn tap scan place cts grt route patch eco final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire. |
 | `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at its ports ([doc/handoff.rst](doc/handoff.rst)). |
