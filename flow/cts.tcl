@@ -165,6 +165,14 @@ proc core_spread {label} {
 # nearest the mean. Inner nets drive buffers alone, so no move can close a
 # loop. Each pass is measured again, and an inner net takes at most leaf_take
 # new leaves a pass.
+# A leaf's own delay counts from its buffer's input, since a move leaves the
+# wire from the old net behind: run 16 left a leaf 42.5 ps late whose buffer
+# stood 122 um from its driver (72.7 ps of wire, 234 ps of slew at the
+# buffer), and counted from the driver no nearby net could serve it.
+# A leaf that stays more than leaf_tolerance early after the search, with no
+# net near enough to take it later, gets a buffer in front of its own, beside
+# it (leaf_delay_cell): run 16 left one 45.8 ps early, whose every net within
+# reach was as early or earlier. A leaf takes at most leaf_delays of them.
 # On run 09's placement this took the spread from 99 to 73 ps in four passes.
 # Two variants made it worse, since a move loads its new net and delays every
 # branch on it: moving inner buffers too (245 ps after five passes), and
@@ -173,6 +181,11 @@ set leaf_tolerance 12.0
 set leaf_reach 45.0
 set leaf_gain 4.0
 set leaf_take 3
+set leaf_delay_cell BUFx4_ASAP7_75t_SL
+set leaf_delays 2
+set leaf_delay_master [[ord::get_db] findMaster $leaf_delay_cell]
+set leaf_delay_index 0
+set delayed {}
 core_spread "tree as built"
 for {set pass 1} {$pass <= 4} {incr pass} {
   set mean [core_flop_mean]
@@ -194,13 +207,22 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$upstream eq "NULL"} {
       continue
     }
-    set own [expr {$leaf_mean - [arrival $upstream]}]
+    set own [expr {$leaf_mean - [arrival $input]}]
     set at [iterm_center $input]
     set best {}
     set best_error [expr {$error - $leaf_gain}]
-    foreach candidate $order {
+    # A delayed leaf stays behind its delay buffer, which would else be left
+    # driving nothing
+    set search $order
+    if {[dict exists $delayed $net]} {
+      set search {}
+    }
+    foreach candidate $search {
       set candidate_driver [dict get $nodes $candidate driver]
       if {$candidate_driver eq "NULL" || [llength [dict get $nodes $candidate sinks]]} {
+        continue
+      }
+      if {[string match leaf_delay_net_* [$candidate getName]]} {
         continue
       }
       if {$candidate eq [$input getNet] || [dict exists $taken $candidate] && [dict get $taken $candidate] >= $leaf_take} {
@@ -220,7 +242,26 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       $input connect $best
       dict incr taken $best
       incr moved
+    } elseif {$leaf_mean < $mean && (![dict exists $delayed $net] || [dict get $delayed $net] < $leaf_delays)} {
+      set old_net [$input getNet]
+      lassign $at x y
+      set delay [odb::dbInst_create $block $leaf_delay_master leaf_delay_$leaf_delay_index]
+      set delay_net [odb::dbNet_create $block leaf_delay_net_$leaf_delay_index]
+      incr leaf_delay_index
+      $delay_net setSigType CLOCK
+      $input disconnect
+      $input connect $delay_net
+      [$delay findITerm Y] connect $delay_net
+      [$delay findITerm A] connect $old_net
+      $delay setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+      $delay setPlacementStatus PLACED
+      dict incr delayed $net
+      incr moved
     }
+  }
+  if {[dict size $delayed]} {
+    detailed_placement
+    global_connect
   }
   estimate_parasitics -placement
   core_spread "leaf pass $pass, $moved moved"
