@@ -169,3 +169,12 @@ one is an estimate.
      - 0
      - 0
      - 26,502
+   * - `16 <16_walker_margin.rst>`_
+     - 64,818
+     - one ``make signoff`` from an empty build with the walker loop margin; sign-off passes, walker loop +160.7 ps, own clock report fails (skew 80.4 ps)
+     - +28.1
+     - 0.0
+     - +6.0
+     - 0
+     - 0
+     - 26,501
