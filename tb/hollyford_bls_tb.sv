@@ -2497,6 +2497,7 @@ module hollyford_bls_tb;
         "review_free": run_review_free();
         "review_sever_select": run_review_sever_select();
         "review_pop_order": run_review_pop_order();
+        "review_stack_order": run_review_stack_order();
         default: fail($sformatf("unknown test %s", cases[i]));
       endcase
       if (deq_pending.size() != 0)

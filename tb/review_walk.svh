@@ -246,3 +246,91 @@
     wait_init();
     review_flag_list();
   endtask
+
+  // Stack 0 is walked only after the walks of stacks 1 to 3 have ended, also
+  // when every walker is busy, because its walk ends by marking the prefetch
+  // buffer. In pass 2 we keep bank 1 full of writes from a queue of bank 1
+  // cells, so the walker of stack 1 is granted no read while the other stacks
+  // are walked. A burst of allocations then pops stack 1 past that walker and
+  // leaves eight cells in the buffer. The ingress takes them early in pass 3
+  // and holds them through the sweep of period 4, which must not reclaim them.
+  // They are marked in pass 2 only if stack 0 was walked after stack 1.
+  localparam int CHURN_QUEUE = 200;
+  localparam int PARK_QUEUE = 201;
+  localparam int CHURN_STOCK = 24;
+
+  // Stacks 2 and 3 share the marker and take about 4,100 cycles, and a stack
+  // 0 walk started right after them about 2,100 more, so the burst comes
+  // 8,500 cycles into period 2. A change of walk rate needs it moved.
+  localparam int BURST_AT = 8500;
+  localparam int BURST_CELLS = 24;
+  localparam int BUFFER_CELLS = 8;
+
+  task automatic park_test_cells();
+    int cell_id;
+    while (test_cells.size() != 0) begin
+      cell_id = take_test_cell();
+      enq_directed.push_back('{queue: bank_of(cell_id) == 1 ? CHURN_QUEUE : PARK_QUEUE, cell_id: cell_id, eop: 1'b1});
+    end
+  endtask
+
+  task automatic run_review_stack_order();
+    int unsigned churn_end;
+    int unsigned held_since;
+    int held [$];
+    bit burst_done;
+    logic [31:0] data;
+    bring_up();
+
+    // Stock of bank 1 cells on the churn queue
+    while (queue_cells[CHURN_QUEUE].size() + enq_directed.size() < CHURN_STOCK) begin
+      grab_cells(8);
+      park_test_cells();
+      wait_responses();
+    end
+    wait_responses();
+
+    // Dequeue and enqueue again on the churn queue from just before pass 2
+    // until the burst has refilled the buffer
+    wait_until_edge(period_start(2) - 300);
+    churn_end = period_start(2) + BURST_AT + 200;
+    burst_done = 1'b0;
+    while (edge_no < churn_end) begin
+      if (!burst_done && edge_no >= period_start(2) + BURST_AT) begin
+        grab_alloc += BURST_CELLS;
+        burst_done = 1'b1;
+      end
+      park_test_cells();
+      while (test_egress.size() != 0)
+        enq_directed.push_back('{queue: CHURN_QUEUE, cell_id: int'(test_egress.pop_front()), eop: 1'b1});
+      if (deq_directed.size() == 0 && queue_cells[CHURN_QUEUE].size() > 2)
+        deq_directed.push_back(CHURN_QUEUE);
+      @(negedge core_clk);
+    end
+    if (grab_alloc != 0)
+      fail($sformatf("%0d cells of the allocation burst were never offered", grab_alloc));
+    park_test_cells();
+    wait_responses();
+    while (test_egress.size() != 0)
+      enq_directed.push_back('{queue: CHURN_QUEUE, cell_id: int'(test_egress.pop_front()), eop: 1'b1});
+    wait_responses();
+
+    // The buffer's cells, taken well after the sweep of period 3 and held
+    // until shortly before P has passed
+    wait_until_edge(period_start(3) + 1000);
+    grab_cells(BUFFER_CELLS);
+    held_since = edge_no;
+    while (test_cells.size() != 0)
+      held.push_back(take_test_cell());
+    $display("cells left in the buffer since pass 2: %p", held);
+    wait_until_edge(held_since + pass_period - 600);
+    ring_read(REG_RECLAIM, data);
+    if (data[15:0] != 0)
+      fail($sformatf("RECLAIM_COUNT %0d while the ingress holds the cells left in the buffer", data[15:0]));
+    expect_flags(8'h00, "while the ingress holds the cells left in the buffer");
+    foreach (held[i])
+      enq_directed.push_front('{queue: PARK_QUEUE, cell_id: held[i], eop: 1'b1});
+    wait_responses();
+    expect_flags(8'h00, "after the stack order case");
+    check_admit_all();
+  endtask
