@@ -171,12 +171,17 @@ for whole passes of 24,576 cycles.
      - R1, R3, R7
      - 117,613
      - 4.6
-   * - overtake
+   * - overtake, review_stack_order
      - 96 short queues emptied in back-to-back bursts and refilled, with
-       allocation bursts without frees, for two passes. No flag.
+       allocation bursts without frees, for two passes. No flag. Then, after
+       a fresh bring-up, the walker of stack 1 is kept off its bank through
+       pass 2 while a burst of allocations pops past it, and the eight cells
+       left in the prefetch buffer are held by the ingress from early in
+       pass 3 until after the sweep of period 4. RECLAIM_COUNT and FLAGS read
+       0 while they are held, and no flag is raised after.
      - R3
-     - 55,096
-     - 2.2
+     - 137,622
+     - 7.0
    * - reclaim, review_stamp
      - Light load. Cells held for 9,000 and for 12,000 cycles after they were
        allocated or dequeued, started every 700 cycles, and 300 cells never
@@ -368,6 +373,32 @@ needs the queue numbers found again. The case runs first in its run, because
 the assignment also shifts with the bench's random choices before it. After
 the resets case it no longer reached walker 1 on queue 439.
 
+The overtake run carries review_stack_order for the survivor with
+``assign_now`` stuck at 1 for ``stack_walker_q``. With that mutant, walker 0's
+stack bit is cleared whenever every walker is busy, so stack 0 can be started
+before the walk of stack 1 has ended. From 300 cycles before period 2 the
+bench dequeues queue 200, which holds only bank 1 cells, and enqueues each
+cell on it again. Bank 1's write buffer then stays above its urgent mark, and
+the walker of stack 1 is granted no read while stacks 2 and 3 are walked,
+which takes about 4,100 cycles because they share the marker. At 8,500 cycles
+into the period a burst of 24 allocations pops stack 1 past that walker and
+refills the prefetch buffer, and the churn stops. The ingress takes the eight
+buffered cells 1,000 cycles into period 3 and holds them until 600 cycles
+before P has passed, which is after the sweep of period 4. On the RTL, stack 0
+is walked after stack 1 and marks those cells in pass 2. With the mutant,
+stack 0 starts as soon as stacks 2 and 3 end and marks the buffer before the
+burst, so the two stack 1 cells among the eight are unmarked in passes 2 and
+3 and reclaim returns them while the ingress holds them. We applied the
+mutant by hand to a copy of the RTL, where the run fails with ``RECLAIM_COUNT
+2 while the ingress holds the cells left in the buffer``. The mutants check
+has not been rerun with this case. The burst time rests on walk rates seen
+with a probe of the walkers on the RTL, so a change of the marker or of the
+arbiter needs it checked again. The case adds about 82,500 cycles. We ran
+the signoff bench check with it on a machine shared with a layout run, where
+the twelve runs took 81 s and the overtake run 7.0 s. Every run was slower
+there than in the table (the workload took 5.7 s), and we put the case's own
+share at about 3.5 s.
+
 These survivors change nothing that the interface lets a bench tell apart:
 
 * ``bls_reset_sync`` copy 7 (accounting) never reset: that copy falls at the
@@ -398,10 +429,6 @@ reaches them yet:
 * ``mq_arrival_q`` of mark-queue entry 3 in walker 3 written every cycle: it
   needs a cell marked twice in one pass with its mark held in that entry while
   another push carries a different arrival pass.
-* ``assign_now`` stuck at 1 for ``stack_walker_q``: with every walker busy,
-  walker 0's stack bit is cleared and stack 0 can start before stack 1's walk
-  ends, which shows only as a cell held by the ingress and missed in two
-  passes.
 
 What is not checked
 -------------------
