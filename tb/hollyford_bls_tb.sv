@@ -2498,6 +2498,7 @@ module hollyford_bls_tb;
         "review_sever_select": run_review_sever_select();
         "review_pop_order": run_review_pop_order();
         "review_stack_order": run_review_stack_order();
+        "review_stack_overtake": run_review_stack_overtake();
         default: fail($sformatf("unknown test %s", cases[i]));
       endcase
       if (deq_pending.size() != 0)

@@ -334,3 +334,66 @@
     expect_flags(8'h00, "after the stack order case");
     check_admit_all();
   endtask
+
+  // Pops that pass the walker of a free stack are removals from its walk, also
+  // after a push to that stack, so the walker resumes below them and never
+  // reads their entries, which the enqueues that follow rewrite. We keep the
+  // walker of stack 3 off bank 3 in pass 2 with a queue of bank 3 cells, free
+  // one bank 3 cell, and enqueue every cell of a burst of allocations while
+  // the walker still waits. The pass must still end without a flag.
+  localparam int STACK3_CHURN_QUEUE = 202;
+  localparam int STACK3_BURST = 200;
+
+  task automatic park_bank3_cells();
+    int cell_id;
+    while (test_cells.size() != 0) begin
+      cell_id = take_test_cell();
+      enq_directed.push_back('{queue: bank_of(cell_id) == 3 ? STACK3_CHURN_QUEUE : PARK_QUEUE, cell_id: cell_id, eop: 1'b1});
+    end
+  endtask
+
+  task automatic run_review_stack_overtake();
+    bit pushed;
+    int unsigned churn_end;
+    bit burst_done;
+    bring_up();
+
+    // Stock of bank 3 cells
+    while (queue_cells[STACK3_CHURN_QUEUE].size() + enq_directed.size() < CHURN_STOCK) begin
+      grab_cells(8);
+      park_bank3_cells();
+      wait_responses();
+    end
+
+    // Churn on bank 3 from just before pass 2, the push of one churn cell,
+    // then the burst
+    wait_until_edge(period_start(2) - 300);
+    churn_end = period_start(2) + 3000;
+    burst_done = 1'b0;
+    pushed = 1'b0;
+    while (edge_no < churn_end || !burst_done || grab_alloc != 0 || test_cells.size() != 0) begin
+      if (!pushed && test_egress.size() != 0 && edge_no >= period_start(2) + 300) begin
+        free_directed.push_back(int'(test_egress.pop_front()));
+        pushed = 1'b1;
+      end
+      if (!burst_done && edge_no >= period_start(2) + 400) begin
+        grab_alloc += STACK3_BURST;
+        burst_done = 1'b1;
+      end
+      park_bank3_cells();
+      while (test_egress.size() != 0)
+        enq_directed.push_back('{queue: STACK3_CHURN_QUEUE, cell_id: int'(test_egress.pop_front()), eop: 1'b1});
+      if (deq_directed.size() == 0 && queue_cells[STACK3_CHURN_QUEUE].size() > 2)
+        deq_directed.push_back(STACK3_CHURN_QUEUE);
+      @(negedge core_clk);
+    end
+    wait_responses();
+    while (test_egress.size() != 0)
+      enq_directed.push_back('{queue: STACK3_CHURN_QUEUE, cell_id: int'(test_egress.pop_front()), eop: 1'b1});
+    wait_responses();
+
+    // Pass 2 ends with no flag
+    wait_until_edge(period_start(3) + 700);
+    expect_flags(8'h00, "after a walk of stack 3 overtaken by pops after a push");
+    check_admit_all();
+  endtask
