@@ -171,17 +171,20 @@ for whole passes of 24,576 cycles.
      - R1, R3, R7
      - 117,613
      - 4.6
-   * - overtake, review_stack_order
+   * - overtake, review_stack_order, review_stack_overtake
      - 96 short queues emptied in back-to-back bursts and refilled, with
        allocation bursts without frees, for two passes. No flag. Then, after
        a fresh bring-up, the walker of stack 1 is kept off its bank through
        pass 2 while a burst of allocations pops past it, and the eight cells
        left in the prefetch buffer are held by the ingress from early in
        pass 3 until after the sweep of period 4. RECLAIM_COUNT and FLAGS read
-       0 while they are held, and no flag is raised after.
+       0 while they are held, and no flag is raised after. Then, after a
+       fresh bring-up, the walker of stack 3 is kept off its bank in pass 2
+       while one cell is pushed and 200 allocations pop past it, and every
+       popped cell is enqueued before it resumes. No flag.
      - R3
-     - 137,622
-     - 7.0
+     - 195,666
+     - 6.6
    * - reclaim, review_stamp
      - Light load. Cells held for 9,000 and for 12,000 cycles after they were
        allocated or dequeued, started every 700 cycles, and 300 cells never
@@ -387,17 +390,33 @@ buffered cells 1,000 cycles into period 3 and holds them until 600 cycles
 before P has passed, which is after the sweep of period 4. On the RTL, stack 0
 is walked after stack 1 and marks those cells in pass 2. With the mutant,
 stack 0 starts as soon as stacks 2 and 3 end and marks the buffer before the
-burst, so the two stack 1 cells among the eight are unmarked in passes 2 and
-3 and reclaim returns them while the ingress holds them. We applied the
-mutant by hand to a copy of the RTL, where the run fails with ``RECLAIM_COUNT
-2 while the ingress holds the cells left in the buffer``. The mutants check
-has not been rerun with this case. The burst time rests on walk rates seen
+burst, so the two stack 1 cells among the eight are unmarked in passes 2 and 3
+and reclaim returns them while the ingress holds them. We applied the mutant
+by hand to a copy of the RTL, with only the enable of ``stack_walker_q``
+forced to 1, where the run fails with ``RECLAIM_COUNT 2 while the ingress
+holds the cells left in the buffer``. The burst time rests on walk rates seen
 with a probe of the walkers on the RTL, so a change of the marker or of the
-arbiter needs it checked again. The case adds about 82,500 cycles. We ran
-the signoff bench check with it on a machine shared with a layout run, where
-the twelve runs took 81 s and the overtake run 7.0 s. Every run was slower
-there than in the table (the workload took 5.7 s), and we put the case's own
-share at about 3.5 s.
+arbiter needs it checked again. The case adds about 82,500 cycles.
+
+The run ends with review_stack_overtake for the survivor with ``above_next``
+bit 6 stuck at 1 in walker 2, which walks free stack 3. With that bit stuck,
+the walker's count of cells pushed since its snapshot never returns to zero,
+so no pop is taken as a removal and the walker chases through popped cells
+as if they were still on the stack. From 300 cycles before period 2 the
+bench churns queue 202, which holds only bank 3 cells, in the same way as
+above. It frees one of those cells 300 cycles into the period and allocates
+200 cells from 400 cycles in, which pops stack 3 past its waiting walker.
+Every allocated cell is enqueued before the churn stops 3,000 cycles into
+the period, so the popped stack 3 cells hold queued entries when the walker
+resumes. On the RTL those pops are removals and pass 2 ends with no flag. We
+forced bit 6 of ``above_next`` to 1 in walker 2 alone in a copy of the RTL,
+where the run fails with ``FLAGS 03 after a walk of stack 3 overtaken by pops
+after a push, expected 00`` and FLAG_LOG names cross_link on list 511 (stack
+3). The case adds about 58,000 cycles. The mutants check has not been rerun
+with these two cases.
+
+In the signoff bench check with both cases the overtake run took 6.6 s, about
+4.4 s more than before, and the twelve runs 57 s.
 
 These survivors change nothing that the interface lets a bench tell apart:
 
@@ -419,13 +438,9 @@ These survivors change nothing that the interface lets a bench tell apart:
   read data is taken a core cycle later, still inside the request's
   handshake, and no register has a read side effect.
 
-These survivors of the current draw can change what is seen, but no run
-reaches them yet:
+This survivor of the current draw can change what is seen, but no run
+reaches it yet:
 
-* ``above_next`` bit 6 stuck at 1 in walker 2, which walks free stack 3: it
-  needs a push to that stack after its snapshot, then pops that overtake the
-  walker and cells enqueued before it reaches them. Early frees during the
-  hot_queue growth were tried and did not get there.
 * ``mq_arrival_q`` of mark-queue entry 3 in walker 3 written every cycle: it
   needs a cell marked twice in one pass with its mark held in that entry while
   another push carries a different arrival pass.
