@@ -342,6 +342,9 @@ runs above.
    * - Current RTL, the runs above
      - 26 of 30 (the three survivors below rerun one at a time)
      - not rerun
+   * - Current RTL, with review_stack_order and review_stack_overtake
+     - 26 of 30 (2 more proved equivalent)
+     - 18 of 20 (2 more proved equivalent)
 
 The new cases answer these survivors of the earlier draws: a broken_list
 reported under another flag (count wrap in neighbors), fixed priority in the
