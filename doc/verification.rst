@@ -451,6 +451,13 @@ reaches it yet:
 What is not checked
 -------------------
 
+The two stack cases (review_stack_order and review_stack_overtake) have run
+on the RTL in the bench, coverage and mutants checks, but not yet in
+gate-level simulation, which runs them only in a whole sign-off. They make
+the overtake run about three times longer, and the twelve runs now take
+about 74 s in the mutants check against the 40 s that sign-off notes as
+slow for gate-level simulation and mutants.
+
 The bench does not check SCAN and ``test_mode``, the scan chains (the scan
 shift simulation covers them), or an MBIST stopped by ``tap_trst_n``. No input
 sequence gives a descriptor parity error, because initialization writes every
