@@ -6,7 +6,7 @@ on the frozen RTL (commit ``fd7a02a``). It carries both changes after
 run 15: the walker loop margin in the repair stages (run 16) and the tree
 stage's leaf balance fixed at the cause of run 16's skew miss. Its
 ``build/`` held run 16's stages from synthesis to placement, whose keys are
-unchanged by ``2e5306c``, so make began at the tree stage. It began at 02:32.
+unchanged by ``2e5306c``, so make began at the tree stage. It ran from 02:32 to 06:06 and ended with ``9 passed, 0 failed``.
 
 .. image:: 17_routed.jpg
    :width: 45%
@@ -27,11 +27,23 @@ Result
    loop: worst walker loop g_bank[1].u_ram.u_macro/rd_out[1] to g_bank[3].u_ram.u_macro/addr_in[1], slack 184.4 ps at SS against 117.6 ps (10% of 1176 ps)
    loop: PASS
 
+   views: PASS, 16 views in build/views
+   SIGNOFF PASS hollyford_bls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... wire_length_um=7.2595e+05 power_mw=84.834 period_ns=1.176 setup_slack_ns=0.021238 hold_slack_ns=0.005756 ...
+   ir: ss VSS worst drop 9.9 mV, 1.58% of 0.63 V, limit 3.0%: ok
+   ir: ff VSS worst drop 11.9 mV, 1.55% of 0.77 V, limit 3.0%: ok
+   9 passed, 0 failed
+
 The walker loop line is from ``make walker-loop`` with sign-off's SS
-parasitics, run beside the make call. When this record was written the
-``signoff run`` had passed every group it had finished (lock to ir, 22
-groups) and the IR drop and views steps were still running, so the run's
-end is not recorded here.
+parasitics, run beside the make call. Sign-off's worst setup slack is
++21.2 ps at SS (functional and scan capture; +49.7 ps in MBIST) and its
+worst hold slack +5.8 ps at FF (``free_cell[12]`` to
+``u_freelist.push_cell_q[12]_reg/D``), +10.9 ps at TT and +15.8 ps at SS.
+The port registers lie within 17.1 ps (SS) and 10.6 ps (FF) of the mean
+clock arrival. So every sign-off group and every own step passes, and the
+walker loop keeps 184.4 ps against the 117.6 ps that review row R8 asks.
+The figures that ``--record`` wrote into this checkout's ``runs/signoff.csv``
+were not committed, since that file holds run 15's record.
 
 The tree stage
 --------------

@@ -178,3 +178,12 @@ one is an estimate.
      - 0
      - 0
      - 26,501
+   * - `17 <17_leaf_balance.rst>`_
+     - 64,818
+     - ``make signoff`` with the walker loop margin and the leaf balance fixed; whole sign-off and all own checks pass, walker loop +184.4 ps, skew 61.8 ps
+     - +20.8
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 26,506

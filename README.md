@@ -26,13 +26,16 @@ did not change. One target of the design review is not met on that
 database: the walker loop keeps 94.0 ps, not the 117.6 ps asked (row R8).
 **Flow after run 15.** Commit `5004b76` makes the flow's repairs hold the
 walker loop 125 ps inside its clock edge. Run 16
-([runs/16_walker_margin.rst](runs/16_walker_margin.rst)), one `make signoff`
-from an empty `build/` at that commit, gave SIGNOFF PASS and a walker loop
-of +160.7 ps, but its own clock report failed on 80.4 ps of skew (80
-allowed). Commit `2e5306c` fixes the tree stage's leaf balance behind that
-skew, tried so far at the tree stage alone (58.6 ps on the placement
-estimate). So `make signoff` at the head runs a flow that has not yet
-passed as a whole, and commit `0300c43` (run 15) is the signed-off one.
+([runs/16_walker_margin.rst](runs/16_walker_margin.rst)) gave SIGNOFF PASS
+and a loop of +160.7 ps, but its own clock report failed on 80.4 ps of skew.
+Commit `2e5306c` fixes the tree stage's leaf balance behind that skew. Run 17
+([runs/17_leaf_balance.rst](runs/17_leaf_balance.rst)), one `make signoff`
+at `2e5306c` that kept run 16's stages up to placement by their keys, gave
+SIGNOFF PASS (setup +21.2 ps, hold +5.8 ps) and `9 passed, 0 failed`, with
+61.8 ps of skew and the walker loop at +184.4 ps, so review row R8 is met
+there. The head adds two bench cases that run 17 did not carry (they have
+run in the bench, coverage and mutants checks, not yet in gate-level
+simulation).
 
 Release 1.0 ([doc/release.rst](doc/release.rst)) was made from run 14: its
 release bars run (`signoff run --release`) ended with `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
@@ -68,7 +71,7 @@ run of release 1.0.
 | Slew, load, fanout | 320 ps and the libraries' limits | no pin over a limit at any corner | `signoff` electrical |
 | Insertion delay, skew | at most 350 ps, 80 ps, every sink | 306.6 ps, 68.8 ps at SS; 224.3 ps, 62.6 ps at FF (routed) | `make clock-report-final` |
 | Port registers from the mean clock arrival | at most 5% of the period, 58.8 ps | 20.8 ps at SS, 17.3 ps at FF (186 registers; mean 277.9 and 193.7 ps) | `signoff` clocks |
-| Walker loop (design review R8) | 10% of the period, 117.6 ps | +94.0 ps at SS: **not met** (run 16, with the flow's loop margin: +160.7 ps) | `make walker-loop` with sign-off's parasitics |
+| Walker loop (design review R8) | 10% of the period, 117.6 ps | +94.0 ps at SS: **not met** in run 15; +184.4 ps in run 17, with the flow's loop margin | `make walker-loop` with sign-off's parasitics |
 | Static IR drop | at most 3% at 1.25 x the heaviest load | 1.45% (VSS, SS, 59.3 mW), 1.40% (VSS, FF, 79.0 mW); the workload is the heaviest load. Sign-off's own check at its power: 1.83% (VSS) | `make ir-drop` |
 | Pass bound, pass_cycles x walkers_credited | at most 98,304 | 10,919 x 4 = 43,676 (workload); 16,605 x 4 (hot queue); 12,430 x 4 (queue nearly full) | `signoff` bench |
 | Lowest command rate | at least 0.5 a cycle | 0.5000 in every full-rate run, the nearly full case included | `signoff` bench |
