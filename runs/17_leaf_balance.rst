@@ -6,7 +6,7 @@ on the frozen RTL (commit ``fd7a02a``). It carries both changes after
 run 15: the walker loop margin in the repair stages (run 16) and the tree
 stage's leaf balance fixed at the cause of run 16's skew miss. Its
 ``build/`` held run 16's stages from synthesis to placement, whose keys are
-unchanged by ``2e5306c``, so make began at the tree stage. It ran from 02:32 to 06:06 and ended with ``9 passed, 0 failed``.
+unchanged by ``2e5306c``, so make began at the tree stage. It ran from 02:32 to 06:04 and ended with ``9 passed, 0 failed``.
 
 .. image:: 17_routed.jpg
    :width: 45%
