@@ -5,8 +5,8 @@ source $constraints/clocks.sdc
 source $constraints/controls.sdc
 
 # Test mode on: the SCAN instruction holds the TAP's test-mode register high
-# for the whole of scan test, bypassing the reset synchronizers and opening the
-# clock gates
+# for the whole of scan test, so the core and ring reset synchronizers pass
+# their reset pins straight through. The block has no clock gates.
 hold_control u_tap.test_mode_q_reg test_mode 1
 
 # Scan enable high, so every scan flop takes its scan input
