@@ -20,7 +20,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=hot_class", "+test=hot_queue,review_nearly_full",
                  "+test=overtake,review_stack_order,review_stack_overtake", "+test=reclaim,review_stamp", "+test=inject,review_severed_tail", "+test=review_sever_select,resets,review_pop_order",
-                 "+test=bank_hot", "+test=neighbors,review_flag_list", "+test=ring_mbist,review_mbist_stop",
+                 "+test=bank_hot", "+test=neighbors,review_flag_list,review_mark_arrival", "+test=ring_mbist,review_mbist_stop",
                  "+test=mbist_fault +bist_fault=g_bank[2].u_ram:1234:17:0,g_bitmap[1].u_ram:5:3:1 +fault_macro=2 +fault_addr=1234 +fault_macro2=9 +fault_addr2=5"]
   },
   "spec": "doc/spec.rst",

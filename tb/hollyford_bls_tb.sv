@@ -2499,6 +2499,7 @@ module hollyford_bls_tb;
         "review_pop_order": run_review_pop_order();
         "review_stack_order": run_review_stack_order();
         "review_stack_overtake": run_review_stack_overtake();
+        "review_mark_arrival": run_review_mark_arrival();
         default: fail($sformatf("unknown test %s", cases[i]));
       endcase
       if (deq_pending.size() != 0)

@@ -397,3 +397,101 @@
     expect_flags(8'h00, "after a walk of stack 3 overtaken by pops after a push");
     check_admit_all();
   endtask
+
+  // A second mark of a cell in one pass is legal only for a cell rewritten
+  // in that pass, and the marker tells the two apart by the pass that the
+  // walker read from the cell's entry, which waits in the walker's mark queue
+  // until the marker takes it. Each cell c(i) sits alone on queue 5 + i and,
+  // by a second enqueue in an even pass s, at the tail of queue 200 + 100 * i,
+  // which owns it. In pass s + 1 the walk of queue 5 + i flags c(i) as
+  // cross-linked and marks it, and the walk of its owner marks it again with
+  // pass s, which the marker flags. The queues are walked in turn by one
+  // walker while the others walk the free stacks, so each mark of c(i) waits
+  // behind a mark from its own queue and the stack walks' marks. The owners
+  // hold 1, 2, 2 and 2 cells ahead of c(0) to c(3), so that the marks of the
+  // four cells are held in the four entries of that walker's mark queue, one
+  // each. Passes s and s + 1 differ in the low bit of their number alone.
+  localparam int ARRIVAL_CELLS = 4;
+  localparam int ARRIVAL_LOW_QUEUE = 5;
+  localparam int ARRIVAL_OWNER_QUEUE = 200;
+  localparam int ARRIVAL_OWNER_STEP = 100;
+
+  // Queues 5 to 8 are walked about 40 cycles after the stack walks start,
+  // early in the period, and one queue takes about six cycles
+  localparam int ARRIVAL_SETUP_AT = 6000;
+  localparam int ARRIVAL_LOW_BY = 3000;
+  localparam int ARRIVAL_OWNERS_BY = 6000;
+
+  task automatic run_review_mark_arrival();
+    int cells [ARRIVAL_CELLS];
+    int ahead;
+    int stamp;
+    int passes;
+    int seen;
+    logic [31:0] flags;
+    logic [31:0] data;
+    bring_up();
+
+    // Set up in pass 2, after its walks of the queues
+    wait_until_edge(period_start(2) + ARRIVAL_SETUP_AT);
+    pass_count(stamp);
+    if (stamp % 2 != 0)
+      fail($sformatf("pass %0d at the set-up, expected an even pass", stamp));
+    for (int i = 0; i < ARRIVAL_CELLS; i++) begin
+      ahead = (i == 0) ? 1 : 2;
+      grab_cells(ahead + 1);
+      for (int k = 0; k < ahead; k++)
+        enq_now(ARRIVAL_OWNER_QUEUE + ARRIVAL_OWNER_STEP * i, take_test_cell(), 1'b1);
+      cells[i] = take_test_cell();
+      enq_now(ARRIVAL_LOW_QUEUE + i, cells[i], 1'b1);
+      if (txn_log)
+        $display("TXN %0d UNTRACKED", edge_no);
+      misuse = 1'b1;
+      cell_state[cells[i]] = CS_INGRESS;
+      enq_now(ARRIVAL_OWNER_QUEUE + ARRIVAL_OWNER_STEP * i, cells[i], 1'b1);
+    end
+    pass_count(passes);
+    if (passes != stamp)
+      fail($sformatf("the double enqueues span passes %0d to %0d", stamp, passes));
+    $display("cells on two queues, stamped in pass %0d: %p", stamp, cells);
+
+    // The walkers' own flags from queues 5 to 8, cleared before the walks of
+    // the owners
+    wait_until_edge(period_start(stamp + 1) - 300);
+    ring_write(REG_FLAGS, 32'hFF);
+    flags = '0;
+    while (!flags[F_CROSS_LINK]) begin
+      if (edge_no > period_start(stamp + 1) + ARRIVAL_LOW_BY)
+        fail($sformatf("no cross-link flag from queue %0d in pass %0d", ARRIVAL_LOW_QUEUE, stamp + 1));
+      read_flags(flags);
+    end
+    wait_edges(100);
+    ring_read(REG_FLAG_LOG, data);
+    ring_write(REG_FLAGS, 32'hFF);
+    if (!data[31] || data[24:22] != F_CROSS_LINK || int'(data[12:0]) != cells[0] || int'(data[21:13]) != ARRIVAL_LOW_QUEUE || data[25])
+      fail($sformatf("FLAG_LOG %08h does not name cell %0d on queue %0d", data, cells[0], ARRIVAL_LOW_QUEUE));
+
+    // The marker's flags from the owners' walks, one for each cell in turn,
+    // each with no list
+    seen = 0;
+    while (edge_no < period_start(stamp + 1) + ARRIVAL_OWNERS_BY) begin
+      read_flags(flags);
+      if (flags[7:0] != 0) begin
+        ring_read(REG_FLAG_LOG, data);
+        ring_write(REG_FLAGS, 32'hFF);
+        $display("pass %0d: FLAGS %02h, FLAG_LOG %08h", stamp + 1, flags[7:0], data);
+        if (seen == ARRIVAL_CELLS)
+          fail($sformatf("FLAGS %02h after the second marks of all %0d cells", flags[7:0], ARRIVAL_CELLS));
+        else if (flags[7:0] != 8'h01 || !data[31] || data[24:22] != F_CROSS_LINK || int'(data[12:0]) != cells[seen] || data[21:13] != 0 || data[25])
+          fail($sformatf("FLAGS %02h, FLAG_LOG %08h, expected the marker's cross-link flag on cell %0d from queue %0d", flags[7:0], data, cells[seen], ARRIVAL_OWNER_QUEUE + ARRIVAL_OWNER_STEP * seen));
+        seen++;
+      end
+    end
+    if (seen != ARRIVAL_CELLS)
+      fail($sformatf("%0d of %0d cells marked twice in pass %0d were flagged by the marker", seen, ARRIVAL_CELLS, stamp + 1));
+
+    // Back to a clean ledger
+    stop_traffic();
+    pulse_core_reset(4);
+    wait_init();
+  endtask
