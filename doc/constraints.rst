@@ -78,11 +78,12 @@ finds neither.
      - 1
 
 Test mode resets low with the TAP and BIST select with the core, and only the
-SCAN and MBIST instructions set them, so the functional mode holds both low. Test mode
-bypasses the core and ring reset synchronizers and opens the clock gates for
-the whole of a scan test. With ``scan_en`` held, no mode times the scan enable
-tree itself. The tester changes ``scan_en`` only between shift and capture, with
-idle cycles around it.
+SCAN and MBIST instructions set them, so the functional mode holds both low.
+Test mode bypasses the core and ring reset synchronizers for the whole of a
+scan test. The block contains no clock gates, so test mode has no other effect
+on timing. With ``scan_en`` held, no mode times the scan enable tree itself.
+The tester changes ``scan_en`` only between shift and capture, with idle cycles
+around it.
 
 Port budgets
 ------------
@@ -171,7 +172,7 @@ we derate by 10%, so the macro's 218 ps clock-to-output is budgeted at 240 ps.
 The dequeue stage 2 (descriptor output to bank address, about 100 um) is
 budgeted at 750 ps and stage 3 (bank output, SEC-DED correction, response
 register) at 650 ps. At the first placement every path must lie within 5% of
-the period with scan flops, clock gates, OCV and uncertainty in.
+the period with scan flops, OCV and uncertainty in.
 
 Derates
 -------

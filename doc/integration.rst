@@ -414,8 +414,8 @@ Scan and MBIST
 Each copy has sixteen chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]``, ordered by placement and stitched after global placement.
 A scan test loads the SCAN instruction with test mode 1 through the TAP,
-which opens the clock gates and passes the core and ring reset pins straight
-to the flops, and then shifts while ``scan_en`` is 1. The chain map is
+which passes the core and ring reset pins straight to the flops, and then
+shifts while ``scan_en`` is 1. The chain map is
 ``chains.csv`` in the placement stage's folder, with the lockup latches in
 ``lockups.csv`` beside it, as "Hollyford-BLS scan chains", Chain map
 describes.

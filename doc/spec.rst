@@ -46,10 +46,13 @@ Units
      - IEEE 1149.1 TAP on ``tap_tck``.
    * - ``bls_mbist``
      - March C- on all ten macros.
-   * - ``bls_link_ram``, ``bls_regfile_ram``, ``bls_clock_gate``,
-       ``bls_sync``, ``bls_reset_sync``
-     - Wrappers for macros, clock gates, synchronizers and reset
-       synchronizers. Nothing else instantiates a kit cell or macro.
+   * - ``bls_link_ram``, ``bls_regfile_ram``, ``bls_sync``,
+       ``bls_reset_sync``
+     - Wrappers for macros, synchronizers and reset synchronizers. Nothing
+       else instantiates a kit cell or macro.
+   * - ``bls_clock_gate``
+     - Wrapper for the kit's clock gate cell. Nothing instantiates it, so the
+       block contains no clock gates and its netlist no clock gate cell.
 
 The walker count is ``WALKERS`` in ``hollyford_bls_pkg``, planned at eight and
 allowed from four to twelve.

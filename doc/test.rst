@@ -37,10 +37,12 @@ Scan and test mode
 output, 0 in the functional and MBIST modes and 1 in the scan modes. While it
 is 1:
 
-* every clock gate is open through its test enable;
 * the core and ring reset synchronizers pass their reset pins straight
   through, so the tester controls the resets directly;
 * the chains shift while ``scan_en`` is 1 and capture while it is 0.
+
+Test mode does nothing else. The block contains no clock gates, so every
+flop sees its free-running clock in every mode.
 
 The TAP's own flops, including ``test_mode_q`` and the TAP reset synchronizer,
 are left off the chains, because shifting them would change the test
