@@ -401,30 +401,33 @@
   // A second mark of a cell in one pass is legal only for a cell rewritten
   // in that pass, and the marker tells the two apart by the pass that the
   // walker read from the cell's entry, which waits in the walker's mark queue
-  // until the marker takes it. Each cell c(i) sits alone on queue 5 + i and,
-  // by a second enqueue in an even pass s, at the tail of queue 200 + 100 * i,
-  // which owns it. In pass s + 1 the walk of queue 5 + i flags c(i) as
-  // cross-linked and marks it, and the walk of its owner marks it again with
-  // pass s, which the marker flags. The queues are walked in turn by one
-  // walker while the others walk the free stacks, so each mark of c(i) waits
-  // behind a mark from its own queue and the stack walks' marks. The owners
-  // hold 1, 2, 2 and 2 cells ahead of c(0) to c(3), so that the marks of the
-  // four cells are held in the four entries of that walker's mark queue, one
-  // each. Passes s and s + 1 differ in the low bit of their number alone.
+  // until the marker takes it. Cell c(i) sits alone on queue 5 + i and, by a
+  // second enqueue in an even pass s, on queue 200 + 100 * i, which owns it.
+  // Cell x(i) follows it there in pass s and y(i) early in pass s + 1, so
+  // that c(i) keeps pass s and x(i) takes pass s + 1. In pass s + 1 the walk
+  // of queue 5 + i flags c(i) as cross-linked and marks it, and the walk of
+  // its owner marks it again with pass s, which the marker must flag, while
+  // the mark of x(i), with the other low bit, is queued behind it. One walker
+  // walks the queues in turn while the others walk the free stacks, and the
+  // owners hold 1, 2, 2 and 2 cells ahead of c(i), so that the marks of the
+  // four cells c(i) are held in the four entries of that walker's mark queue.
   localparam int ARRIVAL_CELLS = 4;
   localparam int ARRIVAL_LOW_QUEUE = 5;
   localparam int ARRIVAL_OWNER_QUEUE = 200;
   localparam int ARRIVAL_OWNER_STEP = 100;
 
-  // Queues 5 to 8 are walked about 40 cycles after the stack walks start,
-  // early in the period, and one queue takes about six cycles
+  // Queue q is walked about 6 * q cycles after the stack walks start, which
+  // is about 150 cycles into the period
   localparam int ARRIVAL_SETUP_AT = 6000;
-  localparam int ARRIVAL_LOW_BY = 3000;
+  localparam int ARRIVAL_PASS_BY = 600;
+  localparam int ARRIVAL_LOW_BY = 1000;
   localparam int ARRIVAL_OWNERS_BY = 6000;
 
   task automatic run_review_mark_arrival();
     int cells [ARRIVAL_CELLS];
+    int last [ARRIVAL_CELLS];
     int ahead;
+    int owner;
     int stamp;
     int passes;
     int seen;
@@ -438,34 +441,46 @@
     if (stamp % 2 != 0)
       fail($sformatf("pass %0d at the set-up, expected an even pass", stamp));
     for (int i = 0; i < ARRIVAL_CELLS; i++) begin
+      owner = ARRIVAL_OWNER_QUEUE + ARRIVAL_OWNER_STEP * i;
       ahead = (i == 0) ? 1 : 2;
-      grab_cells(ahead + 1);
+      grab_cells(ahead + 3);
       for (int k = 0; k < ahead; k++)
-        enq_now(ARRIVAL_OWNER_QUEUE + ARRIVAL_OWNER_STEP * i, take_test_cell(), 1'b1);
+        enq_now(owner, take_test_cell(), 1'b1);
       cells[i] = take_test_cell();
       enq_now(ARRIVAL_LOW_QUEUE + i, cells[i], 1'b1);
       if (txn_log)
         $display("TXN %0d UNTRACKED", edge_no);
       misuse = 1'b1;
       cell_state[cells[i]] = CS_INGRESS;
-      enq_now(ARRIVAL_OWNER_QUEUE + ARRIVAL_OWNER_STEP * i, cells[i], 1'b1);
+      enq_now(owner, cells[i], 1'b1);
+      enq_now(owner, take_test_cell(), 1'b1);
+      last[i] = take_test_cell();
     end
     pass_count(passes);
     if (passes != stamp)
-      fail($sformatf("the double enqueues span passes %0d to %0d", stamp, passes));
+      fail($sformatf("the set-up spans passes %0d to %0d", stamp, passes));
     $display("cells on two queues, stamped in pass %0d: %p", stamp, cells);
+
+    // The last cells once the pass has stepped, before the owners' walks
+    wait_until_edge(period_start(stamp + 1) - 300);
+    ring_write(REG_FLAGS, 32'hFF);
+    passes = stamp;
+    while (passes == stamp) begin
+      if (edge_no > period_start(stamp + 1) + ARRIVAL_PASS_BY)
+        fail($sformatf("pass %0d had not begun %0d cycles into its period", stamp + 1, ARRIVAL_PASS_BY));
+      pass_count(passes);
+    end
+    for (int i = 0; i < ARRIVAL_CELLS; i++)
+      enq_now(ARRIVAL_OWNER_QUEUE + ARRIVAL_OWNER_STEP * i, last[i], 1'b1);
 
     // The walkers' own flags from queues 5 to 8, cleared before the walks of
     // the owners
-    wait_until_edge(period_start(stamp + 1) - 300);
-    ring_write(REG_FLAGS, 32'hFF);
     flags = '0;
     while (!flags[F_CROSS_LINK]) begin
       if (edge_no > period_start(stamp + 1) + ARRIVAL_LOW_BY)
         fail($sformatf("no cross-link flag from queue %0d in pass %0d", ARRIVAL_LOW_QUEUE, stamp + 1));
       read_flags(flags);
     end
-    wait_edges(100);
     ring_read(REG_FLAG_LOG, data);
     ring_write(REG_FLAGS, 32'hFF);
     if (!data[31] || data[24:22] != F_CROSS_LINK || int'(data[12:0]) != cells[0] || int'(data[21:13]) != ARRIVAL_LOW_QUEUE || data[25])
