@@ -473,9 +473,6 @@ regfile), and the workload activity is the assumption stated above.
 
 These were not checked:
 
-* Run 11's results hold no hand-off views, so no abstract or Liberty model
-  has been read from its final database. The figures here come from the
-  block's own reports.
 * The block has been checked only as its own database places it (R0). The
   MX, MY and R180 copies, their strap positions and their pin order come
   from the geometry above and have not been read back or checked for DRC at
@@ -484,6 +481,9 @@ These were not checked:
   been matched to the straps.
 * The four TAPs in series, and a ring of four copies, have not been
   simulated.
-* Run 11 is not signed off. Hold misses by 2.5 ps at FF at one endpoint
-  (``scan_in[1]`` to its chain head), and the loads of one net exceed the
-  320 ps slew limit.
+
+The latest whole ``make signoff`` is run 17 (commit ``2e5306c``), which ended
+with SIGNOFF PASS and all nine own steps passing. Its views step rebuilt the
+views from run 17's final database, each in a session of its own, and read
+them back. The tables above still give run 11's pin positions and chain map
+and run 14's drop and skew figures, and the release run will replace them.
