@@ -176,7 +176,7 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_CONFIG := signoff/hollyford_bls.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench mutants early model check-log test vt-share reset-xcheck scan-sim ci
+.PHONY: bench mutants early model check-log test macro-access cell-census vt-share reset-xcheck scan-sim ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -203,9 +203,27 @@ check-log:
 test:
 	python3 -m pytest -q tests
 
+# Macro enables a cycle on the workload run, against what its commands and
+# walks need (RTL, with the macros' own models)
+MACRO_ACCESS_OUT := build/power/macro_access
+
+macro-access:
+	@mkdir -p $(MACRO_ACCESS_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module hollyford_bls_tb -Itb -Irtl --Mdir $(MACRO_ACCESS_OUT)/obj \
+	  --output-groups 4 --output-split-cfuncs 1000 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o bench models/*.sv rtl/hollyford_bls_pkg.sv $(filter-out rtl/hollyford_bls_pkg.sv,$(RTL)) \
+	  tb/hollyford_bls_tb.sv tests/power/macro_access.sv > $(MACRO_ACCESS_OUT)/build.log 2>&1
+	$(MACRO_ACCESS_OUT)/obj/bench +test=workload +quiet +period_ns=1.176 > $(MACRO_ACCESS_OUT)/workload.log 2>&1
+	python3 tests/power/macro_access.py $(MACRO_ACCESS_OUT)/workload.log | tee $(MACRO_ACCESS_OUT)/summary.txt
+
 # SLVT share of the placed cells (ceiling 28%)
 vt-share: place
 	@VT_INPUT=$(PLACE_DIR)/6_place.odb $(OPENROAD) scripts/vt_share.tcl 2>&1 | grep '^vt'; \
+	exit $${PIPESTATUS[0]}
+
+# Cells of the final database by function and threshold voltage
+cell-census: final
+	@CENSUS_INPUT=$(FINAL_DIR)/10_final.odb $(OPENROAD) scripts/cell_census.tcl 2>&1 | grep '^census'; \
 	exit $${PIPESTATUS[0]}
 
 # Four-state reset check and scan shift simulation, on the placed netlist

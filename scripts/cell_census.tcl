@@ -1,0 +1,60 @@
+# Standard cells of a database by function and threshold voltage
+read_db $::env(CENSUS_INPUT)
+
+set classes {flop clock hold logic physical}
+set flavors {L R SL}
+foreach class $classes {
+  foreach flavor $flavors {
+    set count($class,$flavor) 0
+  }
+}
+set macros 0
+set unknown {}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell [$master getName]
+  if {[$master isBlock]} {
+    incr macros
+    continue
+  }
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $cell -> flavor]} {
+    lappend unknown $cell
+    continue
+  }
+
+  # A cell that drives a clock net belongs to the tree, whatever its kind
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $cell]} {
+    set class flop
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+    set class physical
+  } elseif {$drives_clock} {
+    set class clock
+  } elseif {[regexp {^hold} [$inst getName]] || [regexp {^HB[0-9]} $cell]} {
+    set class hold
+  } else {
+    set class logic
+  }
+  incr count($class,$flavor)
+}
+
+# A cell of no known flavor would go uncounted
+if {[llength $unknown]} {
+  puts "census: FAIL [llength $unknown] cells of no known flavor, e.g. [lindex $unknown 0]"
+  exit 1
+}
+
+puts [format "census: %-10s %8s %8s %8s %8s" class LVT RVT SLVT total]
+foreach class $classes {
+  set total [expr {$count($class,L) + $count($class,R) + $count($class,SL)}]
+  puts [format "census: %-10s %8d %8d %8d %8d" $class $count($class,L) $count($class,R) $count($class,SL) $total]
+}
+puts "census: macros $macros"

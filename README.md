@@ -105,6 +105,8 @@ typical-only views and is an estimate.
 | `make walker-loop` | The walker loop's own setup slack at SS (design review R8) on the final database with sign-off's slow-corner parasitics, against 10% of the period. |
 | `make mbist-netlist`, `make ir-drop` | MBIST through the TAP on a netlist with a fault seeded in each macro in turn (about 30 minutes), and static IR drop per rail at 1.25 times the heaviest stated load. |
 | `make picture`, `make congestion` | Layout picture and global-route congestion map. |
+| `make cell-census` | Cells of the final database by function (flops, clock tree, hold and delay cells, logic, physical) and threshold voltage. |
+| `make macro-access` | Macro enables a cycle on the RTL workload run, against the accesses its commands and walks need (about 12 minutes, mostly the build). |
 | `make model` | The two Murphi models (outside CI, about four minutes). |
 
 The project needs the installed `signoff` command, which is its sign-off,
