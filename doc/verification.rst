@@ -248,10 +248,12 @@ for whole passes of 24,576 cycles.
        itself) gives broken_list alone on that queue. FLAG_LOG clears with
        FLAGS. Then, after a fresh bring-up, a double free and a double
        enqueue on queue 0x1FC + s, whose FLAG_LOG entries differ only in the
-       stack bit.
+       stack bit. Then review_mark_arrival: four cells, each enqueued on a
+       second queue, are flagged by the marker on their second mark of the
+       next pass.
      - flags
-     - 185,182
-     - 6.4
+     - 244,566
+     - 20.5
    * - ring_mbist, review_mbist_stop
      - Register reset values, read-only registers ignoring writes, RW
        registers, 310 flits for other nodes forwarded among register accesses
@@ -345,6 +347,9 @@ runs above.
    * - Current RTL, with review_stack_order and review_stack_overtake
      - 26 of 30 (2 more proved equivalent)
      - 18 of 20 (2 more proved equivalent)
+   * - Current RTL, with review_mark_arrival
+     - 26 of 30 (2 more proved equivalent)
+     - 19 of 20 (2 more proved equivalent)
 
 The new cases answer these survivors of the earlier draws: a broken_list
 reported under another flag (count wrap in neighbors), fixed priority in the
@@ -441,22 +446,37 @@ These survivors change nothing that the interface lets a bench tell apart:
   read data is taken a core cycle later, still inside the request's
   handshake, and no register has a read side effect.
 
-This survivor of the current draw can change what is seen, but no run
-reaches it yet:
-
-* ``mq_arrival_q`` of mark-queue entry 3 in walker 3 written every cycle: it
-  needs a cell marked twice in one pass with its mark held in that entry while
-  another push carries a different arrival pass.
+The neighbors run ends with review_mark_arrival for the survivor in which
+the low bit of entry 3 of walker 3's ``mq_arrival_q`` is written on every
+push to the mark queue, not only on a push to that entry. The marker flags a
+second mark in one pass unless the arrival pass that came with it is the
+current one, so the mutant shows only when a cell marked twice waits in entry
+3 while a mark whose pass differs in the low bit is pushed behind it. Walker 3
+walks every queue while walkers 0 to 2 walk the free stacks, and the stack
+walks' marks keep its marks waiting a few cycles. In pass 2 the bench puts
+cell c(i) alone on queue 5 + i and then, by a second enqueue, on queue
+200 + 100 * i, which then owns it, and enqueues x(i) behind it there. Early
+in pass 3 it enqueues y(i) behind x(i), which gives x(i) pass 3 while c(i)
+keeps pass 2. In pass 3 the walk of queue 5 + i flags c(i) as cross-linked
+(walker 3's own flag, which the bench clears) and marks it, and the walk of
+its owner marks it again, so the marker must flag c(i) with no list. The
+owners hold 1, 2, 2 and 2 cells ahead of c(i), so the second marks of the four
+cells fall in the four entries of the mark queue, which a probe of walker 3 on
+the RTL showed. With the signoff mutants check's own mutated netlist and
+mutant 103 selected, the case fails with ``expected the marker's cross-link
+flag on cell 8 from queue 400``, and with no mutant it passes. The case adds
+about 59,400 cycles, and the queue numbers and cell counts rest on the walk
+rates seen in that probe.
 
 What is not checked
 -------------------
 
-The two stack cases (review_stack_order and review_stack_overtake) have run
-on the RTL in the bench, coverage and mutants checks, but not yet in
-gate-level simulation, which runs them only in a whole sign-off. They make
-the overtake run about three times longer, and the twelve runs now take
-about 74 s in the mutants check against the 40 s that sign-off notes as
-slow for gate-level simulation and mutants.
+The three newest cases (review_stack_order, review_stack_overtake and
+review_mark_arrival) have run on the RTL in the bench, coverage and mutants
+checks, but not yet in gate-level simulation, which runs them only in a whole
+sign-off. The twelve runs took 134 s together in the last mutants check, on a
+machine that ran the flow beside it, against the 40 s that sign-off notes as
+slow for gate-level simulation and mutants. No run was shortened.
 
 The bench does not check SCAN and ``test_mode``, the scan chains (the scan
 shift simulation covers them), or an MBIST stopped by ``tap_trst_n``. No input
