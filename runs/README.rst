@@ -187,3 +187,12 @@ one is an estimate.
      - 0
      - 0
      - 26,506
+   * - `18 <18_release.rst>`_
+     - 64,818
+     - the head's flow from an empty build for release 1.1; in progress at global route, with run 17's figures so far
+     - +31.6
+     - 0.0
+     - +15.0
+     - 0
+     - not routed
+     - not read

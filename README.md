@@ -25,17 +25,21 @@ key is the same, and the figures recorded in [runs/signoff.csv](runs/signoff.csv
 did not change. One target of the design review is not met on that
 database: the walker loop keeps 94.0 ps, not the 117.6 ps asked (row R8).
 **Flow after run 15.** Commit `5004b76` makes the flow's repairs hold the
-walker loop 125 ps inside its clock edge. Run 16
-([runs/16_walker_margin.rst](runs/16_walker_margin.rst)) gave SIGNOFF PASS
-and a loop of +160.7 ps, but its own clock report failed on 80.4 ps of skew.
-Commit `2e5306c` fixes the tree stage's leaf balance behind that skew. Run 17
+walker loop 125 ps inside its clock edge, and commit `2e5306c` fixes the tree
+stage's leaf balance. Run 17
 ([runs/17_leaf_balance.rst](runs/17_leaf_balance.rst)), one `make signoff`
 at `2e5306c` that kept run 16's stages up to placement by their keys, gave
 SIGNOFF PASS (setup +21.2 ps, hold +5.8 ps) and `9 passed, 0 failed`, with
 61.8 ps of skew and the walker loop at +184.4 ps, so review row R8 is met
-there. The head adds two bench cases that run 17 did not carry (they have
-run in the bench, coverage and mutants checks, not yet in gate-level
-simulation).
+there. The head adds three bench cases that no whole sign-off has run yet
+(they pass in the bench, coverage and mutants checks, not yet in gate-level
+simulation) and no change to the flow's inputs.
+
+**Release 1.1, in progress.** Run 18
+([runs/18_release.rst](runs/18_release.rst)) builds the head's flow from an
+empty `build/` for release 1.1. Its `make signoff` and the release bars run
+have not run yet, so release 1.0 is still the release, and the tables below
+still give run 15.
 
 Release 1.0 ([doc/release.rst](doc/release.rst)) was made from run 14: its
 release bars run (`signoff run --release`) ended with `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
@@ -95,7 +99,7 @@ typical-only views and is an estimate.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the Python tests. `.ci/run` calls it. |
-| `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the nine steps. About three hours from an empty `build/` on 15 cores (run 15). `make signoff-steps` runs the same steps on stages already built. |
+| `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the nine steps. About three hours from an empty `build/` on 15 cores (run 15), and about seven on a machine of half that speed. `make signoff-steps` runs the same steps on stages already built. |
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
 | `make synth floorplan pdn tap scan place cts grt route patch eco final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire. |
 | `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at its ports ([doc/handoff.rst](doc/handoff.rst)). |
