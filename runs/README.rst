@@ -195,4 +195,4 @@ one is an estimate.
      - +15.0
      - 0
      - not routed
-     - not read
+     - 26,506
