@@ -4,7 +4,7 @@ Run 18: the head's flow from an empty build, for release 1.1
 Run 18 builds the head's flow from an empty ``build/`` on 8 threads, on the
 frozen RTL (commit ``fd7a02a``), so that release 1.1 can be made from one
 database of the flow that run 17 tried. This record is in progress: the flow
-has reached detailed routing, and the ``make signoff`` call and the release
+has routed the block and is patching it, and the ``make signoff`` call and the release
 bars run have not started.
 
 How it runs
@@ -26,7 +26,7 @@ from an empty folder.
 Stages so far
 -------------
 
-The tree and global route stages give exactly run 17's figures, which was
+The tree, global route and detailed route stages give exactly run 17's figures, which was
 expected, because none of their inputs changed but the comments of the
 scan-mode constraint files.
 
@@ -37,6 +37,12 @@ scan-mode constraint files.
    cts: after hold   ff setup WNS   271.1 ps, TNS       0.0 ps, hold WNS  -31.0 ps
    grt: second pass    ss setup WNS    31.6 ps, TNS       0.0 ps, hold WNS   25.8 ps
    grt: second pass    ff setup WNS   306.6 ps, TNS       0.0 ps, hold WNS   15.0 ps
+   [INFO DRT-0199]   Number of violations = 38997.
+   [INFO DRT-0199]   Number of violations = 8153.
+   [INFO DRT-0199]   Number of violations = 7361.
+   [INFO DRT-0199]   Number of violations = 359.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +59,9 @@ scan-mode constraint files.
    * - Global route, second pass: SS setup, hold SS / FF
      - +31.6, +25.8 / +15.0 ps
      - +31.6, +25.8 / +15.0 ps
+   * - Detailed route, violations after each iteration
+     - 38,997, 8,153, 7,361, 359, 13, 0
+     - 38,997, 8,153, 7,361, 359, 13, 0
 
 Stage times in seconds, with a bench, mutants and coverage run of 6 jobs
 beside place to global route:
@@ -60,11 +69,11 @@ beside place to global route:
 .. code-block:: text
 
    synth 214, floorplan 30, pdn 103, tap 120, scan 31, place 1,155,
-   cts 2,178, grt 5,491
+   cts 2,178, grt 5,491, route 4,877
 
 Not yet run
 -----------
 
-Detailed routing, the patch, the ECO, the final and GDS stages, the
+The patch, the ECO, the final and GDS stages, the
 sign-off command with ``--record``, the own steps, the cell census and the
 release bars run. No layout picture of this run exists yet.

@@ -189,10 +189,10 @@ one is an estimate.
      - 26,506
    * - `18 <18_release.rst>`_
      - 64,818
-     - the head's flow from an empty build for release 1.1; in progress at global route, with run 17's figures so far
+     - the head's flow from an empty build for release 1.1; in progress after detailed route, with run 17's figures so far (timing from global route)
      - +31.6
      - 0.0
      - +15.0
      - 0
-     - not routed
+     - 0
      - 26,506
