@@ -23,6 +23,12 @@ stage keys are those of the head. Synthesis finished once at ``2166dfe``
 with the same key before the floorplan stage was stopped and started again
 from an empty folder.
 
+.. image:: 18_routed.jpg
+   :width: 45%
+
+The picture is of the routed database before the patch stage
+(``flow/picture.tcl`` on ``9_route.odb``).
+
 Stages so far
 -------------
 
@@ -76,4 +82,4 @@ Not yet run
 
 The patch, the ECO, the final and GDS stages, the
 sign-off command with ``--record``, the own steps, the cell census and the
-release bars run. No layout picture of this run exists yet.
+release bars run.
