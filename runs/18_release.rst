@@ -4,7 +4,7 @@ Run 18: the head's flow from an empty build, for release 1.1
 Run 18 builds the head's flow from an empty ``build/`` on 8 threads, on the
 frozen RTL (commit ``fd7a02a``), so that release 1.1 can be made from one
 database of the flow that run 17 tried. This record is in progress: the flow
-has routed the block and is patching it, and the ``make signoff`` call and the release
+has routed the block and is rerouting the patch's nets, and the ``make signoff`` call and the release
 bars run have not started.
 
 How it runs
@@ -32,7 +32,7 @@ The picture is of the routed database before the patch stage
 Stages so far
 -------------
 
-The tree, global route and detailed route stages give exactly run 17's figures, which was
+The tree, global route and detailed route stages, and the patch's first figures, are exactly run 17's, which was
 expected, because none of their inputs changed but the comments of the
 scan-mode constraint files.
 
@@ -49,6 +49,9 @@ scan-mode constraint files.
    [INFO DRT-0199]   Number of violations = 359.
    [INFO DRT-0199]   Number of violations = 13.
    [INFO DRT-0199]   Number of violations = 0.
+   patch: routed   ss setup WNS    20.8 ps, TNS       0.0 ps, hold WNS   14.1 ps
+   patch: routed   ff setup WNS   311.3 ps, TNS       0.0 ps, hold WNS    5.6 ps
+   patch: 46 cells changed, listed in changes.csv; 32 nets to reroute
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +71,12 @@ scan-mode constraint files.
    * - Detailed route, violations after each iteration
      - 38,997, 8,153, 7,361, 359, 13, 0
      - 38,997, 8,153, 7,361, 359, 13, 0
+   * - Routed and extracted: SS setup, FF hold
+     - +20.8, +5.6 ps
+     - +20.8, +5.6 ps
+   * - Patch: cells changed, nets rerouted
+     - 46, 32
+     - 46, 32
 
 Stage times in seconds, with a bench, mutants and coverage run of 6 jobs
 beside place to global route:

@@ -189,10 +189,10 @@ one is an estimate.
      - 26,506
    * - `18 <18_release.rst>`_
      - 64,818
-     - the head's flow from an empty build for release 1.1; in progress after detailed route, with run 17's figures so far (timing from global route)
-     - +31.6
+     - the head's flow from an empty build for release 1.1; in progress in the patch stage, with run 17's figures so far (routed and extracted)
+     - +20.8
      - 0.0
-     - +15.0
+     - +5.6
      - 0
      - 0
      - 26,506
