@@ -112,7 +112,7 @@ the test or run exists in the plan of work but has not passed yet.
        address nets need no hold buffers. Budget about 815 ps.
      - First placement timing at SS and FF, reporting the worst bank-to-bank
        loop after hold repair, which must keep 10% of the period.
-     - passes in flow run 17 (+184.4 ps against 117.6 ps). Before it: the loop has +63.5 ps at SS in flow run 06 before the clock tree and +2.3 ps after the first tree and hold repair (run 07). Routed and extracted on the frozen RTL (run 09a) it missed by 44.5 ps, from ``g_bank[3]`` to ``u_link_array.rd_valid_q[1]``. ``make walker-loop`` (``scripts/walker_loop.tcl``) now times the loop alone, from every bank's ``rd_out`` to every bank's ``addr_in`` at SS in the functional mode, on the final database with sign-off's slow-corner parasitics. On flow runs 14 and 15 (the same database) it has +94.0 ps, against the 117.6 ps (10% of the period) that this row asks, so the check fails. The worst loop runs from ``g_bank[2]`` to ``g_bank[0]`` through 16 cells (730 ps from the read output to the address pin). The capturing bank's clock comes 39.0 ps before the launching bank's in that path (250.7 against 289.7 ps), but the report with its clock paths expanded (run 15's record) shows that most of this is the on-chip variation derate on the parts of the two clock paths that the banks do not share: without it the two clocks lie about 12 ps apart, and 12.0 ps of pessimism is given back on the shared part. Balancing the banks' clocks, which this row had proposed after run 14, would give about 12 ps and was dropped. Instead the flow's repair stages now require the loop to end 125 ps before its clock edge (``flow/walker_margin.tcl``, a tighter constraint for the flow alone). Flow run 16, one ``make signoff`` from an empty build with that margin, gives the loop +160.7 ps with sign-off's parasitics and SIGNOFF PASS, but its own clock report fails on 80.4 ps of skew. Run 17 adds the fix of that skew's cause in the tree stage and passes: SIGNOFF PASS, all nine steps of ``make signoff``, 61.8 ps of skew and the loop at +184.4 ps with sign-off's parasitics. The check failed once on a missing parasitics file, as intended
+     - passes in flow runs 17 and 18 (+184.4 ps against 117.6 ps); run 18 is the run of release 1.1. Before it: the loop has +63.5 ps at SS in flow run 06 before the clock tree and +2.3 ps after the first tree and hold repair (run 07). Routed and extracted on the frozen RTL (run 09a) it missed by 44.5 ps, from ``g_bank[3]`` to ``u_link_array.rd_valid_q[1]``. ``make walker-loop`` (``scripts/walker_loop.tcl``) now times the loop alone, from every bank's ``rd_out`` to every bank's ``addr_in`` at SS in the functional mode, on the final database with sign-off's slow-corner parasitics. On flow runs 14 and 15 (the same database) it has +94.0 ps, against the 117.6 ps (10% of the period) that this row asks, so the check fails. The worst loop runs from ``g_bank[2]`` to ``g_bank[0]`` through 16 cells (730 ps from the read output to the address pin). The capturing bank's clock comes 39.0 ps before the launching bank's in that path (250.7 against 289.7 ps), but the report with its clock paths expanded (run 15's record) shows that most of this is the on-chip variation derate on the parts of the two clock paths that the banks do not share: without it the two clocks lie about 12 ps apart, and 12.0 ps of pessimism is given back on the shared part. Balancing the banks' clocks, which this row had proposed after run 14, would give about 12 ps and was dropped. Instead the flow's repair stages now require the loop to end 125 ps before its clock edge (``flow/walker_margin.tcl``, a tighter constraint for the flow alone). Flow run 16, one ``make signoff`` from an empty build with that margin, gives the loop +160.7 ps with sign-off's parasitics and SIGNOFF PASS, but its own clock report fails on 80.4 ps of skew. Run 17 adds the fix of that skew's cause in the tree stage and passes: SIGNOFF PASS, all nine steps of ``make signoff``, 61.8 ps of skew and the loop at +184.4 ps with sign-off's parasitics. The check failed once on a missing parasitics file, as intended
    * - R9
      - With SEC-DED in a fourth stage the dequeue response was sampled five
        cycles after the request, exactly the limit, and the stage-2 wire was

@@ -270,14 +270,14 @@ Icarus 13 crashes on ``atoi()`` called on an element of a string array.
 Results on the final netlist
 ----------------------------
 
-Flow run 14 (the frozen RTL, signed off) ran both simulations on its final
-netlist (``10_final.v``), as flow run 11 had before it. The shift simulation
+Flow run 18 (release 1.1) ran both simulations on its final netlist
+(``10_final.v``), as flow runs 11 and 14 had before it. The shift simulation
 (``make scan-sim-final``) used the chain map of the run's placement stage.
 Its log prints the mismatches of each chain and ends with ``SCAN SHIFT PASS:
 16 chains, 2680 shift cycles``. The flop counts, clocks and inversions below
-are from the chain map, since the log does not print them; run 14's map gives
-the same lengths, clock order and inversions as run 11's, and the mismatch
-counts of both runs are zero.
+are from the chain map, since the log does not print them; the maps of runs 14
+and 18 give the same lengths, clock order and inversions as run 11's, and the
+mismatch counts of all three runs are zero.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +396,9 @@ after the start. The script's own summary lines are not kept with run 11's
 outputs, so the last column compares each log's status line with its seeded
 fault, which is the test the script makes.
 
-On run 14's final netlist (``make mbist-netlist``, three simulations at a
-time, about 20 minutes each) the script compared every run with its plan
-and passed:
+On run 18's final netlist (``make mbist-netlist``, six simulations at a
+time, 50 minutes in all) the script compared every run with its plan and
+passed, with the same lines as on run 14's:
 
 .. code-block:: text
 

@@ -238,7 +238,7 @@ say so in their logs. This serves only for trials before routing.
 Results
 -------
 
-On the final database of flow run 14 (the signed-off one) ``make views``
+On the final database of flow run 18 (release 1.1) ``make views``
 built all 16 views and read them back, and every check passed: the abstract
 reads back with 194 signal pins (40 west, 111 south, 43 east) and its
 supplies on M9; 188 delay arcs of the functional FF model and 202 of the scan
@@ -248,29 +248,29 @@ flat timing at its ports within 3 ps:
 .. list-table::
    :header-rows: 1
 
-   * - Model against flat timing, run 14, routed
+   * - Model against flat timing, run 18, routed
      - Pairs
      - Inputs, largest difference
      - Outputs, model less flat
    * - functional, SS
      - 82
      - 0.0 ps
-     - -2.4 to -0.9 ps
+     - -2.1 to -0.9 ps
    * - functional, FF
      - 82
      - 0.0 ps
-     - -1.5 to -0.6 ps
+     - -1.5 to -0.7 ps
    * - scan shift, SS
      - 18
      - 0.0 ps
-     - -2.2 to -0.9 ps
+     - -1.9 to -1.1 ps
    * - scan shift, FF
      - 18
      - 0.0 ps
-     - -1.5 to -0.7 ps
+     - -1.2 to -0.8 ps
 
-That run wrote its views outside ``build/``, beside the ``make signoff`` of
-the same checkout, which builds them again. The table below is from earlier
+These views were written by the views step of run 18's ``make signoff``.
+Run 14's views, from which release 1.0 was made, agreed within 2.4 ps. The table below is from earlier
 trials: the first row from run 13's routed database, the others from its
 clock-tree database, where the extraction is skipped and the timing sessions
 estimate parasitics from placement.

@@ -10,8 +10,8 @@ connects signals at the three pin edges and the supplies on the M9 straps.
 The top routes nothing over the block, because the abstract obstructs every
 layer over the whole outline.
 
-Every figure below names the flow run that made it. Run 11 is the latest
-complete run, and the release run will replace its figures in these tables.
+Every figure below is from flow run 18, the run of release 1.1, unless it
+names another.
 
 Outline and pins
 ----------------
@@ -34,8 +34,9 @@ Outline and pins
 Because the die is a whole number of sites and rows, the block lands on the
 chip's placement grid in all four orientations used below. The pins sit on
 the die edge and are 24 nm wide (84 nm deep, 480 nm for ``core_clk``). The
-positions in this table are those that ``place_pins`` chose in run 11. They
-can move in a later run, so the abstract of that run is the one to place.
+positions in this table are those that ``place_pins`` chose in run 18, read
+from its final database. They equal those that run 11 chose. They can move in
+a later run, so the abstract of the release is the one to place.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,7 @@ can move in a later run, so the abstract of that run is the one to place.
      - Ports
      - Edge
      - Layer
-     - Along the edge, run 11
+     - Along the edge, run 18
    * - ingress writer
      - ``enq_*`` (25), ``alloc_*`` (15)
      - west
@@ -187,15 +188,15 @@ to the block's M9 straps, within 3% less the block's share.
    * - Block drop, worst rail
      - Value
      - Source
-   * - Own check at 1.25 x the workload (59.3 mW), SS
-     - 1.45% (9.1 mV) on VSS
-     - ``make ir-drop``, run 14
-   * - Own check at 1.25 x the workload (79.0 mW), FF
-     - 1.40% (10.8 mV) on VSS
-     - ``make ir-drop``, run 14
+   * - Own check at 1.25 x the workload (59.6 mW), SS
+     - 1.58% (9.9 mV) on VSS
+     - ``make ir-drop``, run 18
+   * - Own check at 1.25 x the workload (78.9 mW), FF
+     - 1.55% (11.9 mV) on VSS
+     - ``make ir-drop``, run 18
    * - Sign-off's static IR check, its own power at TT
-     - 1.83% (12.8 mV) on VSS
-     - ``signoff`` ir, run 14
+     - 1.90% (13.3 mV) on VSS
+     - ``signoff`` ir, run 18
 
 The own check takes the workload and MBIST activity from the RTL bench, as
 the specification describes under IR drop. Sign-off's check charges the
@@ -221,45 +222,45 @@ in phase. Insertion is measured from the block's clock pin.
      - SS
      - FF
      - Limit
-     - Source, run 14
+     - Source, run 18
    * - ``core_clk`` insertion, latest of 10,623 sinks (16 macro clock pins)
-     - 306.6 ps
-     - 224.3 ps
+     - 311.3 ps
+     - 219.7 ps
      - 350 ps
      - own clock report
    * - ``core_clk`` skew over every sink
-     - 68.8 ps
-     - 62.6 ps
+     - 61.8 ps
+     - 54.6 ps
      - 80 ps
      - own clock report
    * - ``core_clk`` mean arrival at the registers
-     - 277.9 ps
-     - 193.7 ps
+     - 282.1 ps
+     - 196.1 ps
      -
      - ``signoff`` clocks
    * - ``core_clk`` port registers (186), farthest from that mean
-     - 20.8 ps
-     - 17.3 ps
+     - 17.1 ps
+     - 10.6 ps
      - 58.8 ps
      - ``signoff`` clocks
    * - ``ring_clk`` mean arrival, farthest of 108 port registers
-     - 61.4 ps, 1.5 ps
-     - 39.6 ps, 1.5 ps
+     - 62.1 ps, 2.9 ps
+     - 40.4 ps, 3.0 ps
      - 500 ps
      - ``signoff`` clocks
    * - ``tap_tck`` mean arrival, farthest of 23 port registers
-     - 71.3 ps, 9.2 ps
-     - 45.2 ps, 4.3 ps
+     - 67.8 ps, 12.1 ps
+     - 43.0 ps, 7.1 ps
      - 2 ns
      - ``signoff`` clocks
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. This is the latency that the queue-manager
 neighbors balance against. For example, at SS an ingress writer flop that is
-clocked 277.9 ps after ``core_clk`` reaches the block's pin has exactly the
+clocked 282.1 ps after ``core_clk`` reaches the block's pin has exactly the
 470 ps west budget from its clock edge to the block's pin. Clocking it earlier
 or later moves the difference straight into that budget, and the port
-registers themselves lie within 20.8 ps of the mean (run 14).
+registers themselves lie within 17.1 ps of the mean.
 
 The top times the block with the Liberty models of the hand-off views, one at
 SS and one at FF, each written in a session of its own corner from the
@@ -406,7 +407,7 @@ a short RTL simulation made for these notes, which is not kept in the
 repository, gave the same numbers. The four-state reset check
 (``make reset-xcheck-final``) powers up with all three resets asserted and
 ``tap_tck`` stopped and then asserts each reset alone. It found no unknown
-control output on the final netlist of run 11.
+control output on the final netlist of run 18.
 
 Scan and MBIST
 --------------
@@ -429,20 +430,20 @@ describes.
      - Source
    * - Chains 0 to 10
      - 670 flops each
-     - chain map, run 11
+     - chain map, run 18
    * - Chains 11 to 15
      - 669 flops each, ``scan_out`` inverted
-     - chain map, run 11
+     - chain map, run 18
    * - Scan flops
      - 10,715
-     - chain map, run 11
+     - chain map, run 18
    * - Lockup latches
      - one, ``scan_lockup_0_0`` in chain 0, from its 135 ``ring_clk`` flops
        to its 535 ``core_clk`` flops
-     - lockup list, run 11
+     - lockup list, run 18
    * - Shift simulation of every chain
      - pass, 2,680 shift cycles at 100 MHz
-     - ``make scan-sim-final``, run 11
+     - ``make scan-sim-final``, run 18
 
 MBIST runs March C- on all ten macros at once at the core clock. The top
 reaches it through the same TAP: the MBIST instruction starts a run with a
@@ -482,8 +483,7 @@ These were not checked:
 * The four TAPs in series, and a ring of four copies, have not been
   simulated.
 
-The latest whole ``make signoff`` is run 17 (commit ``2e5306c``), which ended
-with SIGNOFF PASS and all nine own steps passing. Its views step rebuilt the
-views from run 17's final database, each in a session of its own, and read
-them back. The tables above still give run 11's pin positions and chain map
-and run 14's drop and skew figures, and the release run will replace them.
+Run 18 ended with SIGNOFF PASS and all nine own steps of ``make signoff``
+passing, and its views step rebuilt the views from run 18's final database,
+each in a session of its own, and read them back. Run 18 is two make calls
+on one ``build/``, as its record says.

@@ -282,7 +282,7 @@ from the signoff bench check on the current RTL.
      - 2.1
 
 Sign-off's gate-level simulation ran both runs, with the rest of the bench,
-on the synthesized and the final netlist of flow run 11 from four starting
-states each, and all passed. MBIST through the TAP pins on the final netlist,
+on the synthesized and the final netlist of flow run 18 (release 1.1) from
+four starting states each, and all passed. MBIST through the TAP pins on the final netlist,
 with a fault seeded in each macro, is reported in "Hollyford-BLS scan
 chains", Results on the final netlist.

@@ -472,11 +472,12 @@ What is not checked
 -------------------
 
 The three newest cases (review_stack_order, review_stack_overtake and
-review_mark_arrival) have run on the RTL in the bench, coverage and mutants
-checks, but not yet in gate-level simulation, which runs them only in a whole
-sign-off. The twelve runs took 134 s together in the last mutants check, on a
-machine that ran the flow beside it, against the 40 s that sign-off notes as
-slow for gate-level simulation and mutants. No run was shortened.
+review_mark_arrival) passed in gate-level simulation in flow run 18's
+sign-off, on the synthesized and the final netlist from four starts each.
+That run's bench check noted that the twelve runs took 176 s together,
+against the 40 s that sign-off notes as slow for gate-level simulation and
+mutants, and its gate-level simulation and mutants checks passed within
+their time limits. No run was shortened.
 
 The bench does not check SCAN and ``test_mode``, the scan chains (the scan
 shift simulation covers them), or an MBIST stopped by ``tap_trst_n``. No input

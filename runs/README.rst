@@ -189,7 +189,7 @@ one is an estimate.
      - 26,506
    * - `18 <18_release.rst>`_
      - 64,818
-     - the head's flow from an empty build for release 1.1; in progress in the patch stage, with run 17's figures so far (routed and extracted)
+     - the head's flow from an empty build in two make calls (``make gds``, then ``make signoff``); SIGNOFF PASS, all own checks pass, every bench case in gate-level simulation; release 1.1
      - +20.8
      - 0.0
      - +5.6
