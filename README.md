@@ -8,41 +8,22 @@ a pass to find cross-linked, broken and orphaned cells and to check the 64
 admission counters. It is a flat ASAP7 block at 850 MHz with ten SRAM macros,
 placed four times on the chip, once per pipe.
 
-![Routed layout, flow run 15](runs/15_routed_small.jpg)
+![Final layout of flow run 18, release 1.1](runs/18_final_small.jpg)
 
 The design is described in [doc/spec.rst](doc/spec.rst), what the neighbors
 see in [doc/interface.rst](doc/interface.rst), how the block is placed at the
-chip top in [doc/integration.rst](doc/integration.rst), and the release in
+chip top in [doc/integration.rst](doc/integration.rst), and the releases in
 [doc/release.rst](doc/release.rst).
 
-**Status.** Flow run 15 is one `make signoff` at commit `0300c43` from an
-empty `build/`: every stage from synthesis to GDS, the whole `signoff run`
-and our own checks in a single call, which ended with **SIGNOFF PASS**
-(28 groups passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable) and `9 passed, 0 failed` for its nine steps. Its stages and
-figures are those of run 14, from which release 1.0 was made: every stage
-key is the same, and the figures recorded in [runs/signoff.csv](runs/signoff.csv)
-did not change. One target of the design review is not met on that
-database: the walker loop keeps 94.0 ps, not the 117.6 ps asked (row R8).
-**Flow after run 15.** Commit `5004b76` makes the flow's repairs hold the
-walker loop 125 ps inside its clock edge, and commit `2e5306c` fixes the tree
-stage's leaf balance. Run 17
-([runs/17_leaf_balance.rst](runs/17_leaf_balance.rst)), one `make signoff`
-at `2e5306c` that kept run 16's stages up to placement by their keys, gave
-SIGNOFF PASS (setup +21.2 ps, hold +5.8 ps) and `9 passed, 0 failed`, with
-61.8 ps of skew and the walker loop at +184.4 ps, so review row R8 is met
-there. The head adds three bench cases that no whole sign-off has run yet
-(they pass in the bench, coverage and mutants checks, not yet in gate-level
-simulation) and no change to the flow's inputs.
-
-**Release 1.1, in progress.** Run 18
-([runs/18_release.rst](runs/18_release.rst)) builds the head's flow from an
-empty `build/` for release 1.1. Its `make signoff` and the release bars run
-have not run yet, so release 1.0 is still the release, and the tables below
-still give run 15.
-
-Release 1.0 ([doc/release.rst](doc/release.rst)) was made from run 14: its
-release bars run (`signoff run --release`) ended with `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+**Status.** Release 1.1 is the final database of flow run 18
+([runs/18_release.rst](runs/18_release.rst)), built from an empty `build/`
+by `make gds` at commit `418b344` and `make signoff` at commit `a46d5b7`,
+whose stage keys are the same. Its sign-off gave **SIGNOFF PASS** (28
+groups passed), all nine steps of `make signoff` passed, and the release
+bars run at commit `d2d4c27` gave `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Design review row
+R8 (the walker loop) is met. Run 18 is two make calls, not one, because a
+whole `make signoff` takes longer than a working session on the machine
+that ran it. Release 1.0 (run 14) is described in the same release note.
 
 ## RTL freeze
 
@@ -60,36 +41,34 @@ frozen RTL, 53% utilization gives this outline, which is now a target:
 
 ## Targets and results
 
-Every figure is from flow run 15 ([runs/15_single_signoff.rst](runs/15_single_signoff.rst)):
-one `make signoff` at commit `0300c43` from an empty `build/`. Sign-off
-figures come from that call's `signoff run` (SIGNOFF PASS), recorded in
-[runs/signoff.csv](runs/signoff.csv); own figures from the own steps of the
-same call, except the walker loop, which `make walker-loop` read afterwards
-on the same database. Run 15 has the stage keys and figures of run 14, the
-run of release 1.0.
+Every figure is from flow run 18 ([runs/18_release.rst](runs/18_release.rst)),
+the run of release 1.1. Sign-off figures come from the `signoff run` of its
+`make signoff` (SIGNOFF PASS), recorded in [runs/signoff.csv](runs/signoff.csv),
+and own figures from the own steps of the same call, except the walker loop,
+which `make walker-loop` read afterwards on the same database.
 
-| Target | Limit | Measured | Source, run 15 |
+| Target | Limit | Measured | Source, run 18 |
 |---|---|---|---|
-| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +14.5 ps (functional, scan capture; +31.7 ps in MBIST), TNS 0 | `signoff` slack |
-| Hold at SS, TT and FF | no negative slack | +7.5 ps at FF, +17.2 ps at TT, +25.6 ps at SS (core clock, every mode) | `signoff` slack |
+| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +21.2 ps (functional, scan capture; +49.7 ps in MBIST), TNS 0 | `signoff` slack |
+| Hold at SS, TT and FF | no negative slack | +5.8 ps at FF, +10.9 ps at TT, +15.8 ps at SS (core clock, every mode) | `signoff` slack |
 | Slew, load, fanout | 320 ps and the libraries' limits | no pin over a limit at any corner | `signoff` electrical |
-| Insertion delay, skew | at most 350 ps, 80 ps, every sink | 306.6 ps, 68.8 ps at SS; 224.3 ps, 62.6 ps at FF (routed) | `make clock-report-final` |
-| Port registers from the mean clock arrival | at most 5% of the period, 58.8 ps | 20.8 ps at SS, 17.3 ps at FF (186 registers; mean 277.9 and 193.7 ps) | `signoff` clocks |
-| Walker loop (design review R8) | 10% of the period, 117.6 ps | +94.0 ps at SS: **not met** in run 15; +184.4 ps in run 17, with the flow's loop margin | `make walker-loop` with sign-off's parasitics |
-| Static IR drop | at most 3% at 1.25 x the heaviest load | 1.45% (VSS, SS, 59.3 mW), 1.40% (VSS, FF, 79.0 mW); the workload is the heaviest load. Sign-off's own check at its power: 1.83% (VSS) | `make ir-drop` |
-| Pass bound, pass_cycles x walkers_credited | at most 98,304 | 10,919 x 4 = 43,676 (workload); 16,605 x 4 (hot queue); 12,430 x 4 (queue nearly full) | `signoff` bench |
+| Insertion delay, skew | at most 350 ps, 80 ps, every sink | 311.3 ps, 61.8 ps at SS; 219.7 ps, 54.6 ps at FF (routed) | `make clock-report-final` |
+| Port registers from the mean clock arrival | at most 5% of the period, 58.8 ps | 17.1 ps at SS, 10.6 ps at FF (186 registers; mean 282.1 and 196.1 ps) | `signoff` clocks |
+| Walker loop (design review R8) | 10% of the period, 117.6 ps | +184.4 ps at SS | `make walker-loop` with sign-off's parasitics |
+| Static IR drop | at most 3% at 1.25 x the heaviest load | 1.58% (VSS, SS, 59.6 mW), 1.55% (VSS, FF, 78.9 mW); the workload is the heaviest load. Sign-off's own check at its power: 1.90% (VSS) | `make ir-drop` |
+| Pass bound, pass_cycles x walkers_credited | at most 98,304 | 10,919 x 4 = 43,676 (workload); 12,430 x 4 in the run with the longest pass | `signoff` bench |
 | Lowest command rate | at least 0.5 a cycle | 0.5000 in every full-rate run, the nearly full case included | `signoff` bench |
 | Dequeue latency, uncontended | at most 5 cycles | 4 | `signoff` bench |
-| Cells | plan about 53,000, ceiling 106,000 | 64,818 synthesized; 86,215 standard cells in the final database, fillers and decaps left out | synthesis, `make vt-share-final` |
+| Cells | plan about 53,000, ceiling 106,000 | 64,808 synthesized (64,790 without buffers and ties); 86,217 standard cells in the final database, fillers and decaps left out | `signoff` size, `make vt-share-final` |
 | Utilization, outline | 53%, 1.5 to 1 | 58.0% routed; die 176.256 x 264.600 um (1.501) | `make floorplan-final` |
-| SLVT share | at most 28% | 3.10% of the cells (fillers left out) | `make vt-share-final` |
+| SLVT share | at most 28% | 3.35% of the cells (fillers left out) | `make vt-share-final` |
 | Scan | 16 chains within one flop, shift-simulated | 16 chains of 669 to 670 flops, every one flushed and shifted on the final netlist | `make scan-sim-final` |
 | Four-state reset | no control output unknown after each reset | passes on the final netlist | `make reset-xcheck-final` |
 | MBIST on the final netlist | all ten macros through the TAP, a seeded fault found in each | passes: a clean run over all ten macros at once, and a stuck bit seeded in each macro in turn reported at its macro and address (11 runs) | `make mbist-netlist` |
-| Gate-level simulation | every bench run on both netlists, four starts | 24 of 24 | `signoff` gatesim |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | passes (2 of 2 items) | `signoff` mutants |
-| Hand-off views | every view built from the final database and read back | 16 views; Liberty against flat timing within its tolerance at SS and FF | `make views` |
+| Gate-level simulation | every bench run on both netlists, four starts | 24 of 24, every bench case included | `signoff` gatesim |
+| Coverage | 90% of lines and branches | 98.3% of lines, 95.4% of branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 in control logic | `signoff` mutants |
+| Hand-off views | every view built from the final database and read back | 16 views; Liberty against flat timing within 3 ps at SS and FF (82 functional and 18 scan shift pairs a corner) | `make views` |
 
 Every timing figure that passes through a macro rests on the macros'
 typical-only views and is an estimate.
@@ -99,7 +78,7 @@ typical-only views and is an estimate.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the Python tests. `.ci/run` calls it. |
-| `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the nine steps. About three hours from an empty `build/` on 15 cores (run 15), and about seven on a machine of half that speed. `make signoff-steps` runs the same steps on stages already built. |
+| `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the nine steps. About three hours from an empty `build/` on 15 cores (run 15), and about eight on a machine of half that speed (run 18, in two calls). `make signoff-steps` runs the same steps on stages already built. |
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
 | `make synth floorplan pdn tap scan place cts grt route patch eco final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire. |
 | `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at its ports ([doc/handoff.rst](doc/handoff.rst)). |
