@@ -4,6 +4,7 @@ module bls_accounting
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic init_done,
   input  logic pass_end,
   input  logic enq_ev_valid,
@@ -250,16 +251,39 @@ module bls_accounting
   assign a_select = wa_valid ? (NUM_PORTS'(1) << wa_port) : '0;
   assign b_select = wb_write ? (NUM_PORTS'(1) << wb_port) : '0;
 
+  // Clock gates pass every edge while the unit is in reset. The term is
+  // registered, so that no gate enable falls asynchronously.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= !rst_n;
+  end
+
+  // Each port's counters run on a clock of their own, live only on a write
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    always_ff @(posedge clk) begin
+    logic port_clk;
+    logic [COUNT_W-1:0] admit;
+    logic [COUNT_W-1:0] diff;
+
+    bls_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (a_select[p] | b_select[p] | gate_reset_q),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
       if (a_select[p]) begin
-        admit_q[p] <= wa_admit_next;
-        diff_q[p] <= wa_diff_next;
+        admit <= wa_admit_next;
+        diff <= wa_diff_next;
       end else if (b_select[p]) begin
-        admit_q[p] <= wb_admit_next;
-        diff_q[p] <= wb_diff_next;
+        admit <= wb_admit_next;
+        diff <= wb_diff_next;
       end
     end
+
+    assign admit_q[p] = admit;
+    assign diff_q[p] = diff;
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module bls_cmd
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic init_done,
   output logic cmd_init_done,
   output logic even_cycle,
@@ -691,6 +692,14 @@ module bls_cmd
     end
   end
 
+  // Clock gates pass every edge while the unit is in reset. The term is
+  // registered, so that no gate enable falls asynchronously.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= !rst_n;
+  end
+
   // Snapshot stage 1: request in an even cycle; the head write of the enqueue
   // two edges back lands at the same edge as the read, so it is kept here
   logic                  snap_s1_valid;
@@ -708,7 +717,16 @@ module bls_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic snap_s1_clk;
+
+  bls_clock_gate u_snap_s1_gate (
+    .clk         (clk),
+    .enable      (snap_req_valid | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (snap_s1_clk)
+  );
+
+  always_ff @(posedge snap_s1_clk) begin
     if (snap_req_valid) begin
       snap_s1_queue <= snap_req_queue;
       snap_s1_hit_head <= enq_s4_valid & enq_s4_to_empty & (enq_s4_queue == snap_req_queue);
@@ -744,7 +762,16 @@ module bls_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic snap_s2_clk;
+
+  bls_clock_gate u_snap_s2_gate (
+    .clk         (clk),
+    .enable      (snap_s1_valid | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (snap_s2_clk)
+  );
+
+  always_ff @(posedge snap_s2_clk) begin
     if (snap_s1_valid) begin
       snap_s2_queue <= snap_s1_queue;
       snap_s2_head <= snap_s1_hit_head ? snap_s1_cell : snap_deq_read[HEAD_LSB +: CELL_W];
@@ -806,7 +833,16 @@ module bls_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic snap_rsp_clk;
+
+  bls_clock_gate u_snap_rsp_gate (
+    .clk         (clk),
+    .enable      (snap_s2_valid | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (snap_rsp_clk)
+  );
+
+  always_ff @(posedge snap_rsp_clk) begin
     if (snap_s2_valid) begin
       snap_rsp_queue <= snap_s2_queue;
       snap_rsp_head <= snap_head;

@@ -12,6 +12,7 @@ module bls_freelist
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic init_done,
   input  logic even_cycle,
   input  logic [1:0] pass_num,
@@ -409,8 +410,28 @@ module bls_freelist
     end
   end
 
+  // Clock gates pass every edge while the unit is in reset. The term is
+  // registered, so that no gate enable falls asynchronously.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= !rst_n;
+  end
+
   always_ff @(posedge clk) begin
     snap_stack_q <= snap_req_stack;
+  end
+
+  logic snap_rsp_clk;
+
+  bls_clock_gate u_snap_rsp_gate (
+    .clk         (clk),
+    .enable      (snap_req_q | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (snap_rsp_clk)
+  );
+
+  always_ff @(posedge snap_rsp_clk) begin
     if (snap_req_q) begin
       snap_rsp_stack <= snap_stack_q;
       snap_rsp_count <= COUNT_W'(count_now[snap_stack_q]);

@@ -15,6 +15,7 @@ module bls_link_array
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic link_init_done,
   input  logic deq_lr_valid,
   input  logic [CELL_W-1:0] deq_lr_cell,
@@ -521,6 +522,14 @@ module bls_link_array
     end
   end
 
+  // Clock gates pass every edge while the unit is in reset. The term is
+  // registered, so that no gate enable falls asynchronously.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= !rst_n;
+  end
+
   // Write buffers: posted writes enter at the tail, the head drains
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_wbuf
     logic [NUM_POSTS-1:0][WBUF_PTR_W-1:0] post_slot;
@@ -564,18 +573,39 @@ module bls_link_array
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < WBUF_DEPTH; i++) begin
+    // Entries, each on a clock that runs only when a post lands in it
+    for (genvar i = 0; i < WBUF_DEPTH; i++) begin : g_entry
+      logic entry_clk;
+      logic [ROW_W-1:0] row_q;
+      logic [ENTRY_W-1:0] data_q;
+      logic inject_q;
+      logic double_q;
+      logic [3:0] bit_q;
+
+      bls_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (post_here[i] | gate_reset_q),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
         for (int m = 0; m < NUM_POSTS; m++) begin
           if (post_select[i][m]) begin
-            wb_row_q[b][i] <= post_cell[m][CELL_W-1:BANK_W];
-            wb_data_q[b][i] <= post_data[m];
-            wb_inject_q[b][i] <= post_inject[m];
-            wb_double_q[b][i] <= inject_double;
-            wb_bit_q[b][i] <= inject_bit;
+            row_q <= post_cell[m][CELL_W-1:BANK_W];
+            data_q <= post_data[m];
+            inject_q <= post_inject[m];
+            double_q <= inject_double;
+            bit_q <= inject_bit;
           end
         end
       end
+
+      assign wb_row_q[b][i] = row_q;
+      assign wb_data_q[b][i] = data_q;
+      assign wb_inject_q[b][i] = inject_q;
+      assign wb_double_q[b][i] = double_q;
+      assign wb_bit_q[b][i] = bit_q;
     end
 
     always_ff @(posedge clk) begin
@@ -836,7 +866,18 @@ module bls_link_array
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The gate opens on a new write-back alone, because scrub_free comes
+    // from the bank grant late in the cycle
+    logic scrub_clk;
+
+    bls_clock_gate u_scrub_gate (
+      .clk         (clk),
+      .enable      (scrub_new | gate_reset_q),
+      .test_enable (scan_en),
+      .gated_clk   (scrub_clk)
+    );
+
+    always_ff @(posedge scrub_clk) begin
       if (scrub_free && scrub_new) begin
         scrub_row_q[b] <= chk_row_q[b];
         scrub_code_q[b] <= chk_code_q[b];

@@ -25,8 +25,18 @@ module bls_link_ram
   assign ram_addr = bist_sel ? bist_addr : addr;
   assign ram_wdata = bist_sel ? bist_wdata : wdata;
 
+  // The bank clock runs only on an access, in every mode
+  logic ram_clk;
+
+  bls_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ram_ce),
+    .test_enable (1'b0),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_2048x39 u_macro (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
     .addr_in (ram_addr),

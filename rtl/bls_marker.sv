@@ -4,6 +4,7 @@ module bls_marker
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic marker_init_done,
   input  logic [1:0] pass_num,
   input  logic sweep_start,
@@ -255,6 +256,34 @@ module bls_marker
     end
   end
 
+  // Clock gates pass every edge while the unit is in reset. The term is
+  // registered, so that no gate enable falls asynchronously.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= !rst_n;
+  end
+
+  // Pending candidates, on a clock live only when they change
+  logic pend_clk;
+
+  bls_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (unmarked_any | cand_take | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
+    if (!rst_n) begin
+      pend_q <= '0;
+    end else if (unmarked_any) begin
+      pend_q <= unmarked;
+    end else if (cand_take) begin
+      pend_q <= pend_q & ~(DESC_DATA_W'(1) << pick);
+    end
+  end
+
   // Clear at reset, marks, sweeps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,16 +293,9 @@ module bls_marker
       marker_init_done <= 1'b0;
       sweep_done <= 1'b0;
       rd_pend_q <= 1'b0;
-      pend_q <= '0;
     end else begin
       sweep_done <= 1'b0;
       rd_pend_q <= sweep_read;
-
-      if (unmarked_any) begin
-        pend_q <= unmarked;
-      end else if (cand_take) begin
-        pend_q <= pend_q & ~(DESC_DATA_W'(1) << pick);
-      end
 
       case (state_q)
         CLEAR: begin

@@ -32,9 +32,27 @@ module bls_regfile_ram
   assign ram_wdata = bist_sel ? bist_wdata : wdata;
   assign ram_wmask = bist_sel ? '1 : wmask;
 
+  // Each macro clock runs only on an access, in every mode
+  logic read_clk;
+  logic write_clk;
+
+  bls_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ram_ren),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  bls_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (ram_wen),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (ram_ren),
     .raddr_in  (ram_raddr),
     .rdata_out (rdata),

@@ -7,6 +7,7 @@ module bls_ring
   input  logic ring_clk,
   input  logic ring_rst_n,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic ring_in_valid,
   output logic ring_in_ready,
   input  logic [31:0] ring_in_data,
@@ -108,6 +109,7 @@ module bls_ring
   bls_ring_regs u_regs (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .req                (core_req),
     .req_write          (node_write),
     .req_addr           (node_addr),

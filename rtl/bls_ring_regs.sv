@@ -8,6 +8,7 @@ module bls_ring_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic req,
   input  logic req_write,
   input  logic [7:0] req_addr,
@@ -118,7 +119,24 @@ module bls_ring_regs
     end
   end
 
+  // Clock gates pass every edge while the core is in reset. The term is
+  // registered, so that no gate enable falls asynchronously.
+  logic gate_reset_q;
+
   always_ff @(posedge clk) begin
+    gate_reset_q <= !rst_n;
+  end
+
+  logic rdata_clk;
+
+  bls_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      ((state_q == ACCESS) | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (state_q == ACCESS) begin
       rdata_q <= read_value;
     end
@@ -239,12 +257,28 @@ module bls_ring_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flags_kept == '0 && flag_raise != '0) begin
+  logic log_load;
+
+  assign log_load = flags_kept == '0 && flag_raise != '0;
+
+  logic log_clk;
+
+  bls_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (log_load | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    if (log_load) begin
       log_flag_q <= first_flag;
       log_cell_q <= first_cell;
       log_list_q <= first_list;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (!flags_kept[FLAG_ACCOUNTING] && acct_flag_valid) begin
       acct_port_q <= acct_flag_port;
     end
@@ -256,19 +290,35 @@ module bls_ring_regs
   logic [NUM_FLAGS-1:0] irq_mask_q;
   logic [6:0] inject_q;
 
+  logic mask_write;
+  logic mask_clk;
+
+  assign mask_write = reg_write && addr_q == ADDR_IRQ_MASK;
+
+  bls_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_write | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (!rst_n) begin
+      irq_mask_q <= '0;
+    end else if (mask_write) begin
+      irq_mask_q <= wdata_q[NUM_FLAGS-1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reclaim_enable_q <= 1'b1;
       irq_enable_q <= 1'b0;
-      irq_mask_q <= '0;
       inject_q <= '0;
     end else begin
       if (reg_write && addr_q == ADDR_CTRL) begin
         reclaim_enable_q <= wdata_q[0];
         irq_enable_q <= wdata_q[1];
-      end
-      if (reg_write && addr_q == ADDR_IRQ_MASK) begin
-        irq_mask_q <= wdata_q[NUM_FLAGS-1:0];
       end
       if (reg_write && addr_q == ADDR_INJECT) begin
         inject_q <= wdata_q[6:0];
@@ -289,21 +339,53 @@ module bls_ring_regs
   logic [15:0] uncorrectable_count_q;
   logic [15:0] reclaim_count_q;
 
-  always_ff @(posedge clk) begin
+  // Each counter on its own gated clock, live on its event
+  logic corrected_clk;
+  logic uncorrectable_clk;
+  logic reclaim_clk;
+
+  bls_clock_gate u_corrected_gate (
+    .clk         (clk),
+    .enable      (link_corrected | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (corrected_clk)
+  );
+
+  bls_clock_gate u_uncorrectable_gate (
+    .clk         (clk),
+    .enable      (link_uncorrectable | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (uncorrectable_clk)
+  );
+
+  bls_clock_gate u_reclaim_gate (
+    .clk         (clk),
+    .enable      (reclaim_ev_valid | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (reclaim_clk)
+  );
+
+  always_ff @(posedge corrected_clk) begin
     if (!rst_n) begin
       corrected_count_q <= '0;
+    end else if (link_corrected && corrected_count_q != 16'hFFFF) begin
+      corrected_count_q <= corrected_count_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge uncorrectable_clk) begin
+    if (!rst_n) begin
       uncorrectable_count_q <= '0;
+    end else if (link_uncorrectable && uncorrectable_count_q != 16'hFFFF) begin
+      uncorrectable_count_q <= uncorrectable_count_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge reclaim_clk) begin
+    if (!rst_n) begin
       reclaim_count_q <= '0;
-    end else begin
-      if (link_corrected && corrected_count_q != 16'hFFFF) begin
-        corrected_count_q <= corrected_count_q + 16'd1;
-      end
-      if (link_uncorrectable && uncorrectable_count_q != 16'hFFFF) begin
-        uncorrectable_count_q <= uncorrectable_count_q + 16'd1;
-      end
-      if (reclaim_ev_valid && reclaim_count_q != 16'hFFFF) begin
-        reclaim_count_q <= reclaim_count_q + 16'd1;
-      end
+    end else if (reclaim_ev_valid && reclaim_count_q != 16'hFFFF) begin
+      reclaim_count_q <= reclaim_count_q + 16'd1;
     end
   end
 

@@ -4,6 +4,7 @@ module bls_walker
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [1:0] pass_num,
   input  logic start,
   input  logic start_is_stack,
@@ -267,7 +268,24 @@ module bls_walker
   assign mark_cell = mq_cell_q[mq_rd_q];
   assign mark_arrival = mq_arrival_q[mq_rd_q];
 
+  // Clock gates pass every edge while the unit is in reset. The term is
+  // registered, so that no gate enable falls asynchronously.
+  logic gate_reset_q;
+
   always_ff @(posedge clk) begin
+    gate_reset_q <= !rst_n;
+  end
+
+  logic mark_queue_clk;
+
+  bls_clock_gate u_mark_queue_gate (
+    .clk         (clk),
+    .enable      (mq_push | gate_reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (mark_queue_clk)
+  );
+
+  always_ff @(posedge mark_queue_clk) begin
     if (mq_push) begin
       mq_cell_q[mq_wr_q] <= mq_push_cell;
       mq_arrival_q[mq_wr_q] <= mq_push_arrival;

@@ -305,6 +305,7 @@ module hollyford_bls
   bls_cmd u_cmd (
     .clk                (core_clk),
     .rst_n              (func_rst_n[RST_CMD]),
+    .scan_en            (scan_en),
     .init_done          (init_done),
     .cmd_init_done      (cmd_init_done),
     .even_cycle         (even_cycle),
@@ -365,6 +366,7 @@ module hollyford_bls
   bls_freelist u_freelist (
     .clk                (core_clk),
     .rst_n              (func_rst_n[RST_FREELIST]),
+    .scan_en            (scan_en),
     .init_done          (init_done),
     .even_cycle         (even_cycle),
     .pass_num           (pass_num),
@@ -409,6 +411,7 @@ module hollyford_bls
   bls_link_array u_link_array (
     .clk                (core_clk),
     .rst_n              (func_rst_n[RST_LINK]),
+    .scan_en            (scan_en),
     .link_init_done     (link_init_done),
     .deq_lr_valid       (deq_lr_valid),
     .deq_lr_cell        (deq_lr_cell),
@@ -486,6 +489,7 @@ module hollyford_bls
     bls_walker u_walker (
       .clk              (core_clk),
       .rst_n            (func_rst_n[RST_WALKERS]),
+      .scan_en          (scan_en),
       .pass_num         (pass_num),
       .start            (wk_start[w]),
       .start_is_stack   (wk_start_is_stack),
@@ -543,6 +547,7 @@ module hollyford_bls
   bls_marker u_marker (
     .clk                (core_clk),
     .rst_n              (func_rst_n[RST_MARKER]),
+    .scan_en            (scan_en),
     .marker_init_done   (marker_init_done),
     .pass_num           (pass_num),
     .sweep_start        (sweep_start),
@@ -596,6 +601,7 @@ module hollyford_bls
   bls_accounting u_accounting (
     .clk                (core_clk),
     .rst_n              (func_rst_n[RST_ACCOUNTING]),
+    .scan_en            (scan_en),
     .init_done          (init_done),
     .pass_end           (pass_end),
     .enq_ev_valid       (enq_ev_valid),
@@ -620,6 +626,7 @@ module hollyford_bls
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .ring_in_valid      (ring_in_valid),
     .ring_in_ready      (ring_in_ready),
     .ring_in_data       (ring_in_data),
