@@ -80,8 +80,8 @@ finds neither.
 Test mode resets low with the TAP and BIST select with the core, and only the
 SCAN and MBIST instructions set them, so the functional mode holds both low.
 Test mode bypasses the core and ring reset synchronizers for the whole of a
-scan test. The block contains no clock gates, so test mode has no other effect
-on timing. With ``scan_en`` held, no mode times the scan enable tree itself.
+scan test and has no other effect on timing. It does not reach the clock
+gates. With ``scan_en`` held, no mode times the scan enable tree itself.
 The tester changes ``scan_en`` only between shift and capture, with idle cycles
 around it.
 
@@ -173,6 +173,30 @@ The dequeue stage 2 (descriptor output to bank address, about 100 um) is
 budgeted at 750 ps and stage 3 (bank output, SEC-DED correction, response
 register) at 650 ps. At the first placement every path must lie within 5% of
 the period with scan flops, OCV and uncertainty in.
+
+The walker loop ends at the enable of the bank's clock gate (``ram_ce``) as
+well as at the bank address. We budget that end at 40 to 55 ps less than the
+address end, because the gate checks its enable ahead of the bank's clock pin
+(see Clock gates). ``make walker-loop`` reports both ends.
+
+Clock gates
+-----------
+
+Every clock gate is the kit's latch-based ICG, and OpenSTA takes its checks
+from the cell's Liberty: setup and hold of ``ENA`` and ``SE`` against the
+rising edge of ``CLK``. The SDC adds no clock gating check of its own, and
+the checks apply in every mode. The case analysis on ``scan_en`` in the mode
+table also holds the register gates' test enable, so in scan shift, the only
+mode with ``scan_en`` at 1, every register gate passes every edge. In the
+other modes each follows its enable. The macro gates have their test enable
+tied low and follow the macros' access enables in every mode. No gate enable
+path has a timing exception.
+
+A gate's enable is checked against the edge at the gate's clock pin, which
+comes earlier than the edge at its flops by the gate's delay, so an enable
+has less of the period than a data path into the same flops. The reset term
+of each register gate comes from a flop (``gate_reset_q``), so it is timed as
+an ordinary single-cycle path like the load enable beside it.
 
 Derates
 -------

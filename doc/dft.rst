@@ -66,6 +66,25 @@ a scan flop is on no chain or on two, when lengths differ by more than one,
 or when a scan flop has no rising clock from a port, its SE is not on
 ``scan_en``, or it is clocked by ``tap_tck``.
 
+Clock gates
+-----------
+
+The flops of the gated register groups are clocked through clock gates (see
+"Hollyford-BLS specification", Clock gating). Every register gate has its SE
+on ``scan_en``, and so does every copy that the clock tree stage makes of one.
+In shift each gate passes every edge, so the gated flops shift with their
+chains like any other scan flop. In capture ``scan_en`` is 0 and each gate
+follows its functional enable, which the pattern has loaded, so capture also
+tests the enables. A gate whose SE were not on ``scan_en`` would hold its
+flops in shift, and the shift simulation would show mismatches on their
+chains. The macro gates have SE tied low, because the macros are off the
+chains.
+
+To find a flop's clock, the stitcher traces its clock net back through
+buffers, inverters and clock gates to a port, so a gated flop counts as a
+``core_clk`` flop. The gate is part of that clock's tree, and no lockup latch
+is placed between a gated flop and one on the gate's master clock.
+
 Inversion
 ---------
 

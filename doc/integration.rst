@@ -278,6 +278,28 @@ the block's outputs is timed flat from the netlist, the SPEF and the SDC. A
 second pair of models covers the scan ports in scan shift. The capture and
 MBIST modes are timed flat in the same way.
 
+Clock gates
+-----------
+
+The block gates its own core clock with kit ICG cells inside its tree. Each
+of the 16 macro clock pins is gated on its macro's access enable, and 163
+groups of flops (write-buffer entries, admission counters, snapshot stages,
+mark queues and some control and status registers) on their load enables. The
+``ring_clk`` and ``tap_tck`` trees have no gates. The top still sees only the
+block's clock pins and clocks a copy as before, but the block's clock and
+macro power now follows its traffic and the walkers' work, so its supply
+current changes when traffic starts and stops. The clock, power and drop
+figures in these notes are run 18's, from before the gates.
+
+The scan and MBIST sequences keep their steps. ``scan_en`` is also the test
+enable of every register gate, so it must stay 1 through the whole of each
+shift and change only between shift and capture, as before. In capture a
+gated flop is clocked only when its functional enable is high, so a pattern
+generator at the top must model the gates from the netlist, where they are
+the kit's integrated clock gating cells. MBIST needs nothing new. The macro
+gates follow the BIST engine's enables, so each macro is clocked on its own
+accesses and a macro outside the mask gets no clock.
+
 Port budgets
 ------------
 

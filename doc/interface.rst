@@ -467,9 +467,9 @@ boundary scan lies outside it.
      - 0x2
      - [0] test_mode
      - 1
-     - Captures test_mode, and Update-DR writes it. While it is 1, the clock
-       gates are open, the reset synchronizers pass the reset pin straight
-       through, and the chains shift with ``scan_en``.
+     - Captures test_mode, and Update-DR writes it. While it is 1, the reset
+       synchronizers pass the reset pin straight through, and the chains
+       shift with ``scan_en``, which also opens every register clock gate.
    * - MBIST
      - 0x3
      - [0] start, [10:1] macro mask (bit 1 + n for macro n)

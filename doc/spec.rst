@@ -51,8 +51,8 @@ Units
      - Wrappers for macros, synchronizers and reset synchronizers. Nothing
        else instantiates a kit cell or macro.
    * - ``bls_clock_gate``
-     - Wrapper for the kit's clock gate cell. Nothing instantiates it, so the
-       block contains no clock gates and its netlist no clock gate cell.
+     - Wrapper for the kit's integrated clock gate (``ICGx1_ASAP7_75t_R``).
+       Every clock gate of the block is an instance of it (see Clock gating).
 
 The walker count is ``WALKERS`` in ``hollyford_bls_pkg``, planned at eight and
 allowed from four to twelve.
@@ -584,6 +584,194 @@ the run. A start that comes during a run changes nothing unless its mask is
 zero. The mask from the TAP then reads zero, and the engine stops with done
 left at 0. Test-Logic-Reset clears that mask as well, so it stops a run the
 same way. The next start after a stop runs a whole test.
+
+Clock gating
+------------
+
+The core clock is gated at 179 places in the RTL, each a ``bls_clock_gate``
+instance, so that synthesis, equivalence and gate-level simulation all see
+the same gates. Sixteen of them sit in the macro wrappers, one on each macro
+clock pin, and each of the other 163 gates a register group whose load enable
+is low in most cycles. All of them are on ``core_clk``, and nothing else gates
+a clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 8 34 12
+
+   * - Macro clock pin
+     - Unit
+     - Gates
+     - Enable
+     - Test enable
+   * - regfile read clock (``rclk``)
+     - ``bls_regfile_ram``
+     - 6
+     - ``ram_ren``, after the BIST multiplexer
+     - 0
+   * - regfile write clock (``wclk``)
+     - ``bls_regfile_ram``
+     - 6
+     - ``ram_wen``, after the BIST multiplexer
+     - 0
+   * - link bank clock (``clk``)
+     - ``bls_link_ram``
+     - 4
+     - ``ram_ce``, after the BIST multiplexer
+     - 0
+
+A macro gate takes the same enable that reaches the macro's pins, so a macro
+is clocked exactly in the cycles in which it is accessed, in every mode. In
+MBIST the engine's enables pass the multiplexer, so the march clocks each
+macro on its own reads and writes, and a macro outside the mask gets no edge
+at all. The test enable is tied low because the macros are off the scan
+chains and need no clock while the chains shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 10 10 34
+
+   * - Register group
+     - Unit
+     - Gates
+     - Flops each
+     - Enable
+   * - write-buffer entry (``g_wbuf[b].g_entry[i]``)
+     - ``bls_link_array``
+     - 80
+     - 49
+     - a post to the entry (``post_here[i]``)
+   * - admission counter and rebuilt total of a port (``g_port[p]``)
+     - ``bls_accounting``
+     - 64
+     - 28
+     - a write of the port from lane A or lane B
+   * - snapshot stage 1 (``snap_s1_*``)
+     - ``bls_cmd``
+     - 1
+     - 38
+     - ``snap_req_valid``
+   * - snapshot stage 2 (``snap_s2_*``)
+     - ``bls_cmd``
+     - 1
+     - 68
+     - ``snap_s1_valid``
+   * - queue snapshot response (``snap_rsp_*``)
+     - ``bls_cmd``
+     - 1
+     - 50
+     - ``snap_s2_valid``
+   * - free-stack snapshot response (``snap_rsp_*``)
+     - ``bls_freelist``
+     - 1
+     - 40
+     - ``snap_req_q``
+   * - pending candidate word (``pend_q``)
+     - ``bls_marker``
+     - 1
+     - 64
+     - ``unmarked_any`` or ``cand_take``
+   * - mark queue (``mq_cell_q``, ``mq_arrival_q``), one per walker
+     - ``bls_walker``
+     - 4
+     - 60
+     - ``mq_push``
+   * - scrub write-back (``scrub_row_q``, ``scrub_code_q``), one per bank
+     - ``bls_link_array``
+     - 4
+     - 50
+     - ``scrub_new``
+   * - register read data (``rdata_q``)
+     - ``bls_ring_regs``
+     - 1
+     - 32
+     - a register access (``state_q`` in ACCESS)
+   * - FLAG_LOG (``log_flag_q``, ``log_cell_q``, ``log_list_q``)
+     - ``bls_ring_regs``
+     - 1
+     - 26
+     - a flag raised while none is kept (``log_load``)
+   * - IRQ_MASK (``irq_mask_q``)
+     - ``bls_ring_regs``
+     - 1
+     - 8
+     - a write to IRQ_MASK
+   * - CORRECTED_COUNT, UNCORRECTABLE_COUNT, RECLAIM_COUNT, one gate each
+     - ``bls_ring_regs``
+     - 3
+     - 16
+     - the counter's event (``link_corrected``, ``link_uncorrectable``,
+       ``reclaim_ev_valid``)
+
+Flops are counted in the synthesized netlist, where the two top bits of the
+free-stack count are constant and removed. Every register gate has
+``scan_en`` as its test enable, so every gated flop shifts in scan shift, and
+scan capture clocks it through its functional enable, which the capture then
+tests. Each gated register still tests its own load enable, so a gate only
+removes edges at which its register would hold, and the logic behaves the
+same with any gate held open. The scrub write-back makes use of this. Its
+gate opens on a new write-back alone, because ``scrub_free`` comes from the
+bank grant late in the cycle and a gate checks its enable at its own clock
+pin, ahead of its flops. The register loads only when both are high.
+
+Every register gate's enable also has its unit's reset term ORed in. Flops
+take their reset synchronously, so a gate must pass edges while its unit is
+in reset. Without the term a gate whose load enable stays low through a reset
+would pass no edge, and a register with a reset value would keep its old
+value, or stay unknown in a four-state simulation (design review row G1). The
+term is ``gate_reset_q``, a flop in each unit loaded with ``!rst_n`` at every
+edge. We take it from a flop and not from ``rst_n`` itself, because
+``rst_n`` can change between edges. It is asserted with the reset pin, and in
+scan test, where the synchronizers pass the pin straight through, it is
+released with the pin as well. Through the flop no gate enable falls
+asynchronously, and the term is timed like any other enable. A gate
+therefore opens from the second edge of a reset and closes one edge after
+its unit leaves reset. Among the gated groups only the marker's pending word,
+IRQ_MASK and the three event counters have a reset value. The admission
+counters take no reset, because after a core reset lane B clears every port
+with writes of its own, which open the gates anyway. The write-buffer entries
+take none either, since an entry is read only while its valid flop is set.
+For these and the other groups without a reset value, the term only keeps
+the rule the same for every gate.
+
+The RTL gives every gate the wrapper's ``ICGx1``. In the clock tree stage the
+flow swaps each macro gate to SLVT ``ICGx5`` (link banks) or ``ICGx4``
+(regfiles) and places it beside its macro's clock pin. An ``ICGx1`` would
+drive the pin, about 27 fF with its wire, with an edge of about 300 ps at SS,
+beyond the 227 ps that the macro's tables cover, and would take about 158 ps
+from the walker loop (design review row G2). Each register gate is placed at
+the centre of its flops. A gate whose flops number more than 20 or spread
+over more than 40 um of half-perimeter is split into copies on the same
+enables, so the layout holds more register gates than the RTL. Each is sized
+by its load from SLVT ``ICGx3``, ``ICGx4``, ``ICGx5`` and ``ICGx8DC``. Every
+gate then stands on the core tree in place of a leaf buffer, a register gate
+so that its flops are clocked at the mean arrival of the core flops, and a
+macro gate so that its macro is clocked about 10 ps ahead of that mean.
+
+The groups were chosen from the workload profile (``make enable-profile``) on
+release 1.1's RTL. It simulates the bench's workload run, counts how often
+each register group's load enable is high after initialization, and
+estimates what gating the group would save from the kit's flop and gate
+energies. Of 11,401 flops, 7,654 fall in 223 groups of 8 or more on one
+enable, and 216 of those groups would save power, 11.8 mW in all after the
+gates' own 0.36 mW. The 163 groups gated here hold 6,526 flops and account for
+10.6 mW of that estimate, most of it in the write-buffer entries and the
+admission counters, whose enables are high in under 2% of cycles. The 53
+candidates left ungated would save about 1.1 mW together. Among them are the
+port and stage registers of the command pipeline. They load about every
+other cycle (their enables are high in 0.44 to 0.46 of cycles), so a gate
+would remove only about half of their edges, and the profile gives each at
+most 64 uW. The ring node's groups would save 1 to 13 uW each and the TAP's
+one group 1.5 uW, so the ``ring_clk`` and ``tap_tck`` domains have no gates.
+
+The same profile counts the macros' idle clock edges. On the workload, 9.43
+of the twelve regfile clock pins and 1.37 of the four link bank clock pins
+are idle in an average core cycle. At the views' 2.69 pJ a pin cycle, these
+idle edges cost 21.6 mW in the regfiles and 3.1 mW in the link banks, 24.7 mW
+in all. The
+macro views charge a full access on every clock edge whatever the enables
+do, so this saving is an estimate that rests on the views and not on a real
+macro.
 
 Throughput and pass time
 ------------------------

@@ -41,8 +41,12 @@ is 1:
   through, so the tester controls the resets directly;
 * the chains shift while ``scan_en`` is 1 and capture while it is 0.
 
-Test mode does nothing else. The block contains no clock gates, so every
-flop sees its free-running clock in every mode.
+Test mode does nothing else, and it does not open the clock gates. The
+register clock gates take ``scan_en`` as their test enable, so every gated
+flop shifts with its chain, and in capture it is clocked through its
+functional enable ("Hollyford-BLS scan chains", Clock gates). The macro gates
+keep their test enable low and follow the macros' access enables in every
+mode, MBIST included.
 
 The TAP's own flops, including ``test_mode_q`` and the TAP reset synchronizer,
 are left off the chains, because shifting them would change the test
