@@ -14,24 +14,198 @@ source flow/wire_rc.tcl
 # clusters were chosen. The repairs after it take the fitted clock wire.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+bar_cells
 set block [ord::get_db_block]
 
-# Macro clock pins off the core net
-# The tree builder would give the macros a tree of their own and balance it
-# only coarsely against the registers, so we take their clock pins off before
-# the tree is built and hang them on the register tree afterwards.
+# Clock gates
+# Every gate comes from the RTL as the wrapper's ICGx1. A macro gate drives
+# one macro clock pin and stands beside it, swapped to the cell that the
+# walker loop needs (design review G2): SLVT ICGx5 on a link bank, ICGx4 on a
+# regfile. A register gate stands at the centre of its flops and is sized for
+# their load, the smallest cell that drives it with a sharp enough edge.
 set core_net [[$block findBTerm core_clk] getNet]
-set macro_clocks {}
+set macro_gates {}
+set register_gates {}
 foreach iterm [$core_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clocks $iterm
+  set inst [$iterm getInst]
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_pin {}
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set macro_pin $sink
+    }
+  }
+  if {$macro_pin ne ""} {
+    lappend macro_gates $inst
+    dict set gate_sink $inst $macro_pin
+  } else {
+    lappend register_gates $inst
   }
 }
-foreach iterm $macro_clocks {
-  $iterm disconnect
+puts "cts: [llength $macro_gates] macro clock gates, [llength $register_gates] register clock gates"
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-puts "cts: [llength $macro_clocks] macro clock pins held off the core tree"
+
+proc gate_flops {gate} {
+  set flops {}
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend flops $sink
+    }
+  }
+  return $flops
+}
+
+set db [ord::get_db]
+foreach gate $macro_gates {
+  set pin [dict get $gate_sink $gate]
+  set cell [expr {[[[$pin getInst] getMaster] getName] eq $bank_master ? $bank_gate_cell : $regfile_gate_cell}]
+  $gate swapMaster [$db findMaster $cell]
+  lassign [iterm_center $pin] x y
+  $gate setLocation [expr {$x - [ord::microns_to_dbu 3.0]}] $y
+  $gate setPlacementStatus PLACED
+}
+
+# Register gate clones
+# The placer keeps a register group's flops with their bit slices, so one
+# group can spread over a whole array: in a trial on run 19's first placement
+# a write-buffer entry's gate drove 49 flops far apart and its flops came
+# 167 ps after the tree's. Each gate's flops are cut in two along their
+# longer side until a part holds at most gate_cluster flops within
+# gate_span um of half-perimeter, and each further part gets a copy of the
+# gate on the same enables, so that every gate drives a leaf cluster like
+# the tree's own.
+set gate_cluster 20
+set gate_span 40.0
+
+proc flop_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc flop_clusters {points} {
+  set count [llength $points]
+  if {$count <= $::gate_cluster && [flop_span $points] <= $::gate_span} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {$count / 2}]
+  return [concat [flop_clusters [lrange $sorted 0 [expr {$half - 1}]]] [flop_clusters [lrange $sorted $half end]]]
+}
+
+set clone_index 0
+set clones {}
+foreach gate $register_gates {
+  set points [lmap flop [gate_flops $gate] {concat [iterm_center $flop] [list $flop]}]
+  set clusters [flop_clusters $points]
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  for {set part 0} {$part < [llength $clusters]} {incr part} {
+    set cluster [lindex $clusters $part]
+    if {$part == 0} {
+      set owner $gate
+    } else {
+      set owner [odb::dbInst_create $block [$gate getMaster] gate_clone_$clone_index]
+      set net [odb::dbNet_create $block gate_clone_clk_$clone_index]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$owner findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$owner findITerm GCLK] connect $net
+      foreach point $cluster {
+        set flop [lindex $point 2]
+        $flop disconnect
+        $flop connect $net
+      }
+      lappend clones $owner
+      incr clone_index
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $cluster {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    $owner setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $owner setPlacementStatus PLACED
+  }
+}
+puts "cts: [llength $clones] register gate clones for [llength $register_gates] register gates"
+lappend register_gates {*}$clones
+detailed_placement
+estimate_parasitics -placement
+
+# Register gate sizes from the estimated load of pins and wire. Before the
+# tree the timer sees no wire on a clock net, so the wire is taken as a
+# Steiner estimate from the flops' spread; the slew check after the tree has
+# the last word.
+set flop_pin_ff 0.49
+set wire_ff_per_um 0.19
+proc gate_load_ff {gate} {
+  set flops [gate_flops $gate]
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [iterm_center $flop] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set count [llength $flops]
+  set wire [expr {max($width + $height, 0.8 * sqrt($count * $width * $height))}]
+  return [expr {$count * $::flop_pin_ff + $wire * $::wire_ff_per_um}]
+}
+
+proc size_gate {gate load} {
+  set chosen [lindex $::register_gate_cells end 0]
+  foreach entry $::register_gate_cells {
+    lassign $entry cell limit
+    if {$load <= $limit} {
+      set chosen $cell
+      break
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $chosen]
+  return $chosen
+}
+
+set sizes {}
+foreach gate $register_gates {
+  dict incr sizes [size_gate $gate [gate_load_ff $gate]]
+}
+puts "cts: register gates by cell: $sizes"
+detailed_placement
+global_connect
+
+# Gates in the tree
+# The tree builder would give each gate's flops a tree of their own and
+# balance it only coarsely against the rest. So a register gate stands in the
+# tree as a sink while it is built, with its flops taken off, and the leaf
+# balance below moves it up by a level to stand in place of a leaf buffer.
+# The macro gates stay off the tree until the end, as the macro pins did
+# before them.
+foreach gate $register_gates {
+  set sinks [gate_flops $gate]
+  dict set gated_sinks $gate [lmap sink $sinks {list $sink [$sink getNet]}]
+  foreach sink $sinks {
+    $sink disconnect
+  }
+}
+foreach gate $macro_gates {
+  [$gate findITerm CLK] disconnect
+}
+puts "cts: [llength $register_gates] register gates stand in the core tree without their flops, [llength $macro_gates] macro gates held off it"
 
 # Trees
 # SLVT tree buffers with large leaf clusters keep the insertion delay short.
@@ -48,6 +222,24 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # Tree helpers
+# A register gate is a node of the tree like a buffer, with CLK in and GCLK out
+proc node_master {inst} {
+  return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc node_input {inst} {
+  return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc node_output {inst} {
+  return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc gate_driven {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc tree_nets {root} {
   set nets {}
   set pending [list $root]
@@ -56,17 +248,12 @@ proc tree_nets {root} {
     lappend nets $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
+      if {[$iterm isInputSignal] && [node_master $inst]} {
+        lappend pending [[node_output $inst] getNet]
       }
     }
   }
   return $nets
-}
-
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc pin_name {iterm} {
@@ -83,8 +270,29 @@ proc distance_um {a b} {
   return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
 }
 
+proc core_flop_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc core_flop_mean {} {
-  set arrivals [lmap pin [all_registers -clock core_clk -clock_pins] {get_property $pin arrival_max_rise}]
+  set arrivals [lmap pin [core_flop_pins] {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The mean of the flops on buffers alone, which the gated flops are balanced to
+proc free_flop_mean {} {
+  set arrivals {}
+  foreach pin [core_flop_pins] {
+    if {![gate_driven [[sta::sta_to_db_pin $pin] getNet]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
@@ -106,8 +314,8 @@ proc tree_nodes {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend kids [[$inst findITerm Y] getNet]
+      if {[node_master $inst]} {
+        lappend kids [[node_output $inst] getNet]
         lappend points [iterm_center $iterm]
       } else {
         lappend sinks $iterm
@@ -149,10 +357,43 @@ proc tree_leaves {root} {
 }
 
 proc core_spread {label} {
-  set arrivals [lsort -real [lmap pin [all_registers -clock core_clk -clock_pins] {get_property $pin arrival_max_rise}]]
+  set arrivals [lsort -real [lmap pin [core_flop_pins] {get_property $pin arrival_max_rise}]]
   puts [format "cts: %-22s core flops %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $label \
     [lindex $arrivals 0] [lindex $arrivals end] [core_flop_mean] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
+
+# Gated flops back on their gates
+dict for {gate sinks} $gated_sinks {
+  foreach entry $sinks {
+    lassign $entry sink net
+    $sink connect $net
+  }
+}
+estimate_parasitics -placement
+
+# A register gate whose flops see a slow edge takes the next cell up
+set gate_slew_ps 60.0
+proc gate_slew {gate} {
+  set slew 0.0
+  foreach flop [gate_flops $gate] {
+    set slew [expr {max($slew, [get_property [get_pins [pin_name $flop]] slew_max_rise])}]
+  }
+  return $slew
+}
+set cells [lmap entry $register_gate_cells {lindex $entry 0}]
+set resized 0
+foreach gate $register_gates {
+  set index [lsearch -exact $cells [[$gate getMaster] getName]]
+  if {[gate_slew $gate] > $gate_slew_ps && $index < [llength $cells] - 1} {
+    $gate swapMaster [$db findMaster [lindex $cells [expr {$index + 1}]]]
+    incr resized
+  }
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts "cts: $resized register gates resized for their flops' edge"
+core_spread "gated flops back"
 
 # Leaf balance
 # The builder leaves a few leaf clusters far from their driver, and its
@@ -177,18 +418,23 @@ proc core_spread {label} {
 # Two variants made it worse, since a move loads its new net and delays every
 # branch on it: moving inner buffers too (245 ps after five passes), and
 # measuring the reach to the net's every pin with each leaf moved once (138 ps).
+# A register gate's net is a leaf like a buffer's, and a gate moves with its
+# flops. The gated flops come in one gate delay late, so the mean that every
+# leaf is balanced to is that of the flops on buffers alone, and two more
+# passes serve the gates.
 set leaf_tolerance 12.0
 set leaf_reach 45.0
 set leaf_gain 4.0
 set leaf_take 3
 set leaf_delay_cell BUFx4_ASAP7_75t_SL
 set leaf_delays 2
+set leaf_passes 6
 set leaf_delay_master [[ord::get_db] findMaster $leaf_delay_cell]
 set leaf_delay_index 0
 set delayed {}
 core_spread "tree as built"
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set mean [core_flop_mean]
+for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
+  set mean [free_flop_mean]
   lassign [tree_nodes $core_net] order nodes
   set taken {}
   set moved 0
@@ -202,7 +448,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$error <= $leaf_tolerance} {
       continue
     }
-    set input [[$driver getInst] findITerm A]
+    set input [node_input [$driver getInst]]
     set upstream [[$input getNet] getFirstOutput]
     if {$upstream eq "NULL"} {
       continue
@@ -295,6 +541,9 @@ set leaves [tree_leaves $core_net]
 set port_clocks {}
 foreach leaf $leaves {
   lassign $leaf net sinks leaf_mean
+  if {[gate_driven $net]} {
+    continue
+  }
   foreach iterm $sinks {
     if {[dict exists $port_cells [string map {\\ ""} [[$iterm getInst] getName]]]} {
       lappend port_clocks $iterm
@@ -315,7 +564,7 @@ foreach iterm $port_clocks {
   set best_error $error
   foreach leaf $leaves {
     lassign $leaf net sinks leaf_mean
-    if {$net eq [$iterm getNet] || abs($leaf_mean - $mean) > $port_window} {
+    if {$net eq [$iterm getNet] || abs($leaf_mean - $mean) > $port_window || [gate_driven $net]} {
       continue
     }
     if {[dict exists $taken $net] && [dict get $taken $net] >= $port_take} {
@@ -347,78 +596,67 @@ puts [format "cts: %d core port registers, %d moved, farthest from the mean %.1f
   [llength $port_clocks] $moved $worst_before $worst_after]
 core_spread "after port registers"
 
-# Macros early on the core tree
-# Each macro clock pin gets a buffer of its own beside the pin, so that its
-# 25 fF load stays off the flop leaves. The buffer's input joins the tree net
-# nearby whose SS arrival puts the macro about 10 ps ahead of the core flops'
-# mean, inside the 40 ps allowed, and the choice is made again
-# with the measured delay of buffer and wire.
+# Macro gates early on the core tree
+# Each macro gate stands beside its macro clock pin, so that the pin's 25 fF
+# stays off the flop leaves. Its clock pin joins the buffered tree net nearby
+# whose arrival, at the net's pin nearest the gate, with the wire to the gate
+# and the gate's own delay, puts the macro about macro_lead ahead of the core
+# flops' mean at SS, inside the 40 ps allowed. The gate's own delay is
+# measured after each pass, from its clock pin to the macro's, so that the
+# choice does not depend on the net it came from. The wire is an Elmore
+# estimate on the fitted clock wire. A net behind a register gate is never a
+# candidate, since the macro would then take that gate's enable.
 set macro_lead 10.0
 set reach 60.0
+set wire_ps_per_um2 2.24e-3
+set wire_ps_per_um 0.06
 set flop_mean [core_flop_mean]
 
-set tree_nets [tree_nets $core_net]
-
-set taps {}
-foreach net [lrange $tree_nets 1 end] {
-  set points {}
-  set arrival {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-      lappend points [iterm_center $iterm]
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend points [iterm_center $iterm]
+proc tap_points {} {
+  set taps {}
+  foreach net [lrange [tree_nets $::core_net] 1 end] {
+    if {[gate_driven $net]} {
+      continue
     }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [node_master [$iterm getInst]]} {
+        lappend points [concat [iterm_center $iterm] [arrival $iterm]]
+      }
+    }
+    lappend taps [list $net $points]
   }
-  lappend taps [list $net $points $arrival]
+  return $taps
 }
-puts [format "cts: core flop mean arrival %.1f ps at SS, %d tree nets" $flop_mean [llength $taps]]
 
-
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set macro_buffers {}
-set index 0
-foreach iterm $macro_clocks {
-  lassign [iterm_center $iterm] x y
-  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  $iterm connect $net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$x - [ord::microns_to_dbu 3.0]}] $y
-  $buffer setPlacementStatus PLACED
-  dict set buffer_of $iterm $buffer
-  dict set added $iterm 22.0
-  lappend macro_buffers $buffer
-  incr index
+foreach gate $macro_gates {
+  dict set gate_own $gate 45.0
 }
-detailed_placement
-global_connect
-
-for {set pass 1} {$pass <= 3} {incr pass} {
-  foreach iterm $macro_clocks {
-    set input [[dict get $buffer_of $iterm] findITerm A]
-    lassign [iterm_center $iterm] x y
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set taps [tap_points]
+  foreach gate $macro_gates {
+    set input [$gate findITerm CLK]
+    lassign [iterm_center $input] x y
     set best {}
     set best_error 1e9
     foreach tap $taps {
-      lassign $tap net points arrival
-      set distance 1e9
+      lassign $tap net points
       foreach point $points {
-        lassign $point tap_x tap_y
-        set distance [expr {min($distance, [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]])}]
-      }
-      set error [expr {abs($flop_mean - $macro_lead - $arrival - [dict get $added $iterm])}]
-      if {$distance <= $reach && $error < $best_error} {
-        set best $net
-        set best_error $error
-        dict set source $iterm $arrival
+        lassign $point tap_x tap_y tap_arrival
+        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+        if {$distance > $reach} {
+          continue
+        }
+        set wire [expr {$wire_ps_per_um2 * $distance * $distance + $wire_ps_per_um * $distance}]
+        set error [expr {abs($flop_mean - $macro_lead - $tap_arrival - $wire - [dict get $gate_own $gate])}]
+        if {$error < $best_error} {
+          set best $net
+          set best_error $error
+        }
       }
     }
     if {$best eq ""} {
-      error "cts: no core tree net within $reach um of [pin_name $iterm]"
+      error "cts: no core tree net within $reach um of [pin_name [dict get $gate_sink $gate]]"
     }
     if {[$input getNet] ne "NULL"} {
       $input disconnect
@@ -428,19 +666,33 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
   estimate_parasitics -placement
   set worst 0.0
-  foreach iterm $macro_clocks {
-    set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-    dict set added $iterm [expr {$arrival - [dict get $source $iterm]}]
+  foreach gate $macro_gates {
+    set pin [dict get $gate_sink $gate]
+    set arrival [arrival $pin]
+    dict set gate_own $gate [expr {$arrival - [arrival [$gate findITerm CLK]]}]
     set lead [expr {$flop_mean - $arrival}]
     set worst [expr {max($worst, abs($lead - $macro_lead))}]
     puts [format "cts: pass %d %-36s from %-28s %6.1f ps, %5.1f ps before the flops" \
-      $pass [pin_name $iterm] [[[[dict get $buffer_of $iterm] findITerm A] getNet] getName] $arrival $lead]
+      $pass [pin_name $pin] [[[$gate findITerm CLK] getNet] getName] $arrival $lead]
   }
   if {$worst <= 8.0} {
     break
   }
 }
-set_dont_use $dont_use_cells
+
+set slowest 0.0
+foreach gate $register_gates {
+  set slowest [expr {max($slowest, [gate_slew $gate])}]
+}
+puts [format "cts: slowest edge at a gated flop %.1f ps at SS" $slowest]
+foreach gate $macro_gates {
+  set pin [dict get $gate_sink $gate]
+  set arrival [arrival $pin]
+  puts [format "cts: %-36s from %-28s %6.1f ps, %5.1f ps before the flops" \
+    [pin_name $pin] [[[$gate findITerm CLK] getNet] getName] $arrival [expr {$flop_mean - $arrival}]]
+}
+core_spread "after gates"
+bar_cells
 
 # Constraints after the tree
 # The port budgets now refer to a register at the mean arrival, and the clocks
@@ -468,7 +720,7 @@ report_corners "before repair"
 # SLVT is freed for setup repair alone, as in placement.
 unset_dont_use [get_lib_cells *_SL]
 repair_timing -setup -max_passes 200
-set_dont_use $dont_use_cells
+bar_cells
 report_corners "after setup"
 
 # Slew and load after the tree and setup repair, with the test controls'

@@ -8,7 +8,7 @@ source flow/corners.tcl
 source $platform/setRC.tcl
 source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+bar_cells
 
 proc report_corners {label} {
   foreach corner $::corners {
@@ -66,7 +66,7 @@ set setup_margin 45
 set hold_margin 15
 unset_dont_use [get_lib_cells *_SL]
 repair_timing -setup -setup_margin $setup_margin -max_passes 100
-set_dont_use $dont_use_cells
+bar_cells
 
 # The kit's hold buffers (HB*xp67) are freed for hold repair alone. With
 # BUFx2 alone, one pass left the port registers, clocked up to 55 ps after
@@ -79,7 +79,7 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 unset_case_analysis [get_pins u_mbist.bist_sel_q_reg/QN]
 repair_timing -hold -hold_margin $hold_margin -max_passes 100
 set_case_analysis 1 [get_pins u_mbist.bist_sel_q_reg/QN]
-set_dont_use $dont_use_cells
+bar_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt
@@ -92,12 +92,12 @@ report_corners "after timing"
 # then took to -13.4 ps
 unset_dont_use [get_lib_cells *_SL]
 repair_timing -setup -setup_margin $setup_margin -max_passes 100
-set_dont_use $dont_use_cells
+bar_cells
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 unset_case_analysis [get_pins u_mbist.bist_sel_q_reg/QN]
 repair_timing -hold -hold_margin $hold_margin -max_passes 100
 set_case_analysis 1 [get_pins u_mbist.bist_sel_q_reg/QN]
-set_dont_use $dont_use_cells
+bar_cells
 
 # Slew and load once more, on the routes after timing repair: in run 10 a
 # placement buffer 160 um from its load ended at 367 ps of slew against 320,

@@ -9,7 +9,7 @@ source flow/corners.tcl
 source $platform/setRC.tcl
 source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+bar_cells
 set block [ord::get_db_block]
 
 # Extraction runs in a session of its own. In this one it would rewrite every
@@ -109,7 +109,7 @@ set_case_analysis 1 [get_pins u_tap.test_mode_q_reg/QN]
 # Setup, then hold with the BIST select free, as at global route
 unset_dont_use [get_lib_cells *_SL]
 repair_timing -setup -setup_margin $setup_margin -max_passes 20
-set_dont_use $dont_use_cells
+bar_cells
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin -max_passes 100
 
@@ -129,7 +129,7 @@ foreach pin $pins {
 }
 puts "patch: [llength $pins] FF hold endpoints left by repair, $count delay cells inserted"
 set_case_analysis 1 [get_pins u_mbist.bist_sel_q_reg/QN]
-set_dont_use $dont_use_cells
+bar_cells
 
 # Legalize the new and resized cells alone
 set locked {}

@@ -10,10 +10,20 @@ source flow/walker_margin.tcl
 source $platform/setRC.tcl
 source flow/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+bar_cells
 
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
+
+# One tie cell for each tied pin, beside it. Synthesis leaves one tie cell of
+# each kind for the whole block, and the test enables of the sixteen macro
+# clock gates spread its low net over the die: at the tree stage of a trial
+# run that net reached 404 ps of slew at a link bank's gate.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
 estimate_parasitics -placement
 
 # The func constraints hold scan_en, test_mode and bist_sel, and repair leaves
@@ -39,7 +49,7 @@ global_connect
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells *_SL]
 repair_timing -setup -max_passes 200
-set_dont_use $dont_use_cells
+bar_cells
 detailed_placement
 global_connect
 check_placement -verbose

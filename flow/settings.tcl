@@ -31,6 +31,21 @@ set synth_vts {LVT RVT}
 set flop_vt LVT
 set core_period_ps 1176
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
+# Clock gates come from the RTL as ICGx1 and get their cells in the tree
+# stage: a link bank's gate is SLVT ICGx5 and a regfile's ICGx4 (design
+# review G2), and a register gate the smallest of these whose SS edge stays
+# near 60 ps at the load given in fF
+set bank_gate_cell ICGx5_ASAP7_75t_SL
+set regfile_gate_cell ICGx4_ASAP7_75t_SL
+set register_gate_cells {{ICGx3_ASAP7_75t_SL 15} {ICGx4_ASAP7_75t_SL 20} {ICGx5_ASAP7_75t_SL 25} {ICGx8DC_ASAP7_75t_SL 46}}
+set gate_cells [lsort -unique [concat $bank_gate_cell $regfile_gate_cell [lmap entry $register_gate_cells {lindex $entry 0}]]]
+
+# Barred cells in OpenROAD: the list above, less the gate cells
+proc bar_cells {} {
+  set_dont_use $::dont_use_cells
+  unset_dont_use $::gate_cells
+}
+
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer {BUFx2_ASAP7_75t_L A Y}

@@ -1,6 +1,7 @@
 # Walker loop margin, for the flow's repairs only (design review R8)
 # The review asks the walker loop, from a link bank's read output to a link
-# bank's address, to keep 10% of the core clock's period at SS: 117.6 ps.
+# bank's address and its clock gate's enable, to keep 10% of the core clock's
+# period at SS: 117.6 ps.
 # Sign-off times the loop against the period, and the flow's repairs stop at
 # their own small margins, so on run 14 the routed loop kept 94.0 ps. Each
 # stage that repairs or reports timing for repair sources this file after
@@ -17,8 +18,9 @@
 set walker_margin_ps 125.0
 set walker_banks [get_cells $bank_pattern]
 set walker_addresses [get_pins -of_objects $walker_banks -filter "name =~ addr_in*"]
-if {[llength $walker_banks] != 4 || [llength $walker_addresses] != 44} {
-  error "walker margin: found [llength $walker_banks] banks and [llength $walker_addresses] address pins, not 4 and 44"
+set walker_enables [get_pins -quiet {g_bank[*].u_ram.u_clock_gate.u_icg/ENA}]
+if {[llength $walker_banks] != 4 || [llength $walker_addresses] != 44 || [llength $walker_enables] != 4} {
+  error "walker margin: found [llength $walker_banks] banks, [llength $walker_addresses] address pins and [llength $walker_enables] bank gate enables, not 4, 44 and 4"
 }
-set_max_delay [expr {$core_period_ps - $walker_margin_ps}] -from $walker_banks -to $walker_addresses
-puts [format "walker margin: bank outputs to bank addresses required %.1f ps early at every corner" $walker_margin_ps]
+set_max_delay [expr {$core_period_ps - $walker_margin_ps}] -from $walker_banks -to [concat $walker_addresses $walker_enables]
+puts [format "walker margin: bank outputs to bank addresses and gate enables required %.1f ps early at every corner" $walker_margin_ps]
