@@ -211,7 +211,7 @@ macro-access:
 	@mkdir -p $(MACRO_ACCESS_OUT)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module hollyford_bls_tb -Itb -Irtl --Mdir $(MACRO_ACCESS_OUT)/obj \
-	  --output-groups 4 --output-split-cfuncs 1000 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o bench models/*.sv rtl/hollyford_bls_pkg.sv $(filter-out rtl/hollyford_bls_pkg.sv,$(RTL)) \
+	  --output-groups 4 --output-split-cfuncs 1000 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o bench models/*.sv tests/gating/icg_model.sv rtl/hollyford_bls_pkg.sv $(filter-out rtl/hollyford_bls_pkg.sv,$(RTL)) \
 	  tb/hollyford_bls_tb.sv tests/power/macro_access.sv > $(MACRO_ACCESS_OUT)/build.log 2>&1
 	$(MACRO_ACCESS_OUT)/obj/bench +test=workload +quiet +period_ns=1.176 > $(MACRO_ACCESS_OUT)/workload.log 2>&1
 	python3 tests/power/macro_access.py $(MACRO_ACCESS_OUT)/workload.log | tee $(MACRO_ACCESS_OUT)/summary.txt

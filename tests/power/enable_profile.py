@@ -552,7 +552,9 @@ def read_counts(log, profile):
         raise Fail(f"the run log lacks {len(missing_clocks)} clock and {len(missing_enables)} enable counts")
     for clock in profile["clocks"]:
         cycles, init_cycles = clock_counts[clock["index"]]
-        if cycles == 0 or init_cycles == 0:
+        # A gated clock may rightly take no edge at all (the scrub gates on a
+        # run without errors), a port clock never
+        if (cycles == 0 or init_cycles == 0) and not clock["gate"]:
             raise Fail(f"clock {clock['label']} took no cycles after initialization")
         for number in clock["enables"]:
             high, init_high = enable_counts[number]
@@ -592,6 +594,8 @@ def report(profile, clock_counts, enable_counts, model, out, top):
 
     def activity(entry):
         cycles, init_cycles = clock_counts[entry["clock"]]
+        if cycles == 0 or init_cycles == 0:
+            return 0.0, 0.0
         high, init_high = enable_counts[entry["number"]]
         if not entry["active"]:
             high, init_high = cycles - high, init_cycles - init_high
