@@ -339,3 +339,38 @@ were fixed at their cause.
        Before the fix the rate was 0.46 with 4, 0, 60 and 19 free cells per
        bank; after it 0.5000 and pass_cycles 12,430.
      - passes
+   * - G1
+     - A register gate opened only on its load enable passes no edge while a
+       core reset stops all commands, so a gated register with a reset value
+       keeps its old contents through the reset (IRQ_MASK, the event
+       counters), and in the four-state check it stays unknown.
+     - critical
+     - Every register gate's enable is its load enable ORed with its unit's
+       ``gate_reset_q``, a flop loaded with ``!rst_n`` on every edge.
+     - ``make gate-reset-faults`` removes the term from one gate at a time in
+       a copy of the RTL and runs the locked bench and the gate bench
+       (``tests/gating/gate_reset_tb.sv``). The four-state reset check on the
+       gated netlist.
+     - passes: without the term the IRQ_MASK gate fails the resets run and
+       the gate bench, and the three counter gates fail the gate bench (the
+       reclaim counter also the reclaim run). Two gates are shown redundant:
+       the admission counters take no reset and initialization clears them
+       through their own enable, and the marker's pending word is cleared at
+       the second reset edge through its own enable, with every run's output
+       equal to the unchanged RTL's. The four-state check passes on the placed
+       gated netlist of flow run 19. No ring_clk register is gated, so the
+       review's ring reset case does not arise.
+   * - G2
+     - An ICGx1 at a link bank's clock pin (about 27 fF) drives it in about
+       154 ps at SS with a 300 ps edge, past the macro's tables, and the
+       walker loop keeps 26 ps against 117.6 ps.
+     - major
+     - The tree stage swaps the link-bank gates to SLVT ICGx5 and the regfile
+       gates to SLVT ICGx4 and places each beside its macro's clock pin. The
+       loop's loss is budgeted at 40 to 55 ps.
+     - The walker loop at the tree stage and on the final database (``make
+       walker-loop``, which now also ends at the bank gates' enables), at
+       least 117.6 ps; the macro pins' slew in sign-off's electrical check.
+     - open: at flow run 19's tree stage (placement estimate) the loop keeps
+       128.5 ps to the bank address and 148.0 ps to the bank gates' enables
+       (SS). The routed figures and sign-off's slew check are not yet run.

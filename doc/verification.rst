@@ -350,6 +350,39 @@ runs above.
    * - Current RTL, with review_mark_arrival
      - 26 of 30 (2 more proved equivalent)
      - 19 of 20 (2 more proved equivalent)
+   * - Gated RTL (release 1.2), the same bench
+     - 26 of 30
+     - 18 of 20
+
+The clock gates moved the draw. On the gated RTL the signoff check with the
+locked bench keeps both bars, with lines at 98.3% and branches at 95.4% of
+coverage. Its survivors are copy 7 of the core reset synchronizer, the
+marker's init done stuck at 1, the inverted parity term and a write-buffer
+entry's injection bit position loaded on the wrong condition, which are all
+argued below, and two new ones: a stuck bit in the sever select of
+``bls_cmd_flags`` and bit 29 of bank 1's decoder correction stuck at 0. The
+locked bench cannot change in this release, so the first gets a bench of its
+own, ``tests/mutants/sever_neighbor_tb.sv`` (``make sever-neighbor``). The
+mutant makes walker 2's sever of any queue from 152 to 159 also sever queue
+157, and no locked run has walker 2 sever one of them. The bench puts a
+double error in the head's next of every queue of that row but 157, holds two
+cells on 157, and shapes the free stacks and queue 0 so that walker 2 walks
+the row alone in pass 2. A third cell enqueued to 157 afterwards must come
+back with the other two. On the RTL the run passes in about 3 s, and with the
+mutant applied by hand to a copy of the RTL it fails with ``dequeue 3 of
+queue 157 answered status 1 cell 0, expected cell 16``. The steering rests on
+walk rates seen with a probe on the RTL, so a change of the scheduler or of
+the stack choice needs it checked again. The bench is not yet listed as an
+extra bench of the signoff configuration, so the mutants check above did not
+run it.
+
+The second cannot be told apart at the ports. ``flip[29]`` corrects code bit
+29, a spare data bit that every write encodes as 0. INJECT flips code bits 0
+to 15 and, for a double error, the bit above, and every write stores a freshly
+encoded word, so no port sequence gives a bank word whose syndrome is column
+29 (a double error's syndrome has even weight and matches no column). Only a
+fault inside the macro could show the mutant, as a correction counted again on
+every read because the scrub writes the error back.
 
 The new cases answer these survivors of the earlier draws: a broken_list
 reported under another flag (count wrap in neighbors), fixed priority in the

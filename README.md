@@ -25,10 +25,20 @@ R8 (the walker loop) is met. Run 18 is two make calls, not one, because a
 whole `make signoff` takes longer than a working session on the machine
 that ran it. Release 1.0 (run 14) is described in the same release note.
 
+**Work on release 1.2.** Since commit `59c45df` the RTL on this branch has
+179 clock gates, on the power record of run 18 (84.83 mW on the workload,
+57.21 mW of it in the macros, which the views charge on every clock edge).
+Nothing built from the gated RTL is signed off yet. Its first flow run, run
+19 ([runs/19_gated_tree.rst](runs/19_gated_tree.rst)), has not reached
+routing. The table below is release 1.1's, and release 1.1 still builds from
+commit `5ff0ca7`.
+
 ## RTL freeze
 
-The RTL is frozen at commit `fd7a02a` (rtl/ has not changed since). A change
-to it now needs a reason from a report, a review or a failing test. At the
+The RTL was frozen at commit `fd7a02a`, and changed after that once, at
+commit `59c45df`, to add the clock gates of release 1.2 on the power record of
+run 18. A change to it needs a reason from a report, a review or a failing
+test. At the
 frozen RTL, 53% utilization gives this outline, which is now a target:
 
 | Figure | Value |
@@ -90,6 +100,9 @@ typical-only views and is an estimate.
 | `make picture`, `make congestion` | Layout picture and global-route congestion map. |
 | `make cell-census` | Cells of the final database by function (flops, clock tree, hold and delay cells, logic, physical) and threshold voltage. |
 | `make macro-access` | Macro enables a cycle on the RTL workload run, against the accesses its commands and walks need (about 12 minutes, mostly the build). |
+| `make enable-profile` | Load-enable activity of every register group and clock gate on the RTL workload run, with the estimated saving of each gate (about four minutes). |
+| `make power-estimate` | Power at TT on a tree database with the gates' workload activity, against release 1.1's tree by the same method. |
+| `make gate-reset-faults` | Design review row G1: removes the reset term from one gate at a time and runs the benches that must catch it (about ten minutes). |
 | `make model` | The two Murphi models (outside CI, about four minutes). |
 
 The project needs the installed `signoff` command, which is its sign-off,
