@@ -151,3 +151,9 @@ reason = "the MBIST result, which no longer changes once done is up; the TAP cap
 scheme = "static"
 from = ["u_tap.test_mode_q_reg*"]
 reason = "the SCAN instruction sets test mode before a scan test and holds it throughout, and every mode's SDC holds it by case analysis"
+
+# Own benches for mutants that the locked bench cannot reach
+[[extra_bench]]
+top = "sever_neighbor_tb"
+files = ["tests/mutants/sever_neighbor_tb.sv"]
+plusargs = ["+case=sever_neighbor"]
