@@ -357,8 +357,9 @@ were fixed at their cause.
        the admission counters take no reset and initialization clears them
        through their own enable, and the marker's pending word is cleared at
        the second reset edge through its own enable, with every run's output
-       equal to the unchanged RTL's. The four-state check passes on the placed
-       gated netlist of flow run 19. No ring_clk register is gated, so the
+       equal to the unchanged RTL's. The four-state check passes on the first
+       placed gated netlist of flow run 19, and sign-off's equiv and rtl
+       checks prove every gate as an enable there. No ring_clk register is gated, so the
        review's ring reset case does not arise.
    * - G2
      - An ICGx1 at a link bank's clock pin (about 27 fF) drives it in about
@@ -371,6 +372,7 @@ were fixed at their cause.
      - The walker loop at the tree stage and on the final database (``make
        walker-loop``, which now also ends at the bank gates' enables), at
        least 117.6 ps; the macro pins' slew in sign-off's electrical check.
-     - open: at flow run 19's tree stage (placement estimate) the loop keeps
-       128.5 ps to the bank address and 148.0 ps to the bank gates' enables
-       (SS). The routed figures and sign-off's slew check are not yet run.
+     - open: at flow run 19's tree stage (placement estimates, SS) the loop
+       keeps 127.4 ps to the bank address and 142.9 ps to the bank gates'
+       enables, and it lost 6.3 ps against run 18's tree. The routed figures
+       and sign-off's slew check are not yet run.

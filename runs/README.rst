@@ -196,3 +196,12 @@ one is an estimate.
      - 0
      - 0
      - 26,506
+   * - `19 <19_gated_tree.rst>`_
+     - 65,764
+     - the gated RTL from an empty build (``make place``, then ``make gds``); tree stage judged: insertion 306.8 ps, skew 45.1 ps, walker loop 127.4 ps at the address; global routing still running at this record
+     - -7.9
+     - -15.0
+     - -31.6
+     - not yet
+     - not yet
+     - 26,658 (tree)
