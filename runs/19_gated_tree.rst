@@ -202,6 +202,35 @@ after the tree are the dequeue path from a bank into a descriptor regfile's
 write data, as at placement (-57.2 ps there, against -9.8 ps in run 18), and
 global routing repairs setup again.
 
+Power at the tree stage
+-----------------------
+
+``make power-estimate`` reads run 19's tree database and run 18's at TT,
+gives every gate the workload activity of its enable from the enable
+profile, and every data net one activity, 0.055 transitions a cycle (the mean
+over the data nets in sign-off's workload simulation of release 1.1). The
+absolute figures rest on that default, so the difference is the figure to
+use.
+
+.. code-block:: text
+
+   estimate: 698 clock gates, 179 by name from the profile and 519 copies by their enable, driving 16 macro clock pins
+   estimate: mW              baseline  estimate  difference
+   estimate: clock               9.98      8.55       -1.43
+   estimate: sequential         11.71      6.15       -5.56
+   estimate: combinational       4.19      4.22       +0.04
+   estimate: macro views        37.90     13.21      -24.69
+   estimate: stated macro       19.20     19.20       +0.00
+   estimate: total              82.99     51.34      -31.65
+   estimate: baseline 82.99 mW against sign-off's 84.83 mW for release 1.1 (-2.2%)
+
+Taken off sign-off's 84.83 mW, the difference points to about 53 mW on the
+workload, under the 60 mW target. The macro views' saving rests on views that
+charge a full access on every clock edge, so it is an estimate, and sign-off's
+power check on the final database is the figure that counts. The clock
+group falls least, by 1.43 mW: the tree still drives every ungated flop and
+the 698 gates' clock pins every cycle.
+
 Checks on the gated netlist before routing
 ------------------------------------------
 
