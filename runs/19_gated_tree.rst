@@ -247,4 +247,24 @@ that links its placed netlist and database as the final ones:
    RESET XCHECK PASS: power-up with TCK parked, core, ring and TAP resets
 
 So sign-off proves every gate as an enable against the RTL, and the
-four-state reset check passes with the gates in the netlist.
+four-state reset check passes with the gates in the netlist. MBIST through
+the TAP on the same placed netlist, with every macro clock behind its gate,
+passes all 11 runs (``scripts/mbist_netlist.py``: a clean run over the ten
+macros and a seeded stuck bit in each, found at its macro and address).
+
+On run 19's own placement, ``make ci-flow`` passes, and ``make early``
+(``signoff run --early`` on the placed database) passes lock, placement,
+exceptions, sdc and constrained. No input port lies in the fan-in of any of
+the 179 gate enables (a short session of ours on the placed database, with
+the functional constraints), so the port exceptions of the reset and scan
+constraints reach no enable path, and every enable is launched and captured
+on core_clk.
+
+Not run
+-------
+
+Global routing and the later stages were still running when this record was
+written, so nothing routed is judged here. Gate-level simulation, the scan
+shift simulation with gated flops, IR drop, the views and sign-off's power
+check are for the final database. The hold cells at the tree stage are more
+than double run 18's, with the chain order as the cause named above.
