@@ -252,7 +252,10 @@ the TAP on the same placed netlist, with every macro clock behind its gate,
 passes all 11 runs (``scripts/mbist_netlist.py``: a clean run over the ten
 macros and a seeded stuck bit in each, found at its macro and address).
 
-On run 19's own placement, ``make ci-flow`` passes, and ``make early``
+On run 19's own placement, ``make scan-sim`` passes (16 chains of 670 to 671
+flops, every chain flushed and shifted, gated flops included; only the one
+lockup latch from ring_clk to core_clk, none at a gate), ``make ci-flow``
+passes, and ``make early``
 (``signoff run --early`` on the placed database) passes lock, placement,
 exceptions, sdc and constrained. No input port lies in the fan-in of any of
 the 179 gate enables (a short session of ours on the placed database, with
@@ -266,5 +269,6 @@ Not run
 Global routing and the later stages were still running when this record was
 written, so nothing routed is judged here. Gate-level simulation, the scan
 shift simulation with gated flops, IR drop, the views and sign-off's power
-check are for the final database. The hold cells at the tree stage are more
+check are for the final database, where the gates' copies also stand
+(they are made at the tree stage, so the placed netlist has none). The hold cells at the tree stage are more
 than double run 18's, with the chain order as the cause named above.
