@@ -68,8 +68,26 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [ord::dbu_to_microns [$row_site getWidth]]
 set row_height [ord::dbu_to_microns [$row_site getHeight]]
+proc core_height_for {core_width} {
+  expr {ceil((($core_width + 2 * $::core_margin) * $::aspect_ratio - 2 * $::core_margin) / $::row_height) * $::row_height}
+}
+proc die_area_for {core_width} {
+  expr {($core_width + 2 * $::core_margin) * ([core_height_for $core_width] + 2 * $::core_margin)}
+}
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil((($core_width + 2 * $core_margin) * $aspect_ratio - 2 * $core_margin) / $row_height) * $row_height}]
+
+# The outline stays within the specification's die area. The gated RTL of
+# flow run 19 came out 0.3% over it at the target utilization, so the core
+# narrows a site at a time until the die fits, and the utilization rises.
+set sites [expr {round($core_width / $site_width)}]
+while {[die_area_for [expr {$sites * $site_width}]] > $die_area_max} {
+  incr sites -1
+}
+if {$sites * $site_width < max($height_floor / $aspect_ratio, $width_floor)} {
+  error "floorplan: the macros' floor does not fit within a die of $die_area_max um2"
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [core_height_for $core_width]
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_llx + $core_width}]
@@ -80,8 +98,9 @@ set die_ury [expr {$core_ury + $core_margin}]
 initialize_floorplan -site $site -die_area "0 0 $die_urx $die_ury" -core_area "$core_llx $core_lly $core_urx $core_ury"
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \
-  $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f, die %.3f x %.3f um (%.1f um2, at most %g)" \
+  $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $die_urx $die_ury [expr {$die_urx * $die_ury}] $die_area_max]
 
 # Link banks: two mirrored pairs in the upper two thirds, flush with the
 # top edge. Each pair faces a channel, and B1 and B2 meet back to back.

@@ -58,6 +58,10 @@ set all_vts {LVT RVT SLVT}
 
 # Floorplan
 set core_utilization 0.53
+# The specification's ceiling on the die area (um2). Release 1.1's outline,
+# 176.256 x 264.600 um, lies just under it, and chip integration places the
+# block at that size, so more cells raise the utilization instead.
+set die_area_max 46640
 set aspect_ratio 1.5
 set site asap7sc7p5t
 set core_margin 1.08

@@ -24,8 +24,10 @@ IR_WINDOW ?= 4096
 # for both. The C++ is built at -O0, which takes about a minute and a half
 # against eleven at the default, and each window still simulates in under
 # half a minute.
+# The RTL's clock gates instantiate the kit's ICG cell, whose Liberty model
+# Verilator cannot read, so the bench takes our behavioral model of it.
 IR_SOURCES := rtl/hollyford_bls_pkg.sv $(sort $(wildcard rtl/bls_*.sv)) rtl/hollyford_bls.sv \
-  $(sort $(wildcard models/*.sv)) tb/hollyford_bls_tb.sv tests/ir/activity_window.sv
+  $(sort $(wildcard models/*.sv)) tests/gating/icg_model.sv tb/hollyford_bls_tb.sv tests/ir/activity_window.sv
 IR_RUNS := workload:workload mbist:ring_mbist
 
 ir-drop:

@@ -1,7 +1,7 @@
 # Standard cells of a database by function and threshold voltage
 read_db $::env(CENSUS_INPUT)
 
-set classes {flop clock hold logic physical}
+set classes {flop gate clock hold logic physical}
 set flavors {L R SL}
 foreach class $classes {
   foreach flavor $flavors {
@@ -10,6 +10,8 @@ foreach class $classes {
 }
 set macros 0
 set unknown {}
+set gated_flops 0
+set gated_macros 0
 
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -32,7 +34,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 
-  if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $cell]} {
+  if {[regexp {^ICG} $cell]} {
+    # A clock gate, and what its gated clock reaches directly
+    set class gate
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+      puts "census: FAIL clock gate [$inst getName] has no gated clock net"
+      exit 1
+    }
+    foreach sink [[$gclk getNet] getITerms] {
+      set sink_master [[$sink getInst] getMaster]
+      if {[$sink_master isBlock]} {
+        incr gated_macros
+      } elseif {[regexp {^(DFF|SDF)} [$sink_master getName]]} {
+        incr gated_flops
+      }
+    }
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
     set class flop
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
     set class physical
@@ -58,3 +76,4 @@ foreach class $classes {
   puts [format "census: %-10s %8d %8d %8d %8d" $class $count($class,L) $count($class,R) $count($class,SL) $total]
 }
 puts "census: macros $macros"
+puts "census: behind clock gates, $gated_flops flops and $gated_macros macro clock pins"

@@ -65,6 +65,11 @@ if {abs($aspect - $aspect_ratio) > 0.01 * $aspect_ratio} {
   fail [format "outline is %.3f times as tall as wide, not %.2f" $aspect $aspect_ratio]
 }
 puts [format "check: outline %.2f x %.2f um, %.3f times as tall as wide" [um [$die dx]] [um [$die dy]] $aspect]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_area > $die_area_max} {
+  fail [format "die area %.1f um2 is over the specification's %g um2" $die_area $die_area_max]
+}
+puts [format "check: die area %.1f um2 (at most %g)" $die_area $die_area_max]
 
 # Utilization: the target, unless the macros set the outline. Scan, taps and
 # repair add cells after the floorplan, so up to 8 points over it pass.
