@@ -272,3 +272,6 @@ shift simulation with gated flops, IR drop, the views and sign-off's power
 check are for the final database, where the gates' copies also stand
 (they are made at the tree stage, so the placed netlist has none). The hold cells at the tree stage are more
 than double run 18's, with the chain order as the cause named above.
+
+The routed stages and the sign-off of this run are recorded in "Run 19: the
+gated RTL routed and signed off, die area over its limit".

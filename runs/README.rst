@@ -196,12 +196,12 @@ one is an estimate.
      - 0
      - 0
      - 26,506
-   * - `19 <19_gated_tree.rst>`_
-     - 65,764
-     - the gated RTL from an empty build (``make place``, then ``make gds``); tree stage judged: insertion 306.8 ps, skew 45.1 ps, walker loop 127.4 ps at the address; global routing still running at this record
-     - -7.9
-     - -15.0
-     - -31.6
-     - not yet
-     - not yet
-     - 26,658 (tree)
+   * - `19 <19_gated_tree.rst>`_, `signed off <19_signoff.rst>`_
+     - 65,754
+     - the gated RTL from an empty build in four make calls (``make place``, ``make gds`` twice, ``make signoff``); workload power 52.67 mW against 84.83; SIGNOFF FAIL on the die area alone (46,771 um2 over 46,640), so not a release
+     - +19.4
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 26,922
