@@ -358,8 +358,9 @@ were fixed at their cause.
        through their own enable, and the marker's pending word is cleared at
        the second reset edge through its own enable, with every run's output
        equal to the unchanged RTL's. The four-state check passes on the first
-       placed gated netlist of flow run 19, and sign-off's equiv and rtl
-       checks prove every gate as an enable there. No ring_clk register is gated, so the
+       placed gated netlist of flow run 19 and on its final netlist, and
+       sign-off's equiv and rtl checks prove every gate as an enable on
+       both. No ring_clk register is gated, so the
        review's ring reset case does not arise.
    * - G2
      - An ICGx1 at a link bank's clock pin (about 27 fF) drives it in about
@@ -372,7 +373,10 @@ were fixed at their cause.
      - The walker loop at the tree stage and on the final database (``make
        walker-loop``, which now also ends at the bank gates' enables), at
        least 117.6 ps; the macro pins' slew in sign-off's electrical check.
-     - open: at flow run 19's tree stage (placement estimates, SS) the loop
-       keeps 127.4 ps to the bank address and 142.9 ps to the bank gates'
-       enables, and it lost 6.3 ps against run 18's tree. The routed figures
-       and sign-off's slew check are not yet run.
+     - passes on flow run 19's final database: ``make walker-loop`` with
+       sign-off's SS parasitics gives 169.5 ps to the bank address and
+       206.9 ps to the bank gates' enables, a loss of 14.9 ps against run
+       18's 184.4 ps, and sign-off's electrical check finds no macro clock
+       pin over its slew limit. At the tree stage (placement estimates) the
+       loop kept 127.4 ps. Run 19 is not a release (its die is over the
+       specification's area), so the release run repeats both checks.

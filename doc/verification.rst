@@ -372,9 +372,11 @@ back with the other two. On the RTL the run passes in about 3 s, and with the
 mutant applied by hand to a copy of the RTL it fails with ``dequeue 3 of
 queue 157 answered status 1 cell 0, expected cell 16``. The steering rests on
 walk rates seen with a probe on the RTL, so a change of the scheduler or of
-the stack choice needs it checked again. The bench is not yet listed as an
-extra bench of the signoff configuration, so the mutants check above did not
-run it.
+the stack choice needs it checked again. The bench is an extra bench of the
+signoff configuration. In flow run 19's sign-off the mutants check ran it
+and kept three survivors over all modules (27 of 30 with it, 26 of 30 by
+the locked bench alone, which is what binds at a release) and two in control
+logic (18 of 20).
 
 The second cannot be told apart at the ports. ``flip[29]`` corrects code bit
 29, a spare data bit that every write encodes as 0. INJECT flips code bits 0

@@ -28,10 +28,14 @@ that ran it. Release 1.0 (run 14) is described in the same release note.
 **Work on release 1.2.** Since commit `59c45df` the RTL on this branch has
 179 clock gates, on the power record of run 18 (84.83 mW on the workload,
 57.21 mW of it in the macros, which the views charge on every clock edge).
-Nothing built from the gated RTL is signed off yet. Its first flow run, run
-19 ([runs/19_gated_tree.rst](runs/19_gated_tree.rst)), has not reached
-routing. The table below is release 1.1's, and release 1.1 still builds from
-commit `5ff0ca7`.
+Flow run 19 ([runs/19_signoff.rst](runs/19_signoff.rst)) built the gated RTL
+to GDS and through `make signoff`: sign-off's power check gives 52.67 mW on
+the workload, and every sign-off check passes but the specification's die
+area, which the floorplan had let grow to 46,771 um2 against 46,640. Nothing
+gated is signed off yet. The floorplan now holds release 1.1's outline
+(commit `ee4cdfa`), and flow run 20 builds that from an empty `build/` for
+release 1.2. The table below is release 1.1's, and release 1.1 still builds
+from commit `5ff0ca7`.
 
 ## RTL freeze
 
@@ -39,7 +43,10 @@ The RTL was frozen at commit `fd7a02a`, and changed after that once, at
 commit `59c45df`, to add the clock gates of release 1.2 on the power record of
 run 18. A change to it needs a reason from a report, a review or a failing
 test. At the
-frozen RTL, 53% utilization gives this outline, which is now a target:
+frozen RTL, 53% utilization gives this outline, which is now a target. The
+gated RTL has more cells, so the floorplan keeps this outline, the largest on
+the site grid within the specification's die area of 46,640 um2, and the
+utilization rises instead (0.529 at the floorplan of the gated netlist):
 
 | Figure | Value |
 |---|---|
@@ -98,7 +105,8 @@ typical-only views and is an estimate.
 | `make walker-loop` | The walker loop's own setup slack at SS (design review R8) on the final database with sign-off's slow-corner parasitics, against 10% of the period. |
 | `make mbist-netlist`, `make ir-drop` | MBIST through the TAP on a netlist with a fault seeded in each macro in turn (about 30 minutes), and static IR drop per rail at 1.25 times the heaviest stated load. |
 | `make picture`, `make congestion` | Layout picture and global-route congestion map. |
-| `make cell-census` | Cells of the final database by function (flops, clock tree, hold and delay cells, logic, physical) and threshold voltage. |
+| `make cell-census` | Cells of the final database by function (flops, clock gates, clock tree, hold and delay cells, logic, physical) and threshold voltage, and the flops and macro clock pins behind the gates. |
+| `make power-groups`, `make power-light` | Sign-off's power by group, kind, macro kind, gates and flops from a signoff output folder; and sign-off's power check alone on the light-traffic latency run (`signoff/hollyford_bls_light.toml`), in its own folder. |
 | `make macro-access` | Macro enables a cycle on the RTL workload run, against the accesses its commands and walks need (about 12 minutes, mostly the build). |
 | `make enable-profile` | Load-enable activity of every register group and clock gate on the RTL workload run, with the estimated saving of each gate (about four minutes). |
 | `make power-estimate` | Power at TT on a tree database with the gates' workload activity, against release 1.1's tree by the same method. |
