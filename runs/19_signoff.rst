@@ -198,9 +198,13 @@ views take 15.4 mW at FF on the workload against run 18's 38.0 mW, so the
 timer's propagation carries the gates' enables to the macro clock pins; the
 drop itself takes the specification's stated macro power, 1.25 times over,
 in place of the views' figures, as before. VDD's drop rose from 1.49% to 2.02% at SS while the power fell,
-with 18 VDD bumps on the larger outline against run 18's 15. The cause was
-not looked into on this database; run 20, on release 1.1's outline, shows
-whether it stays.
+with 18 VDD bumps on the larger outline against run 18's 15. The drop
+files (``build/ir/VDD.ss.voltage.csv``) put the worst node at the register
+tree's root buffer ``clkbuf_0_core_clk_regs`` (89.8, 94.8 um), a local
+peak along one row: 28 cells read more than 1.5%, against none in run 18,
+whose worst node was a leaf buffer pair at (111.3, 213.0 um). Why the root
+draws more there was not looked into; run 20, on release 1.1's outline,
+shows whether it stays.
 
 ``make walker-loop`` on the same database with sign-off's SS parasitics:
 
@@ -320,6 +324,51 @@ saving is an estimate, as is every macro figure.
 The gated flops' clock pins see a slower edge than the tree's buffers give,
 from the ICGx3 cells that drive up to 20 flops: 50.2 ps at TT against 29.0,
 within sign-off's 60 ps.
+
+Light traffic
+-------------
+
+Sign-off's power check alone, on the activity of the latency run (single
+commands to an otherwise idle block after initialization, 70.1 us), with
+``signoff/hollyford_bls_light.toml`` and each run in a folder of its own
+(``signoff run signoff/hollyford_bls_light.toml --only power --out DIR``, 4
+jobs; on run 18 through ``-D flow`` on that run's flow folder):
+
+.. code-block:: text
+
+   run 18  PASS  power  5 of 5 items passed, 1417 s   figures: power_mw=79.811
+   run 19  PASS  power  5 of 5 items passed, 1473 s   figures: power_mw=39.946
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency run (``make power-groups``)
+     - Run 18
+     - Run 19
+   * - Total
+     - 79.81 mW
+     - 39.95 mW
+   * - Macros (views and stated 19.2 mW)
+     - 57.12 mW
+     - 25.04 mW
+   * - Link banks' views, regfiles' views
+     - 9.68, 28.24 mW
+     - 3.04, 2.79 mW
+   * - Sequential (flops)
+     - 11.22 mW
+     - 5.05 mW
+   * - Clock tree, of which the gates' cells
+     - 9.89 mW, no gates
+     - 8.29 mW, 0.58 mW
+   * - Combinational
+     - 1.58 mW
+     - 1.57 mW
+
+On light traffic the gated block draws half of what release 1.1 drew, and
+the macros' views fall from 37.92 to 5.83 mW, since the macro clocks now
+follow the accesses. Over half of what is left is the stated macro power
+(19.2 mW), which the specification gives as a fixed figure whatever the
+traffic, and the tree, which still clocks every ungated flop.
 
 Not checked
 -----------
