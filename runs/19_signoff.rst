@@ -231,7 +231,19 @@ shows whether it stays.
 The 698 gates are the 16 macro gates and 682 register gates (163 in the RTL
 and 519 copies). 6,044 of the 10,830 flops hang directly on a gate's output.
 The 5,920 hold cells are those of the tree stage (3,531) and of the two
-passes of global route (2,361 and 28).
+passes of global route (2,361 and 28). ``make cell-census`` now also counts
+what each hold cell drives:
+
+.. code-block:: text
+
+   run 18: census: hold cell loads, flop D 28, flop SI 2188, hold cell 434, logic 218, macro pin 5
+   run 19: census: hold cell loads, flop D 75, flop SI 4323, hold cell 1240, logic 390, macro pin 3
+
+So the added hold cells are on the scan shift paths (4,323 ending at a
+flop's scan input against 2,188, and most of the cells in strings), as the
+tree stage's record found: chain neighbors now often sit behind different
+gates. A chain order that keeps a gate's flops together is the change to
+try, from placement.
 
 Before and after
 ----------------

@@ -58,6 +58,34 @@ foreach inst [[ord::get_db_block] getInsts] {
     set class clock
   } elseif {[regexp {^hold} [$inst getName]] || [regexp {^HB[0-9]} $cell]} {
     set class hold
+    # What the hold cell drives: another hold cell, a flop's scan or data
+    # input, a macro pin or other logic
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} {
+          continue
+        }
+        set sink_inst [$sink getInst]
+        set sink_master [$sink_inst getMaster]
+        if {[regexp {^hold} [$sink_inst getName]] || [regexp {^HB[0-9]} [$sink_master getName]]} {
+          set load "hold cell"
+        } elseif {[$sink_master isBlock]} {
+          set load "macro pin"
+        } elseif {[regexp {^(DFF|SDF)} [$sink_master getName]]} {
+          set load "flop [[$sink getMTerm] getName]"
+        } else {
+          set load logic
+        }
+        if {![info exists hold_load($load)]} {
+          set hold_load($load) 0
+        }
+        incr hold_load($load)
+      }
+    }
   } else {
     set class logic
   }
@@ -77,3 +105,8 @@ foreach class $classes {
 }
 puts "census: macros $macros"
 puts "census: behind clock gates, $gated_flops flops and $gated_macros macro clock pins"
+set loads {}
+foreach load [lsort [array names hold_load]] {
+  lappend loads "$load $hold_load($load)"
+}
+puts "census: hold cell loads, [join $loads {, }]"
