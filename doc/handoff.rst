@@ -67,7 +67,15 @@ below), largely through the cell on ``core_clk``, and the top would then see
 hold at the block's inputs as better than it is. The top times its own drivers instead. The scan
 shift models come from ``constraints/views/scan_shift.sdc`` in the same way
 and cover the scan ports with their 4 ns budgets at 100 MHz, which the
-functional models bound only by a maximum delay.
+functional models bound only by a maximum delay. That file also moves the
+scan enable's case analysis from the ``scan_en`` port to the scan flops' SE
+pins. With the port held at 1, OpenSTA passes no rising edge through a clock
+gate whose test enable is high, so the flops behind the register gates went
+untimed, and flow run 19's first scan shift models had no arc for
+``scan_in[15]``, ``scan_out[0]`` and ``scan_out[15]``, whose chains start or
+end at such a flop (the Liberty check below failed on them at both
+corners). ``scan_en`` drives only the flops' and the gates' SE pins, so the
+gates then pass the clock as in shift, and every scan port has its arcs.
 
 The clocks are propagated, so the arcs hold the block's own clock trees, and
 each clock pin carries its insertion as ``min_clock_tree_path`` and

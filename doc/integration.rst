@@ -300,6 +300,17 @@ the kit's integrated clock gating cells. MBIST needs nothing new. The macro
 gates follow the BIST engine's enables, so each macro is clocked on its own
 accesses and a macro outside the mask gets no clock.
 
+Timing scan shift at the top needs care with the gates. The scan shift
+constraints (``sdc/scan_shift.sdc``) hold ``scan_en`` at 1 by case analysis,
+and OpenSTA then passes no rising edge through a gate whose test enable is
+high, so the flops behind the register gates, over half of the core's,
+go untimed in flat timing with those constraints. The block's sign-off times
+them. A flat scan shift analysis at the top should hold the scan flops' SE
+pins at 1 instead of the port, as the block's own scan shift model does
+("Hollyford-BLS hand-off views"); ``scan_en`` drives nothing but those pins and the
+gates' test enables. The scan shift timing models carry every scan port's
+arcs.
+
 Port budgets
 ------------
 

@@ -168,8 +168,9 @@ design:
   database and passed (below).
 * The views step wrote every view, and its read-back check then failed
   because the ``build/`` link was moved to run 20's folder while the step
-  ran, so it read a database that was not there. It has not been rerun on
-  run 19, which hands nothing off.
+  ran, so it read a database that was not there. The read-back and the four
+  Liberty checks were then run by hand on the written views, with the
+  commands of ``mk/views.mk`` (below).
 * The verdict line was then read through the moved link, and was not found.
 
 The floorplan check passed, because it did not yet compare the die with the
@@ -205,6 +206,42 @@ peak along one row: 28 cells read more than 1.5%, against none in run 18,
 whose worst node was a leaf buffer pair at (111.3, 213.0 um). Why the root
 draws more there was not looked into; run 20, on release 1.1's outline,
 shows whether it stays.
+
+Views
+-----
+
+``flow/views_check.tcl`` read every written view back against the netlist
+and passed. The Liberty checks passed for the functional models (82 pairs at
+each corner, 0 failed at 3.0 ps) and failed for the scan shift models:
+
+.. code-block:: text
+
+   liberty_check: FAIL scan scan_in[15] has 0 model arcs and 0 flat ones
+   liberty_check: FAIL scan scan_out[0] has 0 model arcs and 0 flat ones
+   liberty_check: FAIL scan scan_out[15] has 0 model arcs and 0 flat ones
+   liberty_check: scan_shift ss, 10 pairs, 3 failed at 3.0 ps, 0 through a typical-only macro
+   liberty_check: scan_shift ff, 10 pairs, 3 failed at 3.0 ps, 0 through a typical-only macro
+
+The scan shift constraints hold ``scan_en`` at 1, and OpenSTA passes no
+rising edge through a clock gate whose test enable is high, so the flops
+behind the register gates were untimed, in the model and flat alike, and
+these three chains start or end at such a flop. ``scan_en`` drives only the
+10,722 scan flops' and the 682 register gates' SE pins, so the views'
+scan shift constraints now hold the flops' SE pins at 1 instead of the port.
+With that, ``make views-liberty-scan-ss`` and ``views-liberty-scan-ff``
+(one thread, each with a fresh extraction) and the two checks again:
+
+.. code-block:: text
+
+   liberty_check: scan      scan_in[15]       setup  core_clk rise rise    -16.8    -16.8      6.8   -0.0          ok
+   liberty_check: scan      scan_out[15]      output core_clk rise fall    702.1    703.6    738.8   -1.5    673.5 ok
+   liberty_check: scan_shift ss, 18 pairs, 0 failed at 3.0 ps, 0 through a typical-only macro
+   liberty_check: scan_shift ff, 18 pairs, 0 failed at 3.0 ps, 0 through a typical-only macro
+
+and the read-back passed with the new models. The mode constraints that the
+flow and sign-off read are unchanged; sign-off times the gated flops in
+scan shift itself. The integration notes say how a flat scan shift analysis
+at the top should hold the scan enable.
 
 ``make walker-loop`` on the same database with sign-off's SS parasitics:
 
@@ -388,7 +425,9 @@ Not checked
 * Run 19 is four make calls on one ``build/``, as described above.
 * The die area is over the specification's limit, so the run is not signed
   off and is not a release; run 20 builds the fixed outline.
-* The views were written but not read back (above).
+* The views step of ``make signoff`` failed on the moved link; its checks
+  were run by hand afterwards, and the scan shift models were written again
+  with the fixed constraints (above).
 * The release bars were not run on this database, whose sign-off fails.
 * The power figures rest on the macros' typical-only views and the stated
   macro power, and leave glitches out.
