@@ -197,7 +197,7 @@ one is an estimate.
      - 0
      - 26,506
    * - `19 <19_gated_tree.rst>`_, `signed off <19_signoff.rst>`_
-     - 65,754
+     - 65,764
      - the gated RTL from an empty build in four make calls (``make place``, ``make gds`` twice, ``make signoff``); workload power 52.67 mW against 84.83; SIGNOFF FAIL on the die area alone (46,771 um2 over 46,640), so not a release
      - +19.4
      - 0.0
@@ -205,3 +205,12 @@ one is an estimate.
      - 0
      - 0
      - 26,922
+   * - `20 <20_release_outline.rst>`_
+     - 65,764
+     - the gated RTL from an empty build on release 1.1's outline (die 46,637 um2); tree stage: insertion 309.9 ps, skew 66.7 ps at SS (placement estimates); global routing running at this record
+     - -1.8
+     - -3.0
+     - -40.8
+     - not yet
+     - not yet
+     - 26,629 (tree)

@@ -1,0 +1,79 @@
+Run 20: the gated RTL on release 1.1's outline (in progress)
+============================================================
+
+Run 20 is meant to be the run of release 1.2. It builds the gated RTL from an
+empty ``build/`` with the floorplan that holds the die within the
+specification's area (commit ``ee4cdfa``), since run 19's die came out at
+46,771 um2 against the limit of 46,640 um2. ``make gds`` began at 13:11 in a
+checkout of ``ee4cdfa`` with 8 threads, and at this record it is in global
+routing. The commits after ``ee4cdfa`` change no input of a flow stage, so
+the run goes on from the head with the same keys.
+
+Stages so far
+-------------
+
+.. code-block:: text
+
+   floorplan: cells 8948.1 um2, macros 15233.3 um2, core 174.10 x 262.44 um, utilization 0.529, die 176.256 x 264.600 um (46637.3 um2, at most 46640)
+   cts: 497 register gate clones for 163 register gates
+   cts: tree as built          core flops 245.3 to 372.8 ps, mean 288.5 ps, spread 127.5 ps
+   cts: leaf pass 1, 446 moved core flops 236.9 to 339.7 ps, mean 291.5 ps, spread 102.9 ps
+   cts: leaf pass 2, 398 moved core flops 249.4 to 343.1 ps, mean 293.8 ps, spread 93.7 ps
+   cts: leaf pass 3, 317 moved core flops 232.4 to 347.5 ps, mean 294.6 ps, spread 115.0 ps
+   cts: leaf pass 4, 257 moved core flops 238.6 to 345.7 ps, mean 294.0 ps, spread 107.1 ps
+   cts: leaf pass 5, 218 moved core flops 238.3 to 349.8 ps, mean 294.5 ps, spread 111.5 ps
+   cts: leaf pass 6, 237 moved core flops 268.4 to 345.4 ps, mean 293.8 ps, spread 77.0 ps
+   cts: after gates            core flops 268.2 to 345.4 ps, mean 294.2 ps, spread 77.2 ps
+   cts: after setup  ss setup WNS    -1.8 ps, TNS      -3.1 ps, hold WNS  -39.3 ps
+   cts: 3606 hold buffers added, 0 on the walker loop
+   cts: after hold   ss setup WNS    -1.8 ps, TNS      -3.0 ps, hold WNS  -14.0 ps
+   cts: after hold   ff setup WNS   276.4 ps, TNS       0.0 ps, hold WNS  -40.8 ps
+
+Stage times in seconds: synth 204, floorplan 38, pdn 137, tap 124, scan 23,
+place 1,112, cts 5,960. Placement ended with setup at +0.5 ps after its
+repair, against -57.1 ps in run 19. The tree stage took twice run 19's time,
+most of it in hold repair.
+
+The clock report on the tree database (``scripts/clock_report.tcl`` with
+placement estimates, run by hand in the run's checkout):
+
+.. code-block:: text
+
+   clock core_clk ss: 10630 sinks (16 macro pins), insertion 309.9 ps (u_link_array.g_wbuf[2].g_entry[3].row_q[4]_reg/CLK), skew 66.7 ps (earliest u_cmd.u_flags.flags[1119]_reg/CLK)
+   clock core_clk ff: 10630 sinks (16 macro pins), insertion 217.1 ps (u_link_array.g_wbuf[2].g_entry[3].row_q[4]_reg/CLK), skew 56.6 ps (earliest u_cmd.u_flags.flags[1119]_reg/CLK)
+   clock report: PASS, core insertion within 350 ps and skew within 80 ps at SS and FF
+
+Run 19's tree gave 45.1 ps of skew at SS by the same report, and 56.4 ps
+once routed. If run 20 gains as much in routing, it ends near 78 ps, within
+the 80 ps limit and over the 70 ps aim.
+
+Why the tree is worse
+---------------------
+
+A short session of ours (not committed) listed each leaf net of the tree
+database with its flops' mean arrival against the mean of the flops on
+buffers alone, which is what the leaf balance aims at:
+
+.. code-block:: text
+
+   run 20: free flop mean 273.8 ps; 318 gate leaves and 3 buffer leaves over +20 ps, none under -20 ps
+   run 20: latest  +59.5 ps  gate_clone_clk_102  ICGx3, 11 sinks at (121, 223) um, gate input at 294.0 ps
+   run 20: earliest -12.8 ps clknet_leaf_107_core_clk_regs  BUFx12f, 20 sinks at (163, 95) um, input at 236.4 ps
+   run 19: free flop mean 302.5 ps; latest +29.5 ps gate_clone_clk_95, earliest -16.5 ps
+
+On this placement the tree builder reached the flops on buffers about 29 ps
+sooner than in run 19, while the gates' clock inputs arrive where they did
+(286 to 295 ps). The balance moves a late gate only to a net within 45 um
+whose arrival brings it nearer the free flops' mean, and for the write
+buffer's gates (x 115 to 132 um, y 170 to 260 um) no such net lies near. So
+the gated flops stay 40 to 60 ps late, and the six passes swing between 77
+and 115 ps of spread. The balance's target is the cause: it should be a mean
+that the gates can reach, so that early buffer leaves are delayed towards it
+as well as late gates moved up, and the pass with the least spread should be
+kept. That change needs a new tree stage, and it is not in run 20.
+
+Not yet run
+-----------
+
+Global route, detailed route and every later stage, ``make signoff``, the
+release bars and the views.
