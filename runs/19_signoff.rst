@@ -428,6 +428,13 @@ Not checked
 * The views step of ``make signoff`` failed on the moved link; its checks
   were run by hand afterwards, and the scan shift models were written again
   with the fixed constraints (above).
-* The release bars were not run on this database, whose sign-off fails.
+* Run 19 is not a release, so its release bars run was a trial, to show
+  whether any bar of a release fails beside the die area. It ran at commit
+  ``a975cbd`` with 6 jobs beside run 20 (``signoff run
+  signoff/hollyford_bls.toml --release --out ...``, 7,149 s) and ended with
+  ``SIGNOFF FAIL hollyford_bls (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults``,
+  the record check passing (20 of 20 figures within its bounds of
+  ``runs/signoff.csv``). So the die area is the only bar that run 19
+  misses.
 * The power figures rest on the macros' typical-only views and the stated
   macro power, and leave glitches out.
