@@ -72,6 +72,34 @@ that the gates can reach, so that early buffer leaves are delayed towards it
 as well as late gates moved up, and the pass with the least spread should be
 kept. That change needs a new tree stage, and it is not in run 20.
 
+The change is on branch ``tree-balance-target`` (commit ``586ba05``), not on
+the main line, since merging it changes the tree stage's key and so every
+stage of run 20 from the tree on. It balances every leaf to the mean of all
+core flops, records each pass's moves, undoes the passes after the one with
+the least spread, and allows eight passes. A trial of that tree stage on run
+20's placement (6 threads, in a folder of its own, beside run 20's global
+route) gave:
+
+.. code-block:: text
+
+   cts: tree as built          core flops 245.3 to 372.8 ps, mean 288.5 ps, spread 127.5 ps
+   cts: leaf pass 1, 432 moved core flops 253.3 to 347.5 ps, mean 300.7 ps, spread 94.1 ps
+   cts: leaf pass 2, 207 moved core flops 266.5 to 332.5 ps, mean 306.4 ps, spread 66.0 ps
+   cts: leaf pass 3, 143 moved core flops 279.7 to 333.4 ps, mean 308.7 ps, spread 53.7 ps
+   cts: leaf pass 4, 140 moved core flops 276.1 to 337.5 ps, mean 310.8 ps, spread 61.4 ps
+   cts: leaf pass 5, 120 moved core flops 289.0 to 339.6 ps, mean 312.2 ps, spread 50.6 ps
+   cts: leaf pass 6, 119 moved core flops 287.7 to 344.6 ps, mean 313.4 ps, spread 56.9 ps
+   cts: leaf pass 7, 75 moved  core flops 291.3 to 340.0 ps, mean 314.6 ps, spread 48.7 ps
+   cts: leaf pass 8, 89 moved  core flops 291.3 to 340.4 ps, mean 315.4 ps, spread 49.1 ps
+   cts: leaf balance kept pass 7 of 8, 89 moves undone, spread 48.7 ps
+   cts: after gates            core flops 287.9 to 340.0 ps, mean 316.1 ps, spread 52.1 ps
+
+So the spread falls from run 20's 77.2 ps to 52.1 ps, for about 22 ps more
+mean insertion (316.1 against 294.2 ps), since the early leaves now wait for
+the gates. The port register step after the balance took the spread from
+48.7 to 52.1 ps. The trial's repairs and its clock report over every sink
+were still running at this record.
+
 Not yet run
 -----------
 
