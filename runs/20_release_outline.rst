@@ -97,8 +97,48 @@ route) gave:
 So the spread falls from run 20's 77.2 ps to 52.1 ps, for about 22 ps more
 mean insertion (316.1 against 294.2 ps), since the early leaves now wait for
 the gates. The port register step after the balance took the spread from
-48.7 to 52.1 ps. The trial's repairs and its clock report over every sink
-were still running at this record.
+48.7 to 52.1 ps. The trial's stage then ran its repairs (5,960 s in all, as
+run 20's) and the clock report read its database with placement estimates:
+
+.. code-block:: text
+
+   cts: 3020 hold buffers added, 0 on the walker loop
+   cts: after hold   ss setup WNS    -0.1 ps, TNS      -0.1 ps, hold WNS  -18.3 ps
+   cts: after hold   ff setup WNS   266.8 ps, TNS       0.0 ps, hold WNS  -53.1 ps
+   clock core_clk ss: 10630 sinks (16 macro pins), insertion 304.8 ps (u_link_array.g_wbuf[0].g_entry[18].data_q[13]_reg/CLK), skew 41.2 ps (earliest u_freelist.pf_cell_q[50]_reg/CLK)
+   clock core_clk ss: macros 1.4 to 17.6 ps before the flops' mean of 284.9 ps
+   clock core_clk ff: 10630 sinks (16 macro pins), insertion 219.6 ps (u_link_array.scrub_code_q[106]_reg/CLK), skew 46.8 ps (earliest u_freelist.pf_cell_q[50]_reg/CLK)
+   clock report: PASS, core insertion within 350 ps and skew within 80 ps at SS and FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, placement estimates, SS
+     - Run 19
+     - Run 20
+     - Trial on run 20's placement
+   * - Insertion, skew over every sink (clock report)
+     - 306.8, 45.1 ps
+     - 309.9, 66.7 ps
+     - 304.8, 41.2 ps
+   * - Setup after the tree's repairs
+     - -7.9 ps
+     - -1.8 ps
+     - -0.1 ps
+   * - Hold after the tree's repairs, SS / FF
+     - -13.2 / -31.6 ps
+     - -14.0 / -40.8 ps
+     - -18.3 / -53.1 ps
+   * - Hold cells at the tree stage
+     - 3,531
+     - 3,606
+     - 3,020
+
+The trial's tree meets the 70 ps aim by a wide margin on estimates, where
+run 20's is 3 ps short of it, and its insertion is the lowest of the three.
+Global routing repairs the remaining hold misses in each run. Run 20 goes on
+without the change; whether to build the release from it or to redo the run
+from the tree stage with the change is decided on run 20's routed skew.
 
 Not yet run
 -----------
