@@ -140,8 +140,35 @@ Global routing repairs the remaining hold misses in each run. Run 20 goes on
 without the change; whether to build the release from it or to redo the run
 from the tree stage with the change is decided on run 20's routed skew.
 
+Global route
+------------
+
+.. code-block:: text
+
+   grt: first route    ss setup WNS   -35.1 ps, TNS   -3422.9 ps, hold WNS  -14.1 ps
+   [INFO RSZ-0032] Inserted 2439 hold buffers.
+   grt: after timing   ss setup WNS    32.0 ps, TNS       0.0 ps, hold WNS   23.9 ps
+   grt: after timing   ff setup WNS   303.4 ps, TNS       0.0 ps, hold WNS   11.4 ps
+   [INFO RSZ-0032] Inserted 27 hold buffers.
+   grt: second pass    ss setup WNS   -70.9 ps, TNS   -5068.6 ps, hold WNS   23.9 ps
+   grt: second pass    ff setup WNS   303.4 ps, TNS       0.0 ps, hold WNS   15.0 ps
+
+The second pass's setup repair reached +45.1 ps, and yet the stage ended at
+-70.9 ps at SS, where run 19's ended at +31.4 ps. The worst path runs from
+``u_link_array.rd_row_q[10]_reg`` through ``hold29333``, an HB4xp67 hold
+cell of 137.9 ps on the flop's output, into a descriptor regfile's write
+data (``g_desc[2].u_ram.u_macro/wdata_in[45]``). That flop's output also
+feeds a scan input, which the hold repair serves, so a hold cell on the
+shared net costs the setup path its whole delay. Which of the two hold
+passes put it there, and why the repair's own setup check let it, was not
+found before the end of this working session. The stage's flow went on
+into detailed routing at -70.9 ps, which the working rules allow only with
+timing nearly met; the patch stage repairs setup after routing, but not on
+this scale in any run so far.
+
 Not yet run
 -----------
 
-Global route, detailed route and every later stage, ``make signoff``, the
-release bars and the views.
+Detailed route (running at this record, and cut off by the end of the
+working session) and every later stage, ``make signoff``, the release bars
+and the views.

@@ -207,10 +207,10 @@ one is an estimate.
      - 26,922
    * - `20 <20_release_outline.rst>`_
      - 65,764
-     - the gated RTL from an empty build on release 1.1's outline (die 46,637 um2); tree stage: insertion 309.9 ps, skew 66.7 ps at SS (placement estimates); global routing running at this record
-     - -1.8
-     - -3.0
-     - -40.8
-     - not yet
+     - the gated RTL from an empty build on release 1.1's outline (die 46,637 um2); tree stage: insertion 309.9 ps, skew 66.7 ps at SS (placement estimates); global route's second pass ended at -70.9 ps of setup through a hold cell on a shared flop output; detailed route cut off
+     - -70.9
+     - -5,068.6
+     - +15.0
+     - 0
      - not yet
      - 26,629 (tree)
