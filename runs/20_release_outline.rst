@@ -159,16 +159,26 @@ The second pass's setup repair reached +45.1 ps, and yet the stage ended at
 cell of 137.9 ps on the flop's output, into a descriptor regfile's write
 data (``g_desc[2].u_ram.u_macro/wdata_in[45]``). That flop's output also
 feeds a scan input, which the hold repair serves, so a hold cell on the
-shared net costs the setup path its whole delay. Which of the two hold
-passes put it there, and why the repair's own setup check let it, was not
-found before the end of this working session. The stage's flow went on
-into detailed routing at -70.9 ps, which the working rules allow only with
-timing nearly met; the patch stage repairs setup after routing, but not on
-this scale in any run so far.
+shared net costs the setup path its whole delay. A short session of ours on
+the global route database (placement estimates, not committed) shows the
+cell's output driving two loads, ``u_link_array.rd_row_q[5]_reg/SI`` and
+the inverter ``_067526_`` at the head of the setup path: the SI input then
+holds with +66.9 ps, far over the 15 ps margin, while five write-data pins
+of the regfiles miss setup by up to 62.3 ps. So the hold repair buffered the
+whole load group of the flop's output, the logic load with it, instead of
+the scan input alone. Which of the two hold passes did it, and why the
+repair's own setup check let it, was not found before the end of this
+working session.
+
+Detailed routing started on that database at 17:17 and was stopped by hand
+at 17:20: the working rules start detailed routing only with timing nearly
+met. The fix to try is in the global route stage: after the second hold
+pass, any hold cell whose output drives a load on a failing setup path
+gives that load back to its input net, and setup and hold are repaired
+once more before the final report.
 
 Not yet run
 -----------
 
-Detailed route (running at this record, and cut off by the end of the
-working session) and every later stage, ``make signoff``, the release bars
+Detailed route (stopped, above) and every later stage, ``make signoff``, the release bars
 and the views.

@@ -207,7 +207,7 @@ one is an estimate.
      - 26,922
    * - `20 <20_release_outline.rst>`_
      - 65,764
-     - the gated RTL from an empty build on release 1.1's outline (die 46,637 um2); tree stage: insertion 309.9 ps, skew 66.7 ps at SS (placement estimates); global route's second pass ended at -70.9 ps of setup through a hold cell on a shared flop output; detailed route cut off
+     - the gated RTL from an empty build on release 1.1's outline (die 46,637 um2); tree stage: insertion 309.9 ps, skew 66.7 ps at SS (placement estimates); global route's second pass ended at -70.9 ps of setup through a hold cell that buffered a logic load with a scan input; detailed route stopped
      - -70.9
      - -5,068.6
      - +15.0
