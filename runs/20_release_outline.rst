@@ -170,8 +170,8 @@ the scan input alone. Which of the two hold passes did it, and why the
 repair's own setup check let it, was not found before the end of this
 working session.
 
-Detailed routing started on that database at 17:17 and was stopped by hand
-at 17:20: the working rules start detailed routing only with timing nearly
+Detailed routing started on that database at about 17:19 and was stopped
+by hand a minute later: the working rules start detailed routing only with timing nearly
 met. The fix to try is in the global route stage: after the second hold
 pass, any hold cell whose output drives a load on a failing setup path
 gives that load back to its input net, and setup and hold are repaired
