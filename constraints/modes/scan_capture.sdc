@@ -6,7 +6,9 @@ source $constraints/controls.sdc
 
 # Test mode on: the SCAN instruction holds the TAP's test-mode register high
 # for the whole of scan test, so the core and ring reset synchronizers pass
-# their reset pins straight through. The block has no clock gates.
+# their reset pins straight through. Test mode does not touch the clock
+# gates: with scan_en low below, each register gate follows its load enable
+# in the capture cycle, and each macro gate its access enable.
 hold_control u_tap.test_mode_q_reg test_mode 1
 
 # Scan enable low for the capture cycle, so every scan flop takes its

@@ -6,7 +6,10 @@ source $constraints/controls.sdc
 
 # Test mode on: the SCAN instruction holds the TAP's test-mode register high
 # for the whole of scan test, so the core and ring reset synchronizers pass
-# their reset pins straight through. The block has no clock gates.
+# their reset pins straight through. Test mode does not touch the clock
+# gates: scan_en, held high below, opens every register gate through its
+# test enable, and the macro gates, whose test enable is tied low, stay on
+# their access enables.
 hold_control u_tap.test_mode_q_reg test_mode 1
 
 # Scan enable high, so every scan flop takes its scan input
