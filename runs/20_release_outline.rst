@@ -6,8 +6,10 @@ empty ``build/`` with the floorplan that holds the die within the
 specification's area (commit ``ee4cdfa``), since run 19's die came out at
 46,771 um2 against the limit of 46,640 um2. ``make gds`` began at 13:11 in a
 checkout of ``ee4cdfa`` with 8 threads, and at this record it is in global
-routing. The commits after ``ee4cdfa`` change no input of a flow stage, so
-the run goes on from the head with the same keys.
+routing. The commits after ``ee4cdfa`` up to ``6e6d9e7`` change no input of a
+flow stage; ``0ba9a62`` changes comments in the scan mode constraints,
+which are inputs of placement and every later stage, so a run from the
+head redoes placement.
 
 Stages so far
 -------------
