@@ -419,25 +419,39 @@ core_spread "gated flops back"
 # branch on it: moving inner buffers too (245 ps after five passes), and
 # measuring the reach to the net's every pin with each leaf moved once (138 ps).
 # A register gate's net is a leaf like a buffer's, and a gate moves with its
-# flops. The gated flops come in one gate delay late, so the mean that every
-# leaf is balanced to is that of the flops on buffers alone, and two more
-# passes serve the gates.
+# flops. Every leaf is balanced to the mean of all core flops, gated and on
+# buffers. Balanced to the mean of the flops on buffers alone, run 20 left 318
+# gate leaves more than 20 ps late and none early: its builder reached the
+# flops on buffers 29 ps sooner than run 19's, no net within reach of the
+# write buffer's gates was early enough, and the spread swung between 77 and
+# 115 ps over six passes. The mean of all flops lies between, so the late
+# gates move up and the early buffer leaves move later or take a delay.
+# Each pass records its moves, and the passes after the one with the least
+# spread are undone at the end.
 set leaf_tolerance 12.0
 set leaf_reach 45.0
 set leaf_gain 4.0
 set leaf_take 3
 set leaf_delay_cell BUFx4_ASAP7_75t_SL
 set leaf_delays 2
-set leaf_passes 6
+set leaf_passes 8
 set leaf_delay_master [[ord::get_db] findMaster $leaf_delay_cell]
 set leaf_delay_index 0
 set delayed {}
+proc spread_now {} {
+  set arrivals [lsort -real [lmap pin [core_flop_pins] {get_property $pin arrival_max_rise}]]
+  return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
 core_spread "tree as built"
+set best_pass 0
+set best_spread [spread_now]
+set undo_log {}
 for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
-  set mean [free_flop_mean]
+  set mean [core_flop_mean]
   lassign [tree_nodes $core_net] order nodes
   set taken {}
   set moved 0
+  set undo {}
   foreach net $order {
     set driver [dict get $nodes $net driver]
     if {$driver eq "NULL" || [llength [dict get $nodes $net kids]] || ![llength [dict get $nodes $net sinks]]} {
@@ -484,6 +498,7 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
       }
     }
     if {$best ne ""} {
+      lappend undo [list move $input [$input getNet]]
       $input disconnect
       $input connect $best
       dict incr taken $best
@@ -501,6 +516,7 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
       [$delay findITerm A] connect $old_net
       $delay setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
       $delay setPlacementStatus PLACED
+      lappend undo [list delay $input $old_net $delay $delay_net $net]
       dict incr delayed $net
       incr moved
     }
@@ -511,10 +527,42 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
   }
   estimate_parasitics -placement
   core_spread "leaf pass $pass, $moved moved"
+  lappend undo_log $undo
+  set spread [spread_now]
+  if {$spread < $best_spread} {
+    set best_spread $spread
+    set best_pass $pass
+  }
   if {$moved == 0} {
     break
   }
 }
+
+# Back to the pass with the least spread, newest moves first
+set undone 0
+for {set pass [llength $undo_log]} {$pass > $best_pass} {incr pass -1} {
+  foreach action [lreverse [lindex $undo_log [expr {$pass - 1}]]] {
+    if {[lindex $action 0] eq "move"} {
+      lassign $action kind input old_net
+      $input disconnect
+      $input connect $old_net
+    } else {
+      lassign $action kind input old_net delay delay_net net
+      $input disconnect
+      $input connect $old_net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      dict incr delayed $net -1
+    }
+    incr undone
+  }
+}
+if {$undone} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "cts: leaf balance kept pass %d of %d, %d moves undone, spread %.1f ps" $best_pass [llength $undo_log] $undone $best_spread]
+core_spread "after leaf balance"
 
 # Port registers near the mean
 # Port budgets count from the registers' mean arrival, and sign-off holds the
