@@ -74,9 +74,10 @@ that the gates can reach, so that early buffer leaves are delayed towards it
 as well as late gates moved up, and the pass with the least spread should be
 kept. That change needs a new tree stage, and it is not in run 20.
 
-The change is on branch ``tree-balance-target`` (commit ``586ba05``), not on
-the main line, since merging it changes the tree stage's key and so every
-stage of run 20 from the tree on. It balances every leaf to the mean of all
+The change was made on branch ``tree-balance-target`` (commit ``586ba05``)
+and, once judged by the trial below, taken onto the main line as commit
+``fdde66c``. It changes the tree stage's key, so every stage of run 20 from
+the tree on is built again. It balances every leaf to the mean of all
 core flops, records each pass's moves, undoes the passes after the one with
 the least spread, and allows eight passes. A trial of that tree stage on run
 20's placement (6 threads, in a folder of its own, beside run 20's global
@@ -138,9 +139,9 @@ run 20's) and the clock report read its database with placement estimates:
 
 The trial's tree meets the 70 ps aim by a wide margin on estimates, where
 run 20's is 3 ps short of it, and its insertion is the lowest of the three.
-Global routing repairs the remaining hold misses in each run. Run 20 goes on
-without the change; whether to build the release from it or to redo the run
-from the tree stage with the change is decided on run 20's routed skew.
+Global routing repairs the remaining hold misses in each run. Run 20's own tree stage
+did not have the change; with it on the main line the run is built again
+from placement (whose constraint comments changed) in the same ``build/``.
 
 Global route
 ------------
