@@ -115,6 +115,77 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_fina
 estimate_parasitics -global_routing
 report_corners "second pass"
 
+# Hold cells on failing setup paths
+# A hold cell that hold repair puts in front of a scan input and a logic load
+# together delays the logic path too. In run 20, hold29333 (HB4xp67, 138 ps)
+# drove both u_link_array.rd_row_q[5]_reg/SI and the first gate of a path to
+# a regfile's write data, and the second pass ended at -70.9 ps of setup at
+# SS. The load on the failing path is given back to the hold cell's input
+# net, and the cell keeps its other loads. On run 20's global route database
+# that took setup from -77.8 to +21.1 ps at SS, and hold stayed where it was
+# at both corners (a trial of ours, not committed).
+# No repair follows in this session: after these edits OpenROAD's repair
+# commands stop with EST-0104 (inconsistent parasitics state), and a removed
+# hold cell put back by insert_buffer crashed in legalization. A hold miss
+# that a given-back load causes is reported below, and the routed stages
+# repair hold in sessions of their own.
+proc give_back_hold_loads {} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach path_end [find_timing_paths -corner ss -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    # Neighbouring pins of a path on one net, in either order: a hold
+    # cell's output and a load on another cell
+    set pins [[$path_end path] pins]
+    for {set i 1} {$i < [llength $pins]} {incr i} {
+      set first [lindex $pins [expr {$i - 1}]]
+      set second [lindex $pins $i]
+      foreach {driver_pin load_pin} [list $first $second $second $first] {
+        if {![$driver_pin is_driver] || ![$load_pin is_load]} {
+          continue
+        }
+        set driver [$driver_pin instance]
+        set load [$load_pin instance]
+        if {$driver eq "NULL" || $load eq "NULL" || $driver eq $load || ![string match hold* [get_full_name $driver]]} {
+          continue
+        }
+        set key [list [get_full_name $driver] [get_full_name $load] [get_name [$load_pin port]]]
+        if {$key ni $pairs} {
+          lappend pairs $key
+        }
+      }
+    }
+  }
+  foreach key $pairs {
+    lassign $key hold_name load_name port
+    set input_net NULL
+    foreach iterm [[$block findInst $hold_name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    set load [[$block findInst $load_name] findITerm $port]
+    if {$input_net eq "NULL" || $load eq "NULL"} {
+      error "grt: $hold_name or $load_name/$port not found in the database"
+    }
+    $load disconnect
+    $load connect $input_net
+    puts "grt: $load_name/$port given back from $hold_name to [$input_net getName]"
+  }
+  return [llength $pairs]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set given [give_back_hold_loads]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {$given == 0} {
+    puts "grt: no hold cell on a failing setup path"
+    break
+  }
+  report_corners "given back $round"
+}
+
 # Antennas
 # The kit's technology LEF has no antenna rules, so the check is expected to
 # find nothing; it stays in so that a rule set with rules is checked.
