@@ -214,3 +214,12 @@ one is an estimate.
      - 0
      - not yet
      - 26,629 (tree)
+   * - `21 <21_release_build.rst>`_
+     - 65,764
+     - run 20's build again from placement, with the tree balanced to the mean of all core flops (insertion 304.8 ps, skew 41.2 ps at SS on estimates, 3,020 hold cells) and the hold cells' loads on failing setup paths given back at global route; routed with 0 violations; in progress
+     - -3.7 (routed, before the patch)
+     - -9.9
+     - -10.5
+     - 0
+     - 0
+     - 26,851 (global route)
