@@ -34,8 +34,12 @@ earlier calls had built with the same inputs:
    * - grt
      - ``make grt`` at ``32930de``
      - 4,854
-   * - route and on
-     - ``make gds`` at ``32930de``, started at 21:44
+   * - route, patch, eco, final, gds
+     - ``make gds`` at ``32930de``, from 21:44 to 23:26
+     - 3,669, 1,841, 290, 270, 24
+   * - sign-off
+     - ``make signoff`` at ``4839e32`` (records only since ``32930de``),
+       started at 23:35
      - see below
 
 So the run is not one call from an empty ``build/``; it is said so in the
@@ -144,5 +148,45 @@ stage's first reading on the routed database's extraction:
    patch: 0 FF hold endpoints left by repair, 0 delay cells inserted
    patch: 261 cells changed, listed in changes.csv; 55 nets to reroute
 
-So setup lost 25.7 ps from global route to extraction, and the stage has
-misses of a few ps to repair.
+So setup lost 25.7 ps from global route to extraction. The patch repaired
+261 cells, rerouted 55 nets with 0 violations, and ended at:
+
+.. code-block:: text
+
+   patch: patched  ss setup WNS    -0.1 ps, TNS      -0.1 ps, hold WNS   11.3 ps
+   patch: patched  ff setup WNS   317.8 ps, TNS       0.0 ps, hold WNS    6.1 ps
+   patch: patched 0 pins over the slew, load or fanout limit
+
+ECO and final database
+----------------------
+
+.. code-block:: text
+
+   eco: setup pass 1, 1 endpoints under 3.0 ps, 0 cells faster
+   eco: 0 swaps in all, listed in swaps.csv
+   final: ss setup WNS    -0.1 ps, TNS      -0.1 ps, hold WNS   11.3 ps
+   final: ff setup WNS   317.8 ps, TNS       0.0 ps, hold WNS    6.1 ps
+   Design area 26853 um^2 59% utilization.
+
+The one endpoint short of zero is a descriptor regfile's write data, from a
+link bank's read output (the final stage's report, SS, extracted):
+
+.. code-block:: text
+
+   Startpoint: g_bank[1].u_ram.u_macro (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: g_desc[2].u_ram.u_macro (rising edge-triggered flip-flop clocked by core_clk)
+                         296.6  296.6   clock network delay (propagated)
+        5.5    9.2  239.8  536.4 v g_bank[1].u_ram.u_macro/rd_out[5] (fakeram7_2048x39)
+       28.5   25.4   29.7 1336.3 v rebuffer23107/Y (BUFx24_ASAP7_75t_SL)
+              31.6   11.1 1347.4 v g_desc[2].u_ram.u_macro/wdata_in[45] (fakeregfile_128x64)
+                         241.2 1417.2   clock network delay (propagated)
+                          15.0 1397.2   clock reconvergence pessimism
+                         -50.0 1347.2   library setup time
+                                 -0.1   slack (VIOLATED)
+
+Every one of the path's 22 gates is already SLVT, so the ECO's threshold
+swaps had nothing to offer. The capture pin ``wclk`` of ``g_desc[2]`` is
+clocked 55.4 ps before the launching bank's ``clk`` (40.4 ps after the
+common path's pessimism is given back): the tree puts the macro pins before
+the flops' mean, and this pair lies at the two ends of that spread. The
+path met +22.0 ps at global route.
