@@ -190,3 +190,28 @@ clocked 55.4 ps before the launching bank's ``clk`` (40.4 ps after the
 common path's pessimism is given back): the tree puts the macro pins before
 the flops' mean, and this pair lies at the two ends of that spread. The
 path met +22.0 ps at global route.
+
+Sign-off (in progress)
+----------------------
+
+``make signoff`` began at 23:35. Its first own step, the clock report on the
+final database with its extraction:
+
+.. code-block:: text
+
+   clock core_clk ss: 10630 sinks (16 macro pins), insertion 309.6 ps (u_link_array.g_wbuf[0].g_entry[18].data_q[10]_reg/CLK), skew 54.9 ps (earliest u_freelist.pf_cell_q[50]_reg/CLK)
+   clock core_clk ss: macros 2.9 to 22.1 ps before the flops' mean of 281.1 ps
+   clock core_clk ff: 10630 sinks (16 macro pins), insertion 231.8 ps (u_link_array.g_wbuf[0].g_entry[18].data_q[10]_reg/CLK), skew 62.9 ps (earliest u_freelist.pf_cell_q[50]_reg/CLK)
+   clock report: PASS, core insertion within 350 ps and skew within 80 ps at SS and FF
+   vt: 89390 cells, LVT 72474, RVT 13354, SLVT 3562, SLVT share 3.98% (limit 28%)
+   check: die area 46637.3 um2 (at most 46640)
+   check: floorplan PASS
+   SCAN SHIFT PASS: 16 chains, 2684 shift cycles
+
+Skew at SS is 54.9 ps routed, within the 70 ps aim (run 19: 56.4 ps), and
+insertion 309.6 ps within the 330 ps aim. The sign-off command's timing
+report for the functional mode at SS (``build/signoff/full/timing/func/SS/setup.rpt``,
+read while the command ran) puts the bank-to-regfile path above at
++0.2 ps, its worst setup slack: the command's extraction reads 0.3 ps
+better than the flow's. That margin is thin, and it is the first thing to
+widen if any later change touches timing.
