@@ -185,3 +185,6 @@ Not yet run
 
 Detailed route (stopped, above) and every later stage, ``make signoff``, the release bars
 and the views.
+
+Run 21 (runs/21_release_build.rst) took up this build folder with the
+tree balance change and the fix at global route, and routed it.

@@ -216,10 +216,10 @@ one is an estimate.
      - 26,629 (tree)
    * - `21 <21_release_build.rst>`_
      - 65,764
-     - run 20's build again from placement, with the tree balanced to the mean of all core flops (insertion 304.8 ps, skew 41.2 ps at SS on estimates, 3,020 hold cells) and the hold cells' loads on failing setup paths given back at global route; routed with 0 violations; in progress
-     - -3.7 (routed, before the patch)
-     - -9.9
-     - -10.5
+     - run 20's build again from placement, with the tree balanced to the mean of all core flops and the hold cells' loads on failing setup paths given back at global route; GDS in ``make cts``, ``make grt`` and ``make gds`` after run 20's stages; routed skew 54.9 ps and insertion 309.6 ps at SS; sign-off in progress
+     - -0.1 (flow), +0.2 (sign-off command's timing report)
+     - -0.1
+     - +6.1
      - 0
      - 0
-     - 26,851 (global route)
+     - 26,853
