@@ -191,8 +191,8 @@ common path's pessimism is given back): the tree puts the macro pins before
 the flops' mean, and this pair lies at the two ends of that spread. The
 path met +22.0 ps at global route.
 
-Sign-off (in progress)
-----------------------
+Sign-off
+--------
 
 ``make signoff`` began at 23:35. Its first own step, the clock report on the
 final database with its extraction:
@@ -215,3 +215,30 @@ read while the command ran) puts the bank-to-regfile path above at
 +0.2 ps, its worst setup slack: the command's extraction reads 0.3 ps
 better than the flow's. That margin is thin, and it is the first thing to
 widen if any later change touches timing.
+
+``make signoff`` ended at 01:17 (6,131 s) with 8 steps passed and 1 failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hollyford_bls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=52.615 period_ns=1.176 setup_slack_ns=0.000155 hold_slack_ns=0.006213 ...
+   mbist_netlist: PASS, 11 runs
+   reset_xcheck: PASS
+   ir: ss VDD worst drop 7.3 mV, 1.16% of 0.63 V, limit 3.0%: ok
+   ir: ss VSS worst drop 12.2 mV, 1.94% of 0.63 V, limit 3.0%: ok
+   ir: ff VDD worst drop 9.3 mV, 1.21% of 0.77 V, limit 3.0%: ok
+   ir: ff VSS worst drop 15.2 mV, 1.97% of 0.77 V, limit 3.0%: ok
+   liberty_check: tap       tap_tdo           output tap_tck  fall rise    207.8    211.1    221.6   -3.3    203.4 FAIL
+   liberty_check: func ss, 82 pairs, 1 failed at 3.0 ps, 0 through a typical-only macro
+   views: liberty_check_func_ss failed, see build/views/logs/liberty_check_func_ss.log
+   8 passed, 1 failed
+
+The sign-off command passes, with 52.615 mW on the workload (target at most
+60 mW), setup +0.155 ps and hold +6.2 ps. ``runs/signoff.csv`` holds its
+figures. The workload remains the heaviest of the three stated loads. The
+VDD drop at SS fell from run 19's 2.02% to 1.16%, and VSS is now the larger
+one. The views step fails: the functional SS model's arc from ``tap_tck``'s
+falling edge to ``tap_tdo`` reads 3.3 ps off the flat timing, over the
+check's 3.0 ps tolerance. Every other pair is within it. Its cause is not
+yet read. Until it is mended, or explained and the record says so, the
+views step of this run is a miss.
