@@ -216,10 +216,10 @@ one is an estimate.
      - 26,629 (tree)
    * - `21 <21_release_build.rst>`_
      - 65,764
-     - run 20's build again from placement, with the tree balanced to the mean of all core flops and the hold cells' loads on failing setup paths given back at global route; GDS in ``make cts``, ``make grt`` and ``make gds`` after run 20's stages; routed skew 54.9 ps and insertion 309.6 ps at SS; sign-off in progress
-     - -0.1 (flow), +0.2 (sign-off command's timing report)
-     - -0.1
-     - +6.1
+     - run 20's build again from placement, with the tree balanced to the mean of all core flops and the hold cells' loads on failing setup paths given back at global route; GDS in ``make cts``, ``make grt`` and ``make gds`` after run 20's stages; routed skew 54.9 ps and insertion 309.6 ps at SS; ``make signoff``: SIGNOFF PASS, workload power 52.615 mW, 8 of 9 own steps pass, and the views step fails on one tap_tdo arc of the SS functional model (3.3 ps against 3.0)
+     - +0.2 (sign-off)
+     - 0.0
+     - +6.2
      - 0
      - 0
      - 26,853
