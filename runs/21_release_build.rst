@@ -242,3 +242,30 @@ falling edge to ``tap_tdo`` reads 3.3 ps off the flat timing, over the
 check's 3.0 ps tolerance. Every other pair is within it. Its cause is not
 yet read. Until it is mended, or explained and the record says so, the
 views step of this run is a miss.
+
+Further own steps
+-----------------
+
+``make walker-loop``, ``make cell-census`` and ``make picture-final`` ran
+on the final database after ``make signoff``:
+
+.. code-block:: text
+
+   loop: worst walker loop to the bank address, g_bank[1].u_ram.u_macro/rd_out[1] to g_bank[3].u_ram.u_macro/addr_in[8], slack 166.0 ps at SS against 117.6 ps (10% of 1176 ps)
+   loop: worst walker loop to the bank gate enable, g_bank[0].u_ram.u_macro/rd_out[1] to g_bank[3].u_ram.u_clock_gate.u_icg/ENA, slack 208.1 ps at SS against 117.6 ps (10% of 1176 ps)
+   loop: PASS
+   census: class           LVT      RVT     SLVT    total
+   census: flop          10675        0      155    10830
+   census: gate              0        0      676      676
+   census: clock             1        0      617      618
+   census: hold              0     5314        3     5317
+   census: logic         53637     8040     2111    63788
+   census: behind clock gates, 6044 flops and 16 macro clock pins
+   census: hold cell loads, flop D 53, flop SI 3980, hold cell 947, logic 457, macro pin 9
+
+Hold cells are 5,317 (run 19: 5,920; run 18: 2,188), 3,980 of them driving
+scan inputs. The layout picture is ``21_final.jpg`` (``21_final_small.jpg``
+at 800 pixels), converted from ``build/flow/10_final.png``.
+
+Not yet run on this database: ``signoff run --release``, ``make
+power-groups`` and ``make power-light``.
