@@ -148,6 +148,8 @@ level and the allocated cells spread evenly over the banks whatever order the
 neighbors use them in. This also holds when one queue holds nearly every cell,
 because its cells were spread the same way as they were allocated. A burst of commands on cells of one bank can
 still fill that bank's write buffer and hold a link off for a few cycles.
+Each cell that reclaim returns may take one push slot from the free link, at
+most one slot in eight.
 
 Enqueue
 ~~~~~~~
@@ -311,8 +313,9 @@ the node sends one response header with hop set to the request's return field,
 return 0, reserved 0, the address echoed and op 2 or 3, followed for a read by
 the data flit. A write uses data bits [7:0]; unmapped addresses read 0 and
 ignore writes. Forwarded flits and
-responses leave in arrival order of their requests, so a request for this node
-holds the input until its response has left. Registers live in the core
+responses leave in arrival order of their requests. Flits behind a request for
+this node wait until its response has left. The node takes at most two of them
+meanwhile. Registers live in the core
 domain, so a request reaches them over a handshake crossing and takes a few
 core and ring cycles. While the core reset is asserted, a request for this
 node waits, and with it the ring. During initialization and MBIST the
@@ -368,7 +371,12 @@ with a one (RW1C).
        (queue, or 0x1FC plus the stack number for a free stack), [24:22] flag
        bit number, [25] stack (1 when the list is a free stack, so that queues
        508 to 511 and the four stacks are told apart), [31] valid. Bits 30:26
-       read 0. Cleared when FLAGS is written to zero.
+       read 0. Cleared when FLAGS is written to zero. A walker's flag gives
+       the cell it checked and its list. A command that breaks its queue gives
+       the queue with cell 0. The marker's cross_link, corrected, orphan, and
+       an uncorrectable word that no walker or dequeue reports first (one that
+       a pop or reclaim reads) give the cell with list 0. Accounting and
+       pass_overrun give 0 for both.
    * - 0x07
      - PASS_BUSY_MAX
      - RO
@@ -381,7 +389,10 @@ with a one (RW1C).
    * - 0x09
      - CORRECTED_COUNT
      - RO
-     - [15:0] corrected link words, saturating.
+     - [15:0] link reads that found a correctable word, saturating. A word
+       read again before its write-back counts again. Link errors of both
+       kinds are counted one a cycle, lowest bank first, and an error read on
+       a bank whose previous one still waits is not counted.
    * - 0x0A
      - UNCORRECTABLE_COUNT
      - RO
