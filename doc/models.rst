@@ -256,7 +256,7 @@ The models rest on these choices, which the specification must state:
 #. An orphan candidate whose ``arrival_pass`` stops reclaim is live (the model
    reaches such candidates held by a neighbor), so the orphan flag is raised
    only for a cell that reclaim returns.
-#. Each free stack keeps its bottom cell, which serves as the snapshot tail.
+#. Each free stack records its bottom cell, which serves as the snapshot tail.
    Pops of cells pushed after the snapshot are not removals.
 #. A walker decides whether it has been overtaken when it reads a cell, and
    skips the owner and state check only from then on.

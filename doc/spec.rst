@@ -54,8 +54,9 @@ Units
      - Wrapper for the kit's integrated clock gate (``ICGx1_ASAP7_75t_R``).
        Every clock gate of the block is an instance of it (see Clock gating).
 
-The walker count is ``WALKERS`` in ``hollyford_bls_pkg``, planned at eight and
-allowed from four to twelve.
+The walker count is ``WALKERS`` in ``hollyford_bls_pkg``, four in this build.
+Only four and five walkers keep the pass bound when one queue holds most cells
+(see Throughput and pass time).
 
 Memories
 --------
@@ -422,7 +423,7 @@ count. When the removals pass the walker's position, it has been overtaken: it
 resumes at the next of the last removed snapshot cell (``deq_ev_next`` or
 ``pop_ev_next``) and walks exactly count minus removals more cells. The walker
 decides whether it has been overtaken when it reads a cell, and skips the owner
-and state check only from then on. A free stack keeps its bottom cell, which
+and state check only from then on. A free stack records its bottom cell, which
 serves as the snapshot tail. Before it
 is overtaken, an entry whose owner or state does not match the list raises
 cross_link. Reaching an end of list before the snapshot tail, or passing the
@@ -821,13 +822,18 @@ write port limits marking to one cell a cycle in all. A pass walks every cell
 in circulation and every free cell once, 8,192 in all, so the pass takes at
 least 8,192 cycles when the work spreads. When one queue holds nearly every
 cell, its walker loses its bank to dequeue and pop reads and to urgent drains,
-and the bench measured 16,607 cycles for a 7,700-cell queue. The sweep takes
-about 130 cycles (128 bitmap words), and the 516 snapshots at one per even
-cycle overlap the walks. With four walkers P is 24,576 cycles, which leaves
-32% margin over the hot-queue pass and 57% over the workload's 10,634 (both
-``pass_cycles`` of the bench). The walker count was set from the first
-synthesis, which gave 61,465 cells with eight walkers and 53,574 with four;
-four is the count nearest the planned 53,000.
+and the bench measured 16,607 cycles for a 7,700-cell queue. The sweep reads
+128 bitmap words in about 130 cycles, and the 516 snapshots at one per even
+cycle overlap the walks. Each orphan candidate holds the sweep for its read and
+push, a few cycles and about sixteen while frees run at full rate, so a sweep
+after a stack is cut can run past P and raise ``pass_overrun``. With four
+walkers P is 24,576 cycles, which leaves 32% margin over the hot-queue pass
+and 57% over the workload's 10,634 (both ``pass_cycles`` of the bench). One
+walker walks each list, so more walkers do not shorten the hot-queue pass. Five
+walkers give a P of 19,660 cycles, and six or more give 16,384 cycles or less,
+shorter than that pass. The walker count was set from the first synthesis,
+which gave 61,465 cells with eight walkers and 53,574 with four; four is the
+count nearest the planned 53,000.
 
 Reclaim gives a cell back only after it has been unmarked in two consecutive
 passes. Sweeps are P apart and every snapshot of a pass comes before its
