@@ -70,7 +70,7 @@ finds neither.
      - 1,176 ps
      - 1
      - 0
-     - free, since scan loads either value
+     - 0, which the patterns must load
    * - ``mbist``
      - 1,176 ps
      - 0

@@ -141,7 +141,7 @@ The patterns load test mode 1 and BIST select 0. With BIST select low in
 capture, the at-speed paths into the macros are the functional ones, which is
 how sign-off times the capture mode. The path from BIST select through the
 BIST multiplexers to the macros' inputs missed capture timing by 207 ps when
-it was left free (run 08), and it is exercised at speed by MBIST instead.
+it was left free (run 08).
 
 Shift simulation
 ----------------

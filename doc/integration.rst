@@ -452,7 +452,8 @@ which passes the core and ring reset pins straight to the flops, and then
 shifts while ``scan_en`` is 1. The chain map is
 ``chains.csv`` in the placement stage's folder, with the lockup latches in
 ``lockups.csv`` beside it, as "Hollyford-BLS scan chains", Chain map
-describes.
+describes. The patterns must load 0 into ``u_mbist.bist_sel_q_reg`` (BIST
+select), because scan capture is timed with it low.
 
 .. list-table::
    :header-rows: 1

@@ -15,9 +15,8 @@ hold_control u_tap.test_mode_q_reg test_mode 1
 # functional input
 set_case_analysis 0 [get_ports scan_en]
 
-# BIST select low: the patterns load 0 into its register, so that capture
-# times the macros' functional inputs. The select's own path through the
-# BIST multiplexers to every macro input is exercised at speed by MBIST.
+# BIST select low, so that capture times the macros' functional inputs. The
+# patterns must load 0 into u_mbist.bist_sel_q_reg.
 hold_control u_mbist.bist_sel_q_reg bist_sel 0
 
 source $constraints/environment.sdc
