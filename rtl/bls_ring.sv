@@ -47,7 +47,7 @@ module bls_ring
   input  logic pass_overrun
 );
 
-  // Ring reset; its output falls at once and releases on the second ring edge
+  // Ring reset; its output falls at once and releases on the third ring edge
   logic ring_reset_n;
 
   bls_reset_sync u_ring_rst_sync (

@@ -29,8 +29,9 @@ command -v iverilog >/dev/null || fail "no iverilog"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 mkdir -p "$out"
 
-# Sources; the clock gate wrapper, which nothing instantiates, still needs
-# the kit's ICG model to compile. In a netlist the testbench finds the test controls by their register names.
+# Sources, with the kit's sequential models for the ICG inside every clock
+# gate wrapper. In a netlist the testbench finds the test controls by their
+# register names.
 parameters=()
 if [ -n "$netlist" ]; then
   python3 "$root/scripts/scan_shift_sim.py" --map-only --out "$out" "$netlist" || fail "netlist not mapped"

@@ -60,18 +60,18 @@ reason = "lockup latches where a scan chain passes from ring_clk flops to core_c
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "mbist"]
-reason = "the core reset clears u_core_rst_sync at once and is released by its two flops on core_clk"
+reason = "the core reset clears u_core_rst_sync at once and is released on the third core_clk edge, through two stages and an output flop"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func", "mbist"]
-reason = "the ring reset clears u_ring.u_ring_rst_sync at once and is released by its two flops on ring_clk"
+reason = "the ring reset clears u_ring.u_ring_rst_sync at once and is released on the third ring_clk edge, through two stages and an output flop"
 
 [[crossing]]
 scheme = "reset"
 from = ["tap_trst_n"]
-reason = "the TAP reset clears u_tap.u_trst_sync at once, whose output clears the TAP flops asynchronously, and is released by its two flops on tap_tck; the TAP has no test bypass"
+reason = "the TAP reset clears u_tap.u_trst_sync at once, whose output clears the TAP flops asynchronously, and is released on the third tap_tck edge, through two stages and an output flop; the TAP has no test bypass"
 
 [[crossing]]
 scheme = "other"
