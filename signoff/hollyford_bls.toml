@@ -54,8 +54,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from ring_clk flops to core_clk flops"
 
-# Resets: asserted asynchronously, released by a two-flop synchronizer in
-# their own domain. Scan test bypasses the core and ring synchronizers.
+# Resets: asserted asynchronously, released by a synchronizer of two stages
+# and an output flop in their own domain. Scan test bypasses the core and ring synchronizers.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
