@@ -12,10 +12,13 @@ synth = "$flow/1_synth.v"
 odb = "$flow/10_final.odb"
 gds = "$flow/10_final.gds"
 
-# Modes, functional first
+# Modes, functional first. Outside scan test the reset pins reach the
+# handshake outputs through the asynchronous clear of the synchronizers'
+# output flops, which OpenSTA follows only with preset and clear arcs enabled.
 [[mode]]
 name = "func"
 sdc = ["constraints/modes/func.sdc"]
+vars = { sta_preset_clear_arcs_enabled = "1" }
 
 [[mode]]
 name = "scan_shift"
@@ -28,6 +31,7 @@ sdc = ["constraints/modes/scan_capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/modes/mbist.sdc"]
+vars = { sta_preset_clear_arcs_enabled = "1" }
 
 # Macros: the kit's abstracts and typical views, with our own models
 [[macro]]
