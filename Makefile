@@ -176,7 +176,7 @@ include $(sort $(wildcard mk/*.mk))
 SIGNOFF_CONFIG := signoff/hollyford_bls.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench mutants early model check-log test macro-access cell-census vt-share reset-xcheck scan-sim ci
+.PHONY: bench mutants early model check-log test macro-access cell-census vt-share reset-xcheck reset-handshake scan-sim ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -230,6 +230,12 @@ cell-census: final
 reset-xcheck: place
 	scripts/reset_xcheck.sh --netlist $(PLACE_DIR)/6_place.v --out build/dft/reset
 
+# Reset pins to handshake outputs through the synchronizers' clear, at SS
+reset-handshake: place
+	@RESET_INPUT=$(PLACE_DIR)/6_place.odb $(OPENROAD) scripts/reset_handshake.tcl > $(PLACE_DIR)/reset_handshake.log 2>&1; \
+	status=$$?; grep -E '^(reset:|Error)' $(PLACE_DIR)/reset_handshake.log; \
+	if [ $$status -ne 0 ]; then echo "reset-handshake: FAIL, see $(PLACE_DIR)/reset_handshake.log"; exit 1; fi
+
 scan-sim: place
 	python3 scripts/scan_shift_sim.py $(PLACE_DIR)/6_place.v $(PLACE_DIR)/chains.csv --out build/dft/scan
 
@@ -241,12 +247,13 @@ scan-sim: place
 # (about an hour and a half in turn) end within the command's time. Every
 # step runs, and the last line counts them. signoff-steps does the same on
 # stages already built.
-FINAL_CHECKS := clock-report-final vt-share-final floorplan-final scan-sim-final reset-xcheck-final \
+FINAL_CHECKS := clock-report-final vt-share-final floorplan-final scan-sim-final reset-xcheck-final reset-handshake-final \
   mbist-netlist ir-drop views
 SIGNOFF ?= signoff
 SIGNOFF_OWN_THREADS ?= 6
 
-.PHONY: signoff signoff-steps clock-report-final vt-share-final floorplan-final scan-sim-final reset-xcheck-final
+.PHONY: signoff signoff-steps clock-report-final vt-share-final floorplan-final scan-sim-final reset-xcheck-final \
+  reset-handshake-final
 
 vt-share-final: final
 	@VT_INPUT=$(FINAL_DIR)/10_final.odb $(OPENROAD) scripts/vt_share.tcl 2>&1 | grep '^vt'; \
@@ -258,6 +265,12 @@ floorplan-final: final
 
 scan-sim-final: final
 	python3 scripts/scan_shift_sim.py $(FINAL_DIR)/10_final.v $(PLACE_DIR)/chains.csv --out build/dft/scan_final
+
+reset-handshake-final: final
+	@RESET_INPUT=$(FINAL_DIR)/10_final.odb RESET_SPEF=$(FINAL_DIR)/10_final.spef $(OPENROAD) scripts/reset_handshake.tcl \
+	  > $(FINAL_DIR)/reset_handshake.log 2>&1; \
+	status=$$?; grep -E '^(reset:|Error)' $(FINAL_DIR)/reset_handshake.log; \
+	if [ $$status -ne 0 ]; then echo "reset-handshake-final: FAIL, see $(FINAL_DIR)/reset_handshake.log"; exit 1; fi
 
 reset-xcheck-final: final
 	scripts/reset_xcheck.sh --netlist $(FINAL_DIR)/10_final.v --out build/dft/reset_final
@@ -294,7 +307,7 @@ ci:
 	@mkdir -p build/ci
 	@$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=6 > build/ci/mutants.log 2>&1 & mutants_pid=$$!; \
 	pass=0; fail=0; \
-	for step in ci-flow early vt-share test; do \
+	for step in ci-flow early vt-share reset-handshake test; do \
 	  echo "== ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci: $$step FAILED"; fi; \
 	done; \
