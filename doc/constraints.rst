@@ -211,7 +211,9 @@ Exceptions
 Every crossing and asynchronous input is bounded by ``set_max_delay
 -ignore_clock_latency`` of one core period at speed (1,176 ps, the longest bound
 the specification allows), with hold cut by ``set_false_path -hold``. There is
-no full false path and no clock group.
+no clock group. The only full false paths run from a reset pin to the
+handshake outputs that it gates, and from ``tap_trst_n`` to ``tap_tdo``, for
+the reasons in the table.
 
 .. list-table::
    :header-rows: 1
@@ -229,14 +231,28 @@ no full false path and no clock group.
        scan test it reaches the synchronous resets through the bypass.
    * - ``core_rst_n`` to ``enq_ready``, ``alloc_valid``, ``deq_ready``,
        ``deq_rsp_valid``, ``free_ready``, 1,176 ps
-     - all
+     - func, mbist
      - The synchronizer's output falls with the pin and gates every core
        handshake output, so that no port completes a transfer on the edge
        after a reset is asserted. The bound runs from the pin to the
-       neighbor's flop, so the output budget is taken off it.
-   * - ``ring_rst_n`` to ``ring_in_ready``, ``ring_out_valid``, 1,176 ps
+       neighbor's flop, so the output budget is taken off it and the block
+       keeps 706 ps on the west ports and 586 ps on the east ports.
+   * - ``core_rst_n`` to the same outputs, cut
+     - scan_shift, scan_capture
+     - In scan test the bypass takes the pin straight to the outputs. The
+       tester holds the resets still through shift and capture, and no
+       neighbor reads the handshake.
+   * - ``ring_rst_n`` to ``ring_in_ready``, ``ring_out_valid``, cut
      - all
-     - The same gating for the ring handshake.
+     - The same gating for the ring handshake. The ring's 4 ns output
+       budget is longer than the longest bound that the specification
+       allows, so a bound that ends at the port can never be met, and a bound to an inner
+       pin would stop the ports' own paths. Outside scan test our own check
+       holds the pin-to-port delay to 1,176 ps (see below).
+   * - ``tap_trst_n`` to ``tap_tdo``, cut
+     - func, mbist
+     - TRST clears the TDO flop through its synchronizer. The tester samples
+       TDO only in a shift state, several TCK edges after TRST is released.
    * - ``core_clk`` and ``ring_clk``, both ways, 1,176 ps, hold cut
      - func, scan_capture, mbist
      - Register handshake: request and acknowledge pass two-flop
@@ -261,6 +277,32 @@ no full false path and no clock group.
 
 Test mode crosses from the TAP to the core and the ring node as a static
 signal that case analysis holds in every mode, so it needs no bound.
+
+Reset to handshake outputs
+--------------------------
+
+Outside scan test a reset pin reaches the handshake outputs only through the
+asynchronous clear of its synchronizer's output flop (``RESETN`` to ``QN`` of
+a ``DFFASRHQNx1``). OpenSTA follows that arc only with preset and clear arcs
+enabled, and without them the core bound above matches no path. The sign-off
+configuration therefore sets ``sta_preset_clear_arcs_enabled`` to 1 in the
+functional and MBIST modes. The flow's own sessions leave it at 0, so timing
+repair does not see these paths. With the arcs enabled, the 1,176 ps bound
+from each reset pin also covers every flop that takes the reset
+synchronously, and it would reach ``tap_tdo`` through the TDO flop's clear
+with the 16 ns TDO budget taken off, which is why that path is cut. In MBIST
+the BIST select holds the functional units in reset, so the core handshake
+outputs are constant and the core bound matches paths in the functional mode
+alone.
+
+``make reset-handshake`` (placed database, placement parasitics) and ``make
+reset-handshake-final`` (final database and its SPEF, a step of ``make
+signoff``) time the seven paths at SS in the functional mode with the arcs
+enabled. They hold the core paths to the bound in the table, and lift the cut
+on the ring paths to hold their pin-to-port delay to 1,176 ps, so the ring
+neighbor sees both outputs low within 5,176 ps of the pin. The check fails
+when a path is missing, misses its bound, or does not pass a synchronizer's
+output flop.
 
 Clock tree
 ----------

@@ -83,8 +83,10 @@ the test or run exists in the plan of work but has not passed yet.
        twice. ``ring_rst_n`` dropped a read the same way.
      - critical
      - Every handshake output is gated by the reset synchronizer's
-       asynchronously falling output, under a bounded constraint with a
-       written reason. The interface states what each reset does alone.
+       asynchronously falling output. Sign-off bounds the core outputs from
+       the pin, with a written reason, and ``make reset-handshake-final``
+       bounds the ring outputs. The interface states what each reset does
+       alone.
      - Bench runs asserting each reset alone at random phases in mid-traffic
        with a handshake monitor, and an access in the first cycle after each
        reset and after initialization.

@@ -93,6 +93,12 @@ delay, and the shortest delay of the same output is shorter, by the amount
 listed under Results. Hold on the block's outputs must therefore be timed
 flat at the top, with the netlist, the SPEF and the mode's SDC.
 
+The models have no arc from ``core_rst_n`` or ``ring_rst_n`` to the
+handshake outputs that they gate. That path runs through the clear of a
+synchronizer flop, and the sessions that write the models leave OpenSTA's
+preset and clear arcs off. "Hollyford-BLS integration notes", Resets, gives
+the top the block's requirement and delays for it.
+
 Model against flat timing
 -------------------------
 

@@ -389,10 +389,50 @@ points matter. A core reset puts every cell back on the free list, so the
 cells that the pipe's ingress writer and egress scheduler hold are lost to
 them, and in practice they are reset with the block. A ring reset must be
 applied to the whole ring. After MBIST, or after a TAP reset that stops it,
-the core must be reset. Every handshake output of a domain falls
-asynchronously with its reset pin, and that path is bounded at 1,176 ps from
-the pin to the neighbor's flop, so the top must time its reset tree into the
-pins as a data path.
+the core must be reset.
+
+Every handshake output of a domain falls asynchronously with its reset pin,
+through the clear of the synchronizer's output flop, so the top must time its
+reset tree into the pins as a data path and add the block's pin-to-port delay
+below. The Liberty models have no arc for that path, because OpenSTA follows
+a flop's clear to its output only with preset and clear arcs enabled
+(``sta_preset_clear_arcs_enabled``). The hand-off SDC keeps the core bound,
+which matches nothing in a session without those arcs. The table gives the
+block's requirement, which sign-off holds for the core outputs and ``make
+reset-handshake-final`` for all seven, and the delay at SS that ``make
+reset-handshake`` gave
+on a placement of run 21's RTL and flow with the present constraints, with
+placement parasitics. That placement was made for these notes and is not a
+numbered run. The routed figures will come from the next layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - Pin
+     - Outputs
+     - Pin to port, at most
+     - Placed, SS
+   * - ``core_rst_n``
+     - ``enq_ready``, ``alloc_valid``
+     - 706 ps
+     - 581.9 ps, 465.6 ps
+   * - ``core_rst_n``
+     - ``deq_ready``, ``deq_rsp_valid``, ``free_ready``
+     - 586 ps
+     - 468.0 ps, 508.4 ps, 545.0 ps
+   * - ``ring_rst_n``
+     - ``ring_in_ready``, ``ring_out_valid``
+     - 1,176 ps
+     - 273.4 ps, 269.7 ps
+
+For the core outputs the requirement is one core period from the pin to the
+neighbor's flop, less the port's output budget. For the ring outputs it is
+one core period from the pin to the port, because the ring's 4 ns budget is
+longer than a core period. The ring neighbor then sees both outputs low within
+5,176 ps of the pin, about half a ring period. In MBIST the core outputs are
+held low throughout. In scan test none of these paths is timed, because the
+tester holds the resets still through shift and capture.
 
 The first transfer after a release is counted in rising edges of the port's
 clock, edge 1 being the first after the reset pin rises. The synchronizer

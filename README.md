@@ -94,14 +94,15 @@ typical-only views and is an estimate.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the Python tests. `.ci/run` calls it. |
-| `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the nine steps. About three hours from an empty `build/` on 15 cores (run 15), and about eight on a machine of half that speed (run 18, in two calls). `make signoff-steps` runs the same steps on stages already built. |
+| `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check, the reset-to-handshake check and the Python tests. `.ci/run` calls it. |
+| `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the ten steps. About three hours from an empty `build/` on 15 cores (run 15), and about eight on a machine of half that speed (run 18, in two calls). `make signoff-steps` runs the same steps on stages already built. |
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
 | `make synth floorplan pdn tap scan place cts grt route patch eco final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire. |
 | `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at its ports ([doc/handoff.rst](doc/handoff.rst)). |
 | `make clock-report`, `make clock-report-final` | Core insertion delay and skew over every sink, macros included, at SS and FF, after the tree or on the routed block. |
 | `make check-floorplan`, `make vt-share` | Floorplan and utilization targets, and the SLVT share against the 28% ceiling. |
 | `make reset-xcheck`, `make scan-sim` | Four-state reset check and scan shift simulation of every chain, in Icarus (about three minutes each). |
+| `make reset-handshake`, `make reset-handshake-final` | Reset pins to the seven handshake outputs at SS through the synchronizers' clear, with OpenSTA's preset and clear arcs enabled, on the placed or the final database ([doc/constraints.rst](doc/constraints.rst), Reset to handshake outputs). |
 | `make walker-loop` | The walker loop's own setup slack at SS (design review R8) on the final database with sign-off's slow-corner parasitics, against 10% of the period. |
 | `make mbist-netlist`, `make ir-drop` | MBIST through the TAP on a netlist with a fault seeded in each macro in turn (about 30 minutes), and static IR drop per rail at 1.25 times the heaviest stated load. |
 | `make picture`, `make congestion` | Layout picture and global-route congestion map. |
