@@ -4,6 +4,8 @@ set_thread_count $threads
 
 read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
+# Clear arcs on, so the reset-to-handshake bounds are timed as sign-off times them
+set ::sta_preset_clear_arcs_enabled 1
 read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set failures 0

@@ -22,6 +22,8 @@ foreach corner $corners {
 # Constraints after the parasitics, as sign-off reads them, since the port
 # budgets' reference register is chosen as they are read
 set ::clock_tree_built 1
+# Clear arcs on, so the reset-to-handshake bounds are timed as sign-off times them
+set ::sta_preset_clear_arcs_enabled 1
 read_sdc $::env(FUNC_SDC)
 source flow/walker_margin.tcl
 

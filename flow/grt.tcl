@@ -34,6 +34,8 @@ estimate_parasitics -global_routing
 # Constraints on the routed estimate, as sign-off reads them on its extraction:
 # the port budgets' reference register is chosen as they are read
 set ::clock_tree_built 1
+# Clear arcs on, so the reset-to-handshake bounds are timed as sign-off times them
+set ::sta_preset_clear_arcs_enabled 1
 read_sdc $::env(FUNC_SDC)
 source flow/walker_margin.tcl
 report_corners "first route"

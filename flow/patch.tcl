@@ -23,6 +23,8 @@ foreach corner $corners {
 
 # Constraints after the parasitics, as sign-off reads them
 set ::clock_tree_built 1
+# Clear arcs on, so the reset-to-handshake bounds are timed as sign-off times them
+set ::sta_preset_clear_arcs_enabled 1
 read_sdc $::env(FUNC_SDC)
 source flow/walker_margin.tcl
 

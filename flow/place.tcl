@@ -5,6 +5,8 @@ set stage_dir $::env(STAGE_DIR)
 
 read_db $::env(STAGE_INPUT)
 source flow/corners.tcl
+# Clear arcs on, so the reset-to-handshake bounds are timed as sign-off times them
+set ::sta_preset_clear_arcs_enabled 1
 read_sdc $::env(FUNC_SDC)
 source flow/walker_margin.tcl
 source $platform/setRC.tcl
