@@ -1,6 +1,6 @@
 # MBIST on the netlist and static IR drop, on the newest stage in build/flow
 
-.PHONY: mbist-netlist ir-drop
+.PHONY: mbist-netlist ir-drop bump-map
 
 # Newest stage first; a netlist is linked in build/flow or lies beside its stage's database
 CHECK_STAGES := 10_final 9_eco 9_patch 9_route 8_grt 7_cts 6_place
@@ -19,6 +19,7 @@ IR_OUT ?= build/ir
 IR_TIMEOUT ?= 3600
 IR_THREADS ?= 3
 IR_WINDOW ?= 4096
+IR_BUMPS ?= signoff/power_sources.toml
 
 # Workload and MBIST activity come from the RTL bench, one Verilator build
 # for both. The C++ is built at -O0, which takes about a minute and a half
@@ -48,10 +49,16 @@ ir-drop:
 	    { echo "ir-drop: FAIL, no $$load activity, see $(IR_OUT)/$$load.log"; exit 1; }; \
 	done
 
-	@IR_INPUT=$(IR_INPUT) IR_OUT=$(IR_OUT) IR_THREADS=$(IR_THREADS) IR_WORKLOAD_ACTIVITY=$(IR_OUT)/workload.saif \
+	@IR_INPUT=$(IR_INPUT) IR_OUT=$(IR_OUT) IR_THREADS=$(IR_THREADS) IR_BUMPS=$(IR_BUMPS) IR_WORKLOAD_ACTIVITY=$(IR_OUT)/workload.saif \
 	  IR_MBIST_ACTIVITY=$(IR_OUT)/mbist.saif timeout $(IR_TIMEOUT) $(OPENROAD) scripts/ir_drop.tcl > $(IR_OUT)/ir_drop.log 2>&1; \
 	status=$$?; grep -E '^(ir:|Error)' $(IR_OUT)/ir_drop.log; \
 	if [ $$status -ne 0 ]; then echo "ir-drop: FAIL (exit $$status), see $(IR_OUT)/ir_drop.log"; exit 1; fi
+
+# The bump map of both IR checks, from the power grid's M9 straps. The file
+# is committed, because sign-off reads it as its feed points.
+bump-map: pdn
+	POWER_SOURCES_INPUT=$(PDN_DIR)/3_pdn.odb POWER_SOURCES_OUTPUT=signoff/power_sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl
 
 # The walker loop's own setup slack at SS (design review R8), on the newest
 # database with sign-off's slow-corner parasitics; a routed run without them

@@ -7,6 +7,103 @@ file mkdir $out_dir
 read_db $::env(IR_INPUT)
 source flow/corners.tcl
 
+# Bumps
+# The bump map is sign-off's, five feed points along the strap for each bump.
+# We take each group of points back as one bump that lands on its strap over
+# a 16 um pad, so every grid node under the pad is fed; a point feed on the
+# 3.2 um strap alone would add a spreading drop that the pad does not have.
+set bump_size 16.0
+set bump_file [expr {[info exists ::env(IR_BUMPS)] ? $::env(IR_BUMPS) : "signoff/power_sources.toml"}]
+if {![file readable $bump_file]} {
+  error "ir: no bump map $bump_file"
+}
+set stream [open $bump_file]
+set map [read $stream]
+close $stream
+
+set block [ord::get_db_block]
+set all_bumps {}
+foreach rail {VDD VSS} {
+  if {![regexp -line "^sources\\.$rail = \\\[(.*)\\\]\$" $map -> list]} {
+    error "ir: no $rail sources in $bump_file"
+  }
+  set points {}
+  foreach {match x y} [regexp -all -inline {\["M9", ([-0-9.]+), ([-0-9.]+)\]} $list] {
+    lappend points [list $x $y]
+  }
+  set points [lsort -real -index 0 [lsort -real -index 1 $points]]
+  set groups {}
+  foreach point $points {
+    lassign $point x y
+    lassign [lindex $groups end] last_x last_y
+    if {[llength $groups] && abs($x - $last_x) < 0.01 && $y - [lindex $groups end end] <= $bump_size / 2} {
+      lset groups end [concat [lindex $groups end] $y]
+    } else {
+      lappend groups [list $x $y]
+    }
+  }
+  set bumps($rail) [lmap group $groups {list [lindex $group 0] [expr {([lindex $group 1] + [lindex $group end]) / 2}]}]
+  if {[llength $bumps($rail)] == 0} {
+    error "ir: no $rail bump in $bump_file"
+  }
+
+  # Every bump on an M9 strap of its rail
+  set net [$block findNet $rail]
+  if {$net eq "NULL"} {
+    error "ir: no net $rail"
+  }
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $edge}]
+      }
+    }
+  }
+  foreach bump $bumps($rail) {
+    lassign $bump x y
+    set landed 0
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set landed 1
+      }
+    }
+    if {!$landed} {
+      error [format "ir: %s bump at (%.3f, %.3f) lies on no M9 strap of %s" $rail $x $y $rail]
+    }
+    lappend all_bumps [list $rail $x $y]
+  }
+  puts "ir: $rail fed at [llength $bumps($rail)] bumps"
+}
+
+# Bump pitch
+# Any two bumps of either rail stay a bump pitch apart, and the die holds no
+# more bumps than a square array at that pitch would give it.
+set closest {}
+for {set i 0} {$i < [llength $all_bumps]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $all_bumps]} {incr j} {
+    lassign [lrange [lindex $all_bumps $i] 1 2] x0 y0
+    lassign [lrange [lindex $all_bumps $j] 1 2] x1 y1
+    set distance [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    if {![llength $closest] || $distance < [lindex $closest 0]} {
+      set closest [list $distance [lindex $all_bumps $i] [lindex $all_bumps $j]]
+    }
+  }
+}
+lassign $closest distance first second
+set die [$block getDieArea]
+set die_um2 [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+set bump_max [expr {int(floor($die_um2 / ($bump_pitch * $bump_pitch)))}]
+puts [format "ir: %d bumps over %.0f um2 (at most %d), closest pair %.1f um apart, %s (%.3f, %.3f) and %s (%.3f, %.3f)" \
+        [llength $all_bumps] $die_um2 $bump_max $distance {*}$first {*}$second]
+if {$distance < $bump_pitch - 0.001} {
+  error [format "ir: bumps %.1f um apart in %s, closer than the %.0f um bump pitch" $distance $bump_file $bump_pitch]
+}
+if {[llength $all_bumps] > $bump_max} {
+  error "ir: [llength $all_bumps] bumps in $bump_file, more than the $bump_max sites of a $bump_pitch um array over the die"
+}
+
 # Parasitics
 # The final stage writes its extracted SPEF beside its database, which the
 # flow folder only links to. Other stages have none, and their switching
@@ -246,49 +343,6 @@ foreach corner $corners {
     puts [format "ir: %s %-8s %6.1f mW (macros %.1f mW stated, %.1f mW in their views)" \
             $corner $load $power_mw($corner,$load) $stated_mw $view_mw]
   }
-}
-
-# Bumps
-# Each rail's M9 straps are fed at one bump every bump pitch, with the VSS
-# bumps half a pitch along from the VDD ones. A bump lands on its strap over
-# a 16 um pad, so every grid node under the pad is fed; a point feed on the
-# 1.6 um strap alone would add a spreading drop that the pad does not have.
-set bump_size 16.0
-set block [ord::get_db_block]
-set core_area [$block getCoreArea]
-foreach {rail offset} {VDD 0.25 VSS 0.75} {
-  set bumps($rail) {}
-  set net [$block findNet $rail]
-  if {$net eq "NULL"} {
-    error "ir: no net $rail"
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
-        continue
-      }
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[$box getDY] > [$box getDX]} {
-        set start [ord::dbu_to_microns [$core_area yMin]]
-        set end [ord::dbu_to_microns [$core_area yMax]]
-      } else {
-        set start [ord::dbu_to_microns [$core_area xMin]]
-        set end [ord::dbu_to_microns [$core_area xMax]]
-      }
-      for {set along [expr {$start + $offset * $bump_pitch}]} {$along < $end} {set along [expr {$along + $bump_pitch}]} {
-        if {[$box getDY] > [$box getDX]} {
-          lappend bumps($rail) [list $x $along]
-        } else {
-          lappend bumps($rail) [list $along $y]
-        }
-      }
-    }
-  }
-  if {[llength $bumps($rail)] == 0} {
-    error "ir: no M9 strap on $rail"
-  }
-  puts "ir: $rail fed at [llength $bumps($rail)] bumps"
 }
 
 # Solve at each corner

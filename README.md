@@ -104,6 +104,7 @@ typical-only views and is an estimate.
 | `make reset-xcheck`, `make scan-sim` | Four-state reset check and scan shift simulation of every chain, in Icarus (about three minutes each). |
 | `make walker-loop` | The walker loop's own setup slack at SS (design review R8) on the final database with sign-off's slow-corner parasitics, against 10% of the period. |
 | `make mbist-netlist`, `make ir-drop` | MBIST through the TAP on a netlist with a fault seeded in each macro in turn (about 30 minutes), and static IR drop per rail at 1.25 times the heaviest stated load. |
+| `make bump-map` | The block's bump array at 50 um pitch, written from the power grid's M9 straps into `signoff/power_sources.toml`, which both IR checks read. |
 | `make picture`, `make congestion` | Layout picture and global-route congestion map. |
 | `make cell-census` | Cells of the final database by function (flops, clock gates, clock tree, hold and delay cells, logic, physical) and threshold voltage, and the flops and macro clock pins behind the gates. |
 | `make power-groups`, `make power-light` | Sign-off's power by group, kind, macro kind, gates and flops from a signoff output folder; and sign-off's power check alone on the light-traffic latency run (`signoff/hollyford_bls_light.toml`), in its own folder. |
