@@ -170,16 +170,50 @@ each copy's x origin so that its straps lie under the chip's bump columns of
 the same rail, which differs by 0.904 um between the mirrored and unmirrored
 copies.
 
-The block's static drop was solved with a bump of each rail every 50 um
-along every strap, the VSS bumps half a pitch along from the VDD ones, each
-landing on its strap over a 16 um pad (15 VDD and 20 VSS bumps). The chip's
-bump map must feed the straps at least that densely, or the figure below no
-longer holds.
+The block is fed from a staggered bump array at 50 um pitch. The bumps
+stand in rows 50 um apart, and each row holds one rail's bumps, one over
+each of that rail's straps. The VDD and VSS rows alternate, so each row is
+shifted 25 um from the next. Two bumps are then 50 um apart along a row and
+55.9 um apart between neighbouring rows, and the array has one bump per
+2,500 um2, as a square 50 um array does. The block takes five rows, centered
+on the die's height:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Rail
+     - Bumps
+     - Row centers from the south die edge
+     - Bump centers from the west die edge, R0 and MX
+   * - VDD
+     - 9
+     - 32.3, 132.3, 232.3 um
+     - 38.58, 88.58, 138.58 um
+   * - VSS
+     - 8
+     - 82.3, 182.3 um
+     - 13.58, 63.58, 113.58, 163.58 um
+
+The rows are symmetric about the middle of the die, so an MX or R180 copy
+has them at the same heights, and in MY and R180 the bumps move with the
+straps as in the table above. The top must place each copy so that these
+17 sites fall on the chip's bump array, which in y means that copies of the
+block lie a multiple of 100 um apart. The drop figures below were solved
+with each bump landing on its strap over a 16 um pad. They no longer hold if
+the chip's array feeds the block at fewer of these sites.
 
 The specification's 3% limit on static drop is shared between the levels,
 because the drops add. The block's share is its own drop at 1.25 times the
 heaviest of the stated loads. The top must keep its own drop, from the supply
 to the block's M9 straps, within 3% less the block's share.
+
+The figures for this bump array so far come from the placed database of the
+present RTL, which has no clock tree and no extracted wires, so they fall
+short of a routed block's. On that database the same check gave 0.67% (VDD)
+and 0.64% (VSS) at SS with the former feed (a bump of each rail every 50 um
+along each strap, 35 bumps with VDD and VSS bumps 35.4 um apart), so this
+array roughly doubles the block's drop.
 
 .. list-table::
    :header-rows: 1
@@ -188,22 +222,32 @@ to the block's M9 straps, within 3% less the block's share.
    * - Block drop, worst rail
      - Value
      - Source
-   * - Own check at 1.25 x the workload (59.6 mW), SS
-     - 1.58% (9.9 mV) on VSS
-     - ``make ir-drop``, run 18
-   * - Own check at 1.25 x the workload (78.9 mW), FF
-     - 1.55% (11.9 mV) on VSS
-     - ``make ir-drop``, run 18
-   * - Sign-off's static IR check, its own power at TT
-     - 1.90% (13.3 mV) on VSS
-     - ``signoff`` ir, run 18
+   * - Own check at 1.25 x the workload (38.9 mW), SS
+     - 1.27% (8.0 mV) on VSS
+     - ``make ir-drop``, placed database
+   * - Own check at 1.25 x the workload (46.1 mW), FF
+     - 1.16% (9.0 mV) on VSS
+     - ``make ir-drop``, placed database
+   * - Routed block at SS, estimate
+     - at most 3.05% (19.2 mV) on VSS
+     - see below
+
+The estimate is a bound, not a measurement. On the placed database the
+array raises the drop of any node by at most 5.2 mV at SS (5.6 mV at FF).
+Scaled to the routed block's power (52.5 mW at SS in run 19), that is at most
+7.0 mV, and run 21's routed block, fed the former way, dropped 12.2 mV on VSS.
+The sum, 19.2 mV, lies just above the 18.9 mV limit at SS, and the FF bound
+is 23.4 mV (3.04%) against 23.1 mV. The nodes worst in the former feed gain
+only 0.4 to 2.5 mV, so the routed figure is likely lower. Until a routed
+block is measured with this array, the block's share must be taken as the
+whole 3%, which leaves the top none.
 
 The own check takes the workload and MBIST activity from the RTL bench, as
 the specification describes under IR drop. Sign-off's check charges the
 macros their view figures as well as the stated power and feeds each bump at
 five points, so its figure lies above the own check's even without the 1.25
-factor. Each check leaves out something that the other counts, so we give
-the top the larger of the two rows as the block's share.
+factor. Each check leaves out something that the other counts, so the larger
+of the two on the routed block is the block's share.
 
 Clocks
 ------
@@ -511,8 +555,9 @@ These were not checked:
   MX, MY and R180 copies, their strap positions and their pin order come
   from the geometry above and have not been read back or checked for DRC at
   a top.
-* No drop of the top or the package has been computed, and no bump map has
-  been matched to the straps.
+* No drop of the top or the package has been computed. The bump array
+  above is the block's own assumption of the chip's array, matched to the
+  straps, and has not been checked against a chip bump map.
 * The four TAPs in series, and a ring of four copies, have not been
   simulated.
 

@@ -944,9 +944,17 @@ functional units are held. The cap holds 1,214 outputs in the workload and
 SS, but it lowered the worst VDD drop from 0.99% to 0.73%, because those
 trees sit together beside the east descriptor regfiles.
 
-Each rail is fed from bumps on its M9 straps, one every 50 um along a strap,
-with the VSS bumps half a pitch along from the VDD ones. A bump lands on its
-strap over a 16 um pad, so every grid node under the pad is fed. M8 and M9
+The bumps form a staggered array at the 50 um bump pitch. They stand in rows
+50 um apart, and each row holds one rail's bumps, one over each of its M9
+straps, so the VDD and VSS rows alternate and each is shifted 25 um from the
+next. Two bumps are then 50 um apart along a row and 55.9 um apart between
+neighbouring rows, and the array has one bump per 2,500 um2, the density of
+a square 50 um array. The die takes five rows, centered on its height, with
+VDD in the outer ones because VDD has the fewer straps: 9 VDD and 8 VSS bumps
+in all. ``make bump-map`` writes this map from the power grid into
+``signoff/power_sources.toml``, which sign-off reads as its feed points and
+our check reads back as bumps. A bump lands on its strap over a 16 um pad,
+so every grid node under the pad is fed. M8 and M9
 get the resistance of the kit's extraction rules (8.4 and 8.9 ohm per um at
 their 40 nm minimum width), since its technology LEF gives them none. The
 script adds a quarter of each cell's power again and sets each macro to 1.25
@@ -954,7 +962,9 @@ times its stated power before the solve, so the solved drop is that of the
 1.25 load itself. It fails on a drop above 3%, on a missing net, strap or
 report line, and on an activity file that is missing, covers fewer than
 1,000 core cycles or matches fewer than 95% of the register outputs, macro
-outputs or input ports.
+outputs or input ports. It also refuses a bump map in which a bump lies off
+the M9 straps of its rail, two bumps of either rail are closer than 50 um,
+or the die holds more bumps than its area over 2,500 um2 (18).
 
 On the global-route database of flow run 13 the workload is the heaviest
 load at both corners, and both rails keep well within the limit. The
@@ -993,6 +1003,15 @@ The first grid (M7 every 10.8 um, M8 every 25 um, 1.6 um M9) fed at one point
 a bump dropped 6.97% on VSS at SS on the clock-tree database of the trial
 RTL, worst along the south edge. Given a database without a power grid (the
 floorplan stage's), the script stops with ``ir: no net VDD``.
+
+The staggered array feeds the grid at 17 bumps, where the former feed (a bump
+of each rail every 50 um along each strap, VDD and VSS bumps 35.4 um apart)
+had 35. On the placed database of the present RTL, at 1.25 times the
+workload, the drop at SS rose from 0.67% to 1.17% on VDD and from 0.64% to
+1.27% on VSS, and at FF from 0.63% to 0.99% and from 0.56% to 1.16%. The
+worst VSS node moved to the south edge below the first VSS row. With VSS in
+the outer rows instead (6 VDD and 12 VSS bumps), VDD dropped 1.67% at SS,
+which is why VDD takes them.
 
 Sign-off's own IR check gives a different figure, because it works from
 other sources. It solves the drop at the power of its own ``power`` check,
