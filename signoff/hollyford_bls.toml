@@ -157,3 +157,9 @@ reason = "the SCAN instruction sets test mode before a scan test and holds it th
 top = "sever_neighbor_tb"
 files = ["tests/mutants/sever_neighbor_tb.sv"]
 plusargs = ["+case=sever_neighbor"]
+
+# Allocation from the fullest stack while it takes frees
+[[extra_bench]]
+top = "pop_plan_tb"
+files = ["tests/cases/pop_plan_tb.sv"]
+plusargs = ["+case=skewed_frees", "+case=single_stack"]
