@@ -137,17 +137,25 @@ The links are ready when these hold:
        ``free_valid`` high, or raises it in the odd cycle after a transfer,
        gets one free every two cycles.
    * - ``alloc_valid``
-     - Initialization is done and the prefetch buffer holds a cell.
+     - Initialization is done and the prefetch buffer holds a cell. A cell
+       freed less than eight cycles before waits in the buffer, and the
+       cells behind it wait too.
 
 At full rate, with all four links busy, the block accepts one transfer on each
 link every two cycles (425 million a second each way). That holds while no
 link bank carries more than 40% of the cells that the neighbors move
-(allocate, enqueue, dequeue and free). The block allocates from the free stack
-that holds the most cells, with ties broken at random, so the free stacks stay
-level and the allocated cells spread evenly over the banks whatever order the
-neighbors use them in. This also holds when one queue holds nearly every cell,
-because its cells were spread the same way as they were allocated. A burst of commands on cells of one bank can
-still fill that bank's write buffer and hold a link off for a few cycles.
+(allocate, enqueue, dequeue and free). The block keeps up to eight free cells
+ready to offer and refills them, one a slot, from the free stack that holds
+the most cells, with ties broken at random. The refill skips an empty stack
+and the stack that it took a cell from in the slot before, and a stack that
+takes frees is taken like the others. The fullest stack therefore gives at
+most every other cell, and while only one stack holds cells an allocation is
+offered every fourth cycle. The free stacks stay level and the allocated cells
+spread evenly over the banks whatever order the neighbors use them in. This
+also holds when one queue holds nearly every cell, because its cells were
+spread the same way as they were allocated. A burst of commands on cells of
+one bank can still fill that bank's write buffer and hold a link off for a few
+cycles.
 
 Enqueue
 ~~~~~~~
@@ -252,9 +260,9 @@ free stack.
      - The order is free. A freed cell can be offered again at the earliest
        eight cycles after its free edge.
    * - Free and a free-list pop of one stack
-     - The free is never held off for a pop. A pop is not issued on a stack
-       with a push in flight, and a push that lands as a pop of its stack
-       completes links to the top that the pop leaves.
+     - The free is never held off for a pop. A pop issued as the freed cell
+       is pushed onto its stack takes that cell, and a push that lands as a
+       pop of its stack completes links to the top that the pop leaves.
    * - Reclaim and an enqueue or free of the same cell
      - The command wins. Reclaim abandons the cell when an enqueue or free
        writes its link entry, or links to it, between reclaim's read and

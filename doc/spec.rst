@@ -286,7 +286,10 @@ checked. Each bank gives its late grant to one chasing slot at most, since two
 slots granted together would OR their rows into one read.
 
 Every link read returns data that includes every write posted before the read
-was issued, from the write buffer when the bank does not hold it yet.
+was issued, from the write buffer when the bank does not hold it yet. A pop
+also sees a write posted in its own cycle, because the only such write to its
+row is the push of the cell that it pops (see ``pop_lr_*``). An error injected
+into that push is therefore found by the pop.
 
 The walker loop is the block's critical path: a walker's next address comes
 from the bank output in the cycle after its read. The bank output's raw next
@@ -320,17 +323,26 @@ relative to the request.
        planned in even cycle e, issued from registers in e+1, its checked
        entry registered in e+2, and the stack's top and count updated at the
        edge ending e+3 (a cut sets the count to 0 there). ``pop_ev`` leaves
-       in e+5. The planner skips a stack that is empty, was pushed in the
-       last cycle, is about to be pushed, or was popped by the previous plan,
-       so with one non-empty stack pops come every fourth cycle. Of the
-       stacks left it pops the one with the most cells, and equal counts go
-       to the first stack counted from an LFSR offset. The counts are
-       compared a cycle late, from registers, which is exact for every stack
-       the planner may take, because counts change only at the edges ending
-       odd cycles and only on stacks that it skips in the even cycle after. A push may
-       land in the cycle in which a pop of its stack completes, and links to
-       the top that pop leaves. A snapshot taken in that cycle sees the pop
-       applied.
+       in e+5. The planner skips a stack that is empty or was popped by the
+       previous plan, so the fullest stack gives at most every other pop, and
+       with one non-empty stack pops come every fourth cycle. Stacks that
+       take frees or reclaimed cells are not skipped. Of the stacks left it
+       pops the one with the most cells, and equal counts go to the first
+       stack counted from an LFSR offset. The counts are compared from
+       registers loaded at the edge ending e-1 with that edge's push added.
+       This is exact for every stack the planner may take, because counts
+       change only at the edges ending odd cycles, and a pop issued or
+       completing there is on a stack that the planner skips or finds empty.
+       A free or reclaim push to the planned stack that lands in e+1 comes
+       after the top was registered, so the pop takes the pushed cell
+       instead. The push still links to the old top, and the pop's
+       completion makes that top current again. A push may also land in the
+       cycle in which a pop of its stack completes, and links to the top that
+       pop leaves. A snapshot taken in that cycle sees the pop applied.
+       A popped cell that was pushed in e+1 waits two offer slots in the
+       prefetch buffer, and one pushed in e-1 waits one, so that no freed
+       cell is offered within eight cycles of its free. The cells behind it
+       wait too.
    * - ``wk_rd_*``, ``wk_raw_*``, ``wk_chk_*``
      - A walker raises ``wk_rd_valid`` with a cell in cycle k and sees
        ``wk_rd_grant`` in the same cycle. A walker granted in k-1 is granted
@@ -802,11 +814,11 @@ the 4 bank accesses a cycle:
 
 A bank sees the accesses of the cells that move through it. With a share s of
 those cells, it needs about 2.5 s accesses a cycle from commands, which stays
-under one while s is below 40%. Pops take the fullest free stack, so the
-stacks stay level and the allocations spread evenly over the banks for any
-neighbor order, and the interface states the 40% condition. A random choice
-among the non-empty stacks would not be enough. When one queue is filled to
-nearly every cell, random pops empty the stacks at different times (each
+under one while s is below 40%. Pops take the fullest free stack, also while
+it takes frees, so the stacks stay level and the allocations spread evenly
+over the banks for any neighbor order, and the interface states the 40%
+condition. A random choice among the non-empty stacks would not be enough.
+When one queue is filled to nearly every cell, random pops empty the stacks at different times (each
 bank's share of 8,000 pops varies by about 39 cells), and the last few dozen
 free cells end up in one or two banks, which then carry all the traffic.
 The bench checks this case in its nearly full case, run after the hot queue
@@ -814,17 +826,17 @@ The bench checks this case in its nearly full case, run after the hot queue
 and paused, and queue 301 then carries all four links through the 82 cells
 left for one pass. Every 2,048-cycle window must
 keep ``min_command_rate`` at 0.5, and the pass, which walks the 8,110-cell
-queue, must end within P (``pass_cycles`` 12,550).
+queue, must end within P (``pass_cycles`` 13,345).
 
 The walkers share the 1.5 accesses a cycle left over, and the bitmap's one
 write port limits marking to one cell a cycle in all. A pass walks every cell
 in circulation and every free cell once, 8,192 in all, so the pass takes at
 least 8,192 cycles when the work spreads. When one queue holds nearly every
 cell, its walker loses its bank to dequeue and pop reads and to urgent drains,
-and the bench measured 16,607 cycles for a 7,700-cell queue. The sweep takes
+and the bench measured 16,609 cycles for a 7,700-cell queue. The sweep takes
 about 130 cycles (128 bitmap words), and the 516 snapshots at one per even
 cycle overlap the walks. With four walkers P is 24,576 cycles, which leaves
-32% margin over the hot-queue pass and 57% over the workload's 10,634 (both
+32% margin over the hot-queue pass and 56% over the workload's 10,909 (both
 ``pass_cycles`` of the bench). The walker count was set from the first
 synthesis, which gave 61,465 cells with eight walkers and 53,574 with four;
 four is the count nearest the planned 53,000.

@@ -183,7 +183,7 @@ for whole passes of 24,576 cycles.
        while one cell is pushed and 200 allocations pop past it, and every
        popped cell is enqueued before it resumes. No flag.
      - R3
-     - 195,666
+     - 195,530
      - 6.6
    * - reclaim, review_stamp
      - Light load. Cells held for 9,000 and for 12,000 cycles after they were
@@ -218,7 +218,7 @@ for whole passes of 24,576 cycles.
        dequeues: no reclaimed cell is lost, X2 and T2 are never offered, and
        two later passes raise nothing new.
      - R4, F2
-     - 254,484
+     - 254,518
      - 8.7
    * - resets
      - Full-rate traffic, ring flits and TAP scans, with each reset alone at
@@ -268,7 +268,7 @@ for whole passes of 24,576 cycles.
        (polled for 3,000 cycles, since the restart that follows fails if the
        engine ran on), and a restart runs a whole test.
      - test
-     - 116,406
+     - 116,440
      - 3.3
    * - mbist_fault
      - Stuck-at faults seeded in link bank 2 (address 1234) and bitmap 1
@@ -278,6 +278,53 @@ for whole passes of 24,576 cycles.
      - test
      - 73,035
      - 2.1
+
+Benches of their own
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/pop_plan_tb.sv`` (``make pop-plan``) checks that allocation
+keeps taking the fullest free stack while that stack takes frees. It is an
+extra bench of the signoff configuration, so the coverage and mutants checks
+run it too. The bench drives all four links itself, checks every dequeue
+response against its own copy of the queues, and fails on an offered cell that
+is not free or was freed less than eight cycles before. Each run ends by
+reading FLAGS, which must show nothing but pass_overrun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 12 8
+
+   * - Run
+     - What it drives and checks
+     - Cycles
+     - Seconds
+   * - skewed_frees
+     - 7,700 cells are allocated, each enqueued on queue k for its bank k,
+       and 1,300 cells of queue 0 are dequeued and freed, which leaves about
+       1,423 cells on stack 0 and 123 on each of the others. All four links
+       are then asked in every slot. Queue 0 gets 38% of the dequeues, every
+       dequeued cell is freed in the next slot, and every allocated cell is
+       enqueued on the queue of its bank. In each of three 2,048-cycle
+       windows after 256 cycles the allocate link must take all 1,024 slots,
+       and stack 0 must give at least 40% of the cells.
+     - 28,421
+     - 0.8
+   * - single_stack
+     - All 8,192 cells are queued by bank. The egress then dequeues queue 0 in
+       every slot and frees each cell, so stack 0 is the only stack with
+       cells and takes a push in nearly every odd cycle, while the ingress
+       asks for a cell in every slot and holds what it gets. During 2,000
+       frees at least 400 allocations must come, each from the third on
+       exactly four cycles after the one before. Bank 0 carries every access,
+       so its write buffer holds the free link off part of the time and the
+       frees take about 6,000 cycles.
+     - 27,605
+     - 0.9
+
+A pop plan that skips a stack with a free about to be pushed or pushed in the
+cycle before fails both runs. skewed_frees then stops in its first window with
+``237 of 1024 allocations from stack 0, the fullest``, and single_stack with
+``0 allocations while stack 0 took 1996 frees``.
 
 Figures
 -------
@@ -298,7 +345,7 @@ Measured on the RTL with four walkers, in the runs above.
      - at most 5
    * - ``pass_cycles``
      - workload
-     - 10,919
+     - 10,909
      - within P (24,576)
    * - ``walkers_credited``
      - workload
@@ -310,7 +357,7 @@ Measured on the RTL with four walkers, in the runs above.
      - at least 0.5
    * - ``pass_cycles``
      - hot_class, hot_queue, bank_hot
-     - 11,111, 16,605, 11,288 (12,430 in review_nearly_full)
+     - 11,204, 16,609, 11,320 (13,345 in review_nearly_full)
      - within P
    * - ``min_command_rate``
      - hot_class, hot_queue, bank_hot

@@ -4,9 +4,11 @@
 // top, bottom and count registers. Frees and reclaimed cells are pushed in odd
 // cycles with one link write each. Pops are planned in even cycles on the
 // eligible stack with the most free cells, an LFSR breaking ties, and issued
-// from registers in the odd cycle that follows. The popped cell goes into an
-// eight-cell prefetch buffer, which offers cells in even cycles, and its
-// checked entry is registered and gives the new top one cycle later.
+// from registers in the odd cycle that follows. A pop issued in the cycle of a
+// push to its stack takes the pushed cell. The popped cell goes into an
+// eight-cell prefetch buffer, which offers cells in even cycles once they are
+// old enough, and its checked entry is registered and gives the new top one
+// cycle later.
 module bls_freelist
   import hollyford_bls_pkg::*;
 (
@@ -71,6 +73,8 @@ module bls_freelist
   logic push_ok;
   logic free_take;
   logic reclaim_take;
+  logic push_take;
+  logic [CELL_W-1:0] push_take_cell;
   logic push_valid_q;
   logic [CELL_W-1:0] push_cell_q;
   logic [BANK_W-1:0] push_stack;
@@ -80,17 +84,22 @@ module bls_freelist
 
   // Pop plan, issue, read and completion
   logic [15:0] lfsr_q;
+  logic [NUM_BANKS-1:0][STACK_W-1:0] depth;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0] fuller_q;
   logic [NUM_BANKS-1:0] eligible;
   logic [NUM_BANKS-1:0] chosen;
   logic plan_valid;
   logic [BANK_W-1:0] plan_stack;
+  logic plan_forward;
+  logic [1:0] plan_hold;
   logic issue_valid_q;
   logic [CELL_W-1:0] issue_cell_q;
+  logic [1:0] issue_hold_q;
   logic [BANK_W-1:0] issue_stack;
   logic pop_k_valid_q;
   logic [BANK_W-1:0] pop_k_stack_q;
   logic [CELL_W-1:0] pop_k_cell_q;
+  logic [1:0] pop_k_hold_q;
   logic pop_k_followed_q;
   logic done_valid_q;
   logic [BANK_W-1:0] done_stack_q;
@@ -107,6 +116,7 @@ module bls_freelist
 
   // Prefetch buffer
   logic [PREFETCH-1:0][CELL_W-1:0] pf_cell_q;
+  logic [PREFETCH-1:0][1:0] pf_hold_q;
   logic [PREFETCH_W-1:0] pf_count_q;
   logic alloc_take;
 
@@ -133,6 +143,8 @@ module bls_freelist
   assign reclaim_push_ready = rst_n & push_ok & (reclaim_turn | ~free_seen_q);
   assign free_take = free_valid & free_ready;
   assign reclaim_take = reclaim_push_valid & reclaim_push_ready;
+  assign push_take = free_take | reclaim_take;
+  assign push_take_cell = free_take ? free_cell : reclaim_push_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,13 +159,13 @@ module bls_freelist
           reclaim_wait_q <= '0;
         end
       end
-      push_valid_q <= free_take | reclaim_take;
+      push_valid_q <= push_take;
       recent_push_valid_q <= push_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    push_cell_q <= free_take ? free_cell : reclaim_push_cell;
+    push_cell_q <= push_take_cell;
     recent_push_stack_q <= push_stack;
   end
 
@@ -166,37 +178,34 @@ module bls_freelist
   assign push_lw_cell = push_cell_q;
   assign push_lw_data = make_entry(push_empty ? push_cell_q : {top_now[push_stack], push_stack}, 1'b0, '0, STATE_FREE, pass_num);
 
-  // Stack depths compared a cycle late. Counts change only at the edges that
-  // end odd cycles, and the pop and push landing there are on stacks the
-  // plan leaves out anyway, so the order is exact for every stack it may pick.
+  // Stack depths compared a cycle early, with the push of this cycle added.
+  // Counts change only at the edges that end odd cycles, and a pop issued or
+  // completing there is on a stack that the next plan leaves out or finds
+  // empty, so the order is exact for every stack it may pick.
+  always_comb begin
+    for (int s = 0; s < NUM_BANKS; s++) begin
+      depth[s] = count_q[s] + STACK_W'(push_valid_q && push_stack == BANK_W'(s));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int a = 0; a < NUM_BANKS; a++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        fuller_q[a][b] <= count_q[a] > count_q[b];
+        fuller_q[a][b] <= depth[a] > depth[b];
       end
     end
   end
 
-  // Pop plan. A stack pushed in the last cycle or about to be pushed is left
-  // out, so a freed cell comes back no sooner than eight cycles after its
-  // free. The stack popped last is left out too, because its top is known
-  // only when that pop completes, after the next issue. Of the rest, the
-  // fullest is popped. A random pick would leave the last free cells in one
-  // or two banks when nearly every cell is queued, and those banks could not
-  // carry full traffic.
+  // Pop plan. The stack popped last is left out, because its top is known
+  // only when that pop completes, after the next issue. Of the other
+  // non-empty stacks, the fullest is popped, also while it takes frees. A
+  // random pick would leave the last free cells in one or two banks when
+  // nearly every cell is queued, and those banks could not carry full
+  // traffic.
   always_comb begin
     for (int s = 0; s < NUM_BANKS; s++) begin
       eligible[s] = count_q[s] != '0;
-      if (recent_push_valid_q && recent_push_stack_q == BANK_W'(s)) begin
-        eligible[s] = 1'b0;
-      end
       if (pop_k_valid_q && pop_k_stack_q == BANK_W'(s)) begin
-        eligible[s] = 1'b0;
-      end
-      if (free_ready && free_bank_q == BANK_W'(s)) begin
-        eligible[s] = 1'b0;
-      end
-      if (reclaim_take && reclaim_push_cell[BANK_W-1:0] == BANK_W'(s)) begin
         eligible[s] = 1'b0;
       end
     end
@@ -224,6 +233,26 @@ module bls_freelist
     plan_valid = even_cycle & init_done & (|eligible) & (pf_count_q + PREFETCH_W'(pop_k_valid_q) < PREFETCH_W'(PREFETCH));
   end
 
+  // A push to the planned stack lands in the issue cycle, after the top was
+  // registered. The pop takes the pushed cell instead, so the push links to
+  // the top as usual and the pop's completion restores that top. Otherwise
+  // the completion would write the old top's next over the pushed cell.
+  assign plan_forward = (free_take & (free_bank_q == plan_stack))
+                      | (reclaim_take & (reclaim_push_cell[BANK_W-1:0] == plan_stack));
+
+  // Slots the popped cell waits in the prefetch buffer, so that no cell is
+  // offered within eight cycles of its free: two when it is freed at this
+  // edge, one when it was pushed in the last cycle.
+  always_comb begin
+    plan_hold = 2'd0;
+    if (recent_push_valid_q && recent_push_stack_q == plan_stack) begin
+      plan_hold = 2'd1;
+    end
+    if (plan_forward) begin
+      plan_hold = 2'd2;
+    end
+  end
+
   // Stack registers change only at the edges that end odd cycles, so the
   // planned stack's top is registered in the even cycle and issued from flops.
   always_ff @(posedge clk) begin
@@ -237,7 +266,8 @@ module bls_freelist
   end
 
   always_ff @(posedge clk) begin
-    issue_cell_q <= {top_q[plan_stack], plan_stack};
+    issue_cell_q <= plan_forward ? push_take_cell : {top_q[plan_stack], plan_stack};
+    issue_hold_q <= plan_hold;
   end
 
   // Pop issue, odd cycles
@@ -259,6 +289,7 @@ module bls_freelist
   always_ff @(posedge clk) begin
     pop_k_stack_q <= issue_stack;
     pop_k_cell_q <= issue_cell_q;
+    pop_k_hold_q <= issue_hold_q;
     pop_k_followed_q <= snap_parity_q[issue_stack] == pass_num[0];
     done_stack_q <= pop_k_stack_q;
     done_cell_q <= pop_k_cell_q;
@@ -298,13 +329,13 @@ module bls_freelist
       end
     end else begin
       top_q <= top_now;
-      count_q <= count_now;
-      if (pop_lr_valid) begin
-        count_q[issue_stack] <= count_q[issue_stack] - 1'b1;
+      for (int s = 0; s < NUM_BANKS; s++) begin
+        count_q[s] <= count_now[s]
+                    + STACK_W'(push_valid_q && push_stack == BANK_W'(s))
+                    - STACK_W'(pop_lr_valid && issue_stack == BANK_W'(s));
       end
       if (push_valid_q) begin
         top_q[push_stack] <= push_cell_q[CELL_W-1:BANK_W];
-        count_q[push_stack] <= count_now[push_stack] + 1'b1;
         if (push_empty) begin
           bottom_q[push_stack] <= push_cell_q[CELL_W-1:BANK_W];
         end
@@ -355,8 +386,9 @@ module bls_freelist
   assign push_ev_cell = push_event_cell_q[2];
   assign push_ev_followed = push_event_followed_q[2];
 
-  // Prefetch buffer, oldest cell first
-  assign alloc_valid = rst_n & even_cycle & init_done & (pf_count_q != '0);
+  // Prefetch buffer, oldest cell first. A cell's hold counts down at the
+  // edges ending even cycles, and the head is offered only at zero.
+  assign alloc_valid = rst_n & even_cycle & init_done & (pf_count_q != '0) & (pf_hold_q[0] == 2'd0);
   assign alloc_cell = pf_cell_q[0];
   assign alloc_take = alloc_valid & alloc_ready;
 
@@ -374,6 +406,22 @@ module bls_freelist
         pf_cell_q[i] <= pop_k_cell_q;
       end else if (alloc_take && i < PREFETCH - 1) begin
         pf_cell_q[i] <= pf_cell_q[i + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pf_hold_q <= '0;
+    end else if (even_cycle) begin
+      for (int i = 0; i < PREFETCH; i++) begin
+        if (pop_k_valid_q && PREFETCH_W'(i) == pf_count_q - PREFETCH_W'(alloc_take)) begin
+          pf_hold_q[i] <= pop_k_hold_q;
+        end else if (alloc_take && i < PREFETCH - 1) begin
+          pf_hold_q[i] <= pf_hold_q[i + 1] - 2'(pf_hold_q[i + 1] != 2'd0);
+        end else begin
+          pf_hold_q[i] <= pf_hold_q[i] - 2'(pf_hold_q[i] != 2'd0);
+        end
       end
     end
   end
@@ -457,8 +505,11 @@ module bls_freelist
       if (pop_lr_valid) begin
         assert (!even_cycle);
         assert (count_q[issue_stack] != '0);
-        assert (issue_cell_q[CELL_W-1:BANK_W] == top_q[issue_stack]);
-        assert (!(push_valid_q && push_stack == issue_stack));
+        if (push_valid_q && push_stack == issue_stack) begin
+          assert (issue_cell_q == push_cell_q);
+        end else begin
+          assert (issue_cell_q[CELL_W-1:BANK_W] == top_q[issue_stack]);
+        end
         assert (!(done_valid_q && done_stack_q == issue_stack));
       end
       assert (!(alloc_take && pf_count_q == '0));

@@ -654,11 +654,13 @@ module bls_link_array
     logic wrapped_hit;
 
     // Writes posted in the read's own cycle are still marked fresh and are
-    // left out, so a read sees exactly the writes posted before it.
+    // left out, so a read sees exactly the writes posted before it. A pop is
+    // the exception: the only fresh write to its row is the push of the cell
+    // it pops, which it must see.
     always_comb begin
       for (int i = 0; i < WBUF_DEPTH; i++) begin
         match_any[b][i] = wb_valid_q[b][i] & (wb_row_q[b][i] == rd_row_q[b]);
-        match_old[i] = match_any[b][i] & ~wb_fresh_q[b][i];
+        match_old[i] = match_any[b][i] & ~(wb_fresh_q[b][i] & ~rd_pop_q[b]);
         wrapped[i] = WBUF_PTR_W'(i) < wb_head_q[b];
       end
 
