@@ -112,22 +112,30 @@ enqueue.
 A descriptor word read in the cycle in which the same word is written reads as
 unknown, and the verifier stops on any use of an unknown value. Per cycle the
 bank serves the dequeue read first, then a pop, then a write-buffer drain. A
-free is pushed in one write in the cycle after its accept edge. A pop is issued
-only while no push is pending, and a free is not accepted while a pop is in
-flight. An enqueue or free is accepted only when the write buffer has room for
-the writes it will post.
+free is pushed in one write in the cycle after its accept edge, and is never
+held off for a pop. A pop is planned in an even cycle when the prefetch buffer
+is empty and no pop is in flight, and takes the top as it stands at that
+cycle's edge. It reads the bank in the odd cycle after and completes two
+cycles later, when the popped cell enters the buffer. A free pushed in the
+pop's issue cycle is the cell popped (``POP_FORWARD``), and the pop's read
+sees that push. A free pushed in the completion cycle links to the top that
+the pop leaves. An enqueue or free is accepted only when the write buffer has
+room for the writes it will post.
 
 A reference queue per queue is updated at the accept edge. Each response is
 checked against it (the right cell, in order, once, and EMPTY only when the
 reference is empty). With every pipeline idle and the write buffer drained,
 the head and tail words, the ``empty`` flags and the link chains must match the
-reference. From every state an idle pipeline must be reachable. Covers show
-that the same-edge cases and back-to-back commands on one queue occur.
+reference, and the free stack must link exactly the free cells. From every
+state an idle pipeline must be reachable. Covers show that the same-edge
+cases, back-to-back commands on one queue, and frees pushed in a pop's issue
+and completion cycles occur.
 
 Size and run time
 -----------------
 
-Last run, rumur 2025.02.02 on four threads:
+Last runs, rumur 2025.02.02, the protocol model on three threads and the
+pipeline model on two:
 
 .. list-table::
    :header-rows: 1
@@ -138,11 +146,11 @@ Last run, rumur 2025.02.02 on four threads:
      - result
    * - ``bls_protocol``
      - 13,127,667
-     - 194 s
+     - 224 s
      - pass
    * - ``bls_pipeline``
-     - 733,120
-     - 21 s
+     - 854,302
+     - 29 s
      - pass
 
 Findings
@@ -238,6 +246,13 @@ and so on are successive accept edges.
      - The dequeue reads ``next`` = c3 from the bank and makes the free cell
        c3 the head of q1.
      - Rule 3, the buffered data.
+   * - Free pushed as a pop issues
+     - The stack holds c2 and c3, the prefetch buffer is empty and the egress
+       holds c1. A1: a pop is planned on the stack, and c1 is freed.
+     - The pop takes c1, and the stack still holds c2 and c3.
+     - The pop takes c2, the push links c1 to c2, and the pop's completion
+       sets the top to c3 over c1, so c1 is lost.
+     - The pop takes the cell pushed in its issue cycle.
 
 Decisions for the specification
 -------------------------------
@@ -277,7 +292,12 @@ The models rest on these choices, which the specification must state:
 #. An enqueue in stage 2 takes its tail from the older enqueue of the same
    queue when that one was in stage 3 during the read.
 #. A link read (dequeue or pop) takes the youngest matching write-buffer entry
-   over the bank. This includes a pop that follows a push in the next cycle.
+   over the bank. This includes a pop that follows a push in the next cycle,
+   and a pop of the cell pushed in the pop's own cycle.
+#. A free is never held off for a pop. A pop takes the top registered at its
+   plan, or the freed cell when that cell is pushed onto the stack in the
+   pop's issue cycle. A push in the pop's completion cycle links to the top
+   that the pop leaves.
 #. A descriptor word read in the cycle it is written is treated as unknown,
    so no design may rely on the macro's read-during-write behavior.
 #. An enqueue (two writes, one for an empty queue) or free (one write) is
@@ -292,10 +312,11 @@ What the models leave out
 Both models leave out SEC-DED (the corrected ``next`` equals the bank output),
 the ``broken`` bit, the totals ``enq_total`` and ``deq_total``, ``eop``, the
 admission counters and rebuilt port totals, more than one walker, bank or free
-stack, the LFSR refill, and a prefetch buffer deeper than one cell. The
-protocol model checks that a lost cell can still be returned, not how many
-periods it waits. It sweeps by deciding the candidates in one step, which is
-exact because no walk runs during the sweep. The pipeline model has no walker
-reads, snapshots, reclaim or scrub accesses on the bank, and keeps the two
-queues of a descriptor row as separate words. Cross-link and broken-list
-detection on a damaged ledger is not checked, only the absence of false flags.
+stack, the choice of stack to pop, the LFSR refill, a prefetch buffer deeper
+than one cell and its hold of freshly freed cells. The protocol model checks
+that a lost cell can still be returned, not how many periods it waits. It
+sweeps by deciding the candidates in one step, which is exact because no walk
+runs during the sweep. The pipeline model has no walker reads, snapshots,
+reclaim or scrub accesses on the bank, and keeps the two queues of a
+descriptor row as separate words. Cross-link and broken-list detection on a
+damaged ledger is not checked, only the absence of false flags.

@@ -31,6 +31,10 @@ const
   -- write the empty flag in the same stage-3 cycle: the enqueue's clear wins.
   CLEAR_WINS: true;
 
+  -- A pop planned on the stack that a free is pushed onto in the pop's issue
+  -- cycle takes the freed cell. False pops the top registered at the plan.
+  POP_FORWARD: true;
+
 type
   cell: 1..CELLS;
   queue: 1..QUEUES;
@@ -38,6 +42,7 @@ type
   slot: 0..WB_DEPTH - 1;
   fill: 0..WB_DEPTH;
   place: enum { ON_QUEUE, ON_STACK, IN_PREFETCH, AT_INGRESS, AT_EGRESS };
+  pop_phase: enum { POP_IDLE, POP_PLANNED, POP_ISSUED, POP_READ };
 
   enq_stage: record
     valid: boolean;
@@ -86,6 +91,7 @@ var
   enq_done: enq_stage;
   deq_done: deq_stage;
   push_cell: cell;
+  pop: pop_phase;
   pop_cell: cell;
   pop_next: cell;
 
@@ -151,7 +157,25 @@ function quiet(): boolean;
 begin
   return !e1.valid & !e2.valid & !e3.valid & !e4.valid
        & !d1.valid & !d2.valid & !d3.valid
-       & buffer_fill = 0 & isundefined(push_cell) & isundefined(pop_cell);
+       & buffer_fill = 0 & isundefined(push_cell) & pop = POP_IDLE;
+end;
+
+function stack_match(): boolean;
+var c: cell; n: 0..CELLS + 1; on_stack: length;
+begin
+  on_stack := 0;
+  for d: cell do
+    if where[d] = ON_STACK then on_stack := on_stack + 1; end;
+  endfor;
+  if stack_empty then return on_stack = 0; end;
+  c := stack_head;
+  n := 1;
+  while link[c] != c & n <= on_stack do
+    if where[c] != ON_STACK then return false; end;
+    c := link[c];
+    n := n + 1;
+  end;
+  return where[c] = ON_STACK & n = on_stack;
 end;
 
 function queues_match(): boolean;
@@ -192,6 +216,7 @@ begin
   undefine push_cell;
   undefine pop_cell;
   undefine pop_next;
+  pop := POP_IDLE;
   undefine ref;
   e1.valid := false; e2.valid := false; e3.valid := false; e4.valid := false;
   d1.valid := false; d2.valid := false; d3.valid := false;
@@ -212,7 +237,8 @@ begin
   buffer_fill := 0;
 end;
 
--- Odd cycle: descriptor reads in stage 1, stage 3 of both pipelines, push
+-- Odd cycle: descriptor reads in stage 1, stage 3 of both pipelines, pop
+-- completion, push, pop issue
 
 rule "odd cycle"
   !even
@@ -271,7 +297,22 @@ begin
     ed := e3;
   end;
 
-  -- push of a freed cell, one write
+  -- pop completion with the checked entry read two cycles before
+  if pop = POP_READ then
+    if pop_next = pop_cell then
+      stack_empty := true;
+      undefine stack_head;
+    else
+      stack_head := pop_next;
+    end;
+    prefetch := pop_cell;
+    where[pop_cell] := IN_PREFETCH;
+    undefine pop_cell;
+    undefine pop_next;
+    pop := POP_IDLE;
+  end;
+
+  -- push of a freed cell, one write, on the top the completion leaves
   if !isundefined(push_cell) then
     if stack_empty then
       post(push_cell, push_cell);
@@ -284,22 +325,12 @@ begin
     undefine push_cell;
   end;
 
-  -- pop completes with the bank output of the last cycle
-  if !isundefined(pop_cell) then
-    if pop_next = pop_cell then
-      stack_empty := true;
-      undefine stack_head;
-    else
-      stack_head := pop_next;
-    end;
-    prefetch := pop_cell;
-    where[pop_cell] := IN_PREFETCH;
-    undefine pop_cell;
-    undefine pop_next;
-  elsif isundefined(prefetch) & !stack_empty then
-    pop_cell := stack_head;
-    pop_next := read_link(stack_head);
+  -- pop issue; the read sees the push posted just above
+  if pop = POP_PLANNED then
+    assert where[pop_cell] = ON_STACK "pop of a cell that is not on the stack";
+    pop_next := read_link(pop_cell);
     bank_busy := true;
+    pop := POP_ISSUED;
   end;
 
   if !bank_busy & buffer_fill > 0 then drain(); end;
@@ -369,13 +400,14 @@ ruleset eq: 0..QUEUES; ec: cell; dq: 0..QUEUES; fc: 0..CELLS; take: boolean do
       head_word[e4.q] := e4.c;
     end;
 
-    if !bank_busy & buffer_fill > 0 & isundefined(pop_cell) then drain(); end;
+    if !bank_busy & buffer_fill > 0 then drain(); end;
 
-    -- pop issue when the bank is free
-    if !bank_busy & isundefined(pop_cell) & isundefined(push_cell)
-       & isundefined(prefetch) & !stack_empty & fc = 0 then
+    -- pop plan: the top as registered at this edge
+    if pop = POP_ISSUED then
+      pop := POP_READ;
+    elsif pop = POP_IDLE & isundefined(prefetch) & !stack_empty then
+      pop := POP_PLANNED;
       pop_cell := stack_head;
-      pop_next := read_link(stack_head);
     end;
 
     -- accept edge, dequeue ordered before enqueue
@@ -401,8 +433,11 @@ ruleset eq: 0..QUEUES; ec: cell; dq: 0..QUEUES; fc: 0..CELLS; take: boolean do
         where[ec] := ON_QUEUE;
         ref_push(eq, ec);
       end;
-      if fc != 0 & isundefined(pop_cell) then
+      if fc != 0 then
         push_cell := fc;
+        if POP_FORWARD & pop = POP_PLANNED then
+          pop_cell := fc;
+        end;
       end;
       if take then
         where[prefetch] := AT_INGRESS;
@@ -427,6 +462,9 @@ endruleset;
 invariant "descriptors, empty flags and links match the reference when idle"
   !quiet() | queues_match();
 
+invariant "the free stack links exactly the free cells when idle"
+  !quiet() | stack_match();
+
 liveness "pipelines drain" quiet();
 
 cover "same-edge enqueue finds the last cell taken"
@@ -439,3 +477,7 @@ cover "dequeue behind an enqueue to the empty queue"
   d1.valid & e3.valid & d1.q = e3.q & e3.to_empty;
 cover "enqueue behind an enqueue of the same queue"
   e1.valid & e3.valid & e1.q = e3.q;
+cover "pop issued as a free is pushed"
+  pop = POP_PLANNED & !isundefined(push_cell);
+cover "free pushed as a pop completes"
+  pop = POP_READ & !even & !isundefined(push_cell);
