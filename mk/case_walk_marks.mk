@@ -1,0 +1,37 @@
+# Own benches for the marks of severed queues and of free stacks cut by a walk
+
+CASES_RTL ?= rtl
+CASES_OUT ?= build/cases
+CASES_SEED ?= 1
+
+CASES_VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+  --build-jobs 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+CASES_SOURCES = tests/gating/bench.vlt models/*.sv tests/gating/icg_model.sv $(CASES_RTL)/hollyford_bls_pkg.sv \
+  $(filter-out $(CASES_RTL)/hollyford_bls_pkg.sv,$(sort $(wildcard $(CASES_RTL)/*.sv)))
+
+.PHONY: case-walk-marks severed-tail stack-cut
+
+case-walk-marks: severed-tail stack-cut
+
+# A severed queue broken later by its dequeues, its old tail on another queue
+severed-tail: CASE_NAME = severed_tail
+# A free stack whose walk ends at an uncorrectable word on its top
+stack-cut: CASE_NAME = stack_cut
+
+severed-tail stack-cut:
+	@rm -rf $(CASES_OUT)/$(CASE_NAME) && mkdir -p $(CASES_OUT)/$(CASE_NAME)
+	@echo "$@: building on $(CASES_RTL)"
+	@verilator $(CASES_VERILATOR_FLAGS) --top-module $(CASE_NAME)_tb -I$(CASES_RTL) \
+	  --Mdir $(CASES_OUT)/$(CASE_NAME)/obj -o bench $(CASES_SOURCES) tests/cases/$(CASE_NAME)_tb.sv \
+	  > $(CASES_OUT)/$(CASE_NAME)/build.log 2>&1 \
+	  || { tail -n 20 $(CASES_OUT)/$(CASE_NAME)/build.log; echo "$@: build failed"; exit 1; }
+	@start=$$(date +%s); \
+	$(CASES_OUT)/$(CASE_NAME)/obj/bench +verilator+seed+$(CASES_SEED) +verilator+rand+reset+1 \
+	  > $(CASES_OUT)/$(CASE_NAME)/run.log 2>&1; \
+	echo "$@: ran in $$(( $$(date +%s) - start )) s"; \
+	grep -v '^- ' $(CASES_OUT)/$(CASE_NAME)/run.log | tail -n 4; \
+	if grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(CASES_OUT)/$(CASE_NAME)/run.log \
+	  || [ "$$(grep -v '^- ' $(CASES_OUT)/$(CASE_NAME)/run.log | grep . | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "$@: FAIL, see $(CASES_OUT)/$(CASE_NAME)/run.log"; exit 1; \
+	fi
