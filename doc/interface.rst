@@ -205,6 +205,14 @@ stack's cells become orphans that reclaim returns two passes later. An
 uncorrectable word raises the uncorrectable flag; an inconsistent next raises
 none of its own.
 
+The scrubber may reach an uncorrectable word on a free stack before any pop
+does. The cells below it are then still on the stack, so reclaim returns no
+cell of that stack's bank until a pop reads the word and cuts the stack, or
+until the stack's next walk no longer meets the word. The walks raise only the
+uncorrectable flag meanwhile. After the cut the cells below the word are
+orphans like the rest of any cut stack. Orphans of that bank from elsewhere
+wait with them.
+
 Neighbor requirements
 ~~~~~~~~~~~~~~~~~~~~~
 

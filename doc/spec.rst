@@ -364,10 +364,14 @@ relative to the request.
    * - ``qsnap_*``
      - ``bls_walk_sched`` requests a queue snapshot in an even cycle s.
        ``bls_cmd`` answers in cycle s+3 with one cycle of
-       ``snap_rsp_valid``, the queue, head, tail, count (0 when empty) and
-       broken. The snapshot sees every command accepted before cycle s and
-       none accepted at the edge ending s or later, and it sets the queue's
-       ``snap_parity`` to the pass parity at the edge ending s.
+       ``snap_rsp_valid``, the queue, head, tail, count (0 when empty),
+       broken and ``tail_live``. The snapshot sees every command accepted
+       before cycle s and none accepted at the edge ending s or later, and it
+       sets the queue's ``snap_parity`` to the pass parity at the edge ending
+       s. ``tail_live`` is high when the queue is not severed and the tail
+       was read without a parity error. ``severed`` is read in cycle s
+       through the enqueue read port of the queue flags, which no enqueue
+       uses in an even cycle.
    * - ``fsnap_*``
      - The same for a free stack, answered by ``bls_freelist``: head is the
        top of the stack, tail its bottom.
@@ -389,9 +393,14 @@ relative to the request.
        matches its list.
    * - ``wk_flag_*``
      - A walker raises ``wk_flag_valid`` for one cycle with the flag's kind,
-       cell, list and ``wk_flag_stack``. The registers log it, and an
+       cell, list and ``wk_flag_stack``. The registers log it. An
        uncorrectable flag of a queue walk sets that queue's ``severed`` flop
-       in ``bls_cmd`` at the second edge after it.
+       in ``bls_cmd`` at the second edge after it, and one of a stack walk
+       sets that stack's ``held`` flop in ``bls_reclaim`` at the next edge.
+   * - ``cut_valid``, ``cut_stack``
+     - ``bls_freelist`` raises ``cut_valid`` for one cycle with the stack when
+       a pop completion cuts the stack (the edge ending e+3 in the
+       ``pop_lr_*`` timing). It clears that stack's ``held`` flop.
    * - ``mark_*``
      - A walker holds ``mark_valid`` with the cell and the entry's
        ``arrival_pass`` until ``mark_ready``. The marker takes one mark a
@@ -427,8 +436,9 @@ serves as the snapshot tail. Before it
 is overtaken, an entry whose owner or state does not match the list raises
 cross_link. Reaching an end of list before the snapshot tail, or passing the
 count without reaching the tail, raises broken_list. An uncorrectable word
-ends the walk and raises uncorrectable, and on a queue it also sets
-``severed`` (see Descriptor words).
+ends the walk and raises uncorrectable. On a queue it also sets
+``severed`` (see Descriptor words), and on a free stack it holds that stack's
+bank back from reclaim, as described below.
 
 The marker reads the cell's word in the bitmap of the pass parity, and one
 cycle later checks the bit and sets it with a masked write. No design relies on
@@ -453,8 +463,14 @@ cross_link, broken_list, count_mismatch. After a cross_link the walk goes on so
 that live cells are still marked, with at most one cross_link per walk. An
 uncorrectable word, broken_list, count_mismatch or completion by removals ends
 the walk. A broken or zero-count snapshot is skipped with no flag, but the
-snapshot tail of a broken queue is marked, because the next enqueue to the
-queue still rewrites that cell's link and reclaim must not give it away. The walk
+snapshot tail of a broken queue is marked when the answer's ``tail_live`` is
+high, because the next enqueue to the queue still rewrites that cell's link and
+reclaim must not give it away. ``tail_live`` is low for a severed queue, whose
+enqueues post no old-tail link and whose tail reclaim may already have
+returned, and for a tail read from an enqueue word with a parity error, which
+the next enqueue does not link. Such a tail is not marked. The cell may sit on
+another list by then, and a mark from the broken queue would make that list's
+mark of it a false cross_link. The walk
 ends at the snapshot tail when the walker has reached position count, or
 earlier when the removals reach the count. Removals of cells the walker has
 already passed only move the point at which it would be overtaken; they are
@@ -506,6 +522,30 @@ written with stamp 5, or abandoned when the enqueue comes after the candidate
 was taken. Two bits of ``arrival_pass`` are enough for this. An orphan whose
 old stamp equals a refused number modulo four is returned one or two sweeps
 later.
+
+A free stack needs its own guard against an uncorrectable word. When a walk of
+a stack meets one, the walk ends there and the cells below the word go
+unmarked, but they are still on the stack, and only a pop that reads the word
+cuts them off. Reclaim must not push them onto the stack that holds them. So
+``bls_reclaim`` keeps a ``held`` flop for each stack, set by the uncorrectable
+flag of a walk of that stack and cleared when a pop cuts the stack, when the
+next walk of the stack requests its snapshot, and at a core reset. While it is
+set, reclaim drops every candidate of the stack's bank, because a stack holds
+only cells of its own bank, and a candidate taken before the flop rose is
+dropped before its read or its push. Every other bank is reclaimed as usual.
+The flop is clear at every sweep only when the stack's last walk did not stop
+at such a word, because walks start after the sweep and the sweep starts after
+every walk has ended.
+
+For example, a freed cell X whose push carries a double error is the top of
+stack 1, and no allocation comes for several periods. Each walk of stack 1
+stops at X and raises uncorrectable, and reclaim takes none of the 2,046
+cells below X. The first allocation pops X and cuts the stack, and the cells
+below X are then returned at the first sweep whose stamp test lets them pass.
+Orphans of bank 1 from elsewhere wait for the cut as well, so a bad word that
+stays buried under a busy stack holds them back for as long. A find that
+lands after the pop's cut (a walk and the pop read X together) leaves the flop
+set until the next walk of the stack starts, which delays bank 1 by one sweep.
 
 The accounting unit moves each port's admission counter (port = queue[8:3])
 by enqueue and dequeue. A rebuilt total adds each queue snapshot's count once,

@@ -52,6 +52,7 @@ module bls_cmd
   output logic [CELL_W-1:0] snap_rsp_tail,
   output logic [COUNT_W-1:0] snap_rsp_count,
   output logic snap_rsp_broken,
+  output logic snap_rsp_tail_live,
   output logic enq_ev_valid,
   output logic [QUEUE_W-1:0] enq_ev_queue,
   output logic [CELL_W-1:0] enq_ev_cell,
@@ -285,17 +286,21 @@ module bls_cmd
     sever_queue_q <= wk_flag_list;
   end
 
-  // Queue flags
+  // Queue flags. No enqueue is in stage 1 in an even cycle, so the enqueue
+  // read port then serves the snapshot request.
+  logic [QUEUE_W-1:0] flag_enq_queue;
   logic enq_s1_empty;
   logic enq_s1_snap_parity;
   logic enq_s1_severed;
   logic deq_s1_empty;
   logic deq_s1_snap_parity;
 
+  assign flag_enq_queue = even_q ? snap_req_queue : enq_s1_queue;
+
   bls_cmd_flags u_flags (
     .clk              (clk),
     .rst_n            (rst_n),
-    .enq_queue        (enq_s1_queue),
+    .enq_queue        (flag_enq_queue),
     .enq_empty        (enq_s1_empty),
     .enq_snap_parity  (enq_s1_snap_parity),
     .enq_severed      (enq_s1_severed),
@@ -708,6 +713,7 @@ module bls_cmd
   logic                  snap_s1_hit_mark;
   logic [CELL_W-1:0]     snap_s1_cell;
   logic [COUNT_W-1:0]    snap_s1_total;
+  logic                  snap_s1_severed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -733,6 +739,7 @@ module bls_cmd
       snap_s1_hit_mark <= enq_s4_valid & enq_s4_mark & (enq_s4_queue == snap_req_queue);
       snap_s1_cell <= enq_s4_cell;
       snap_s1_total <= enq_s4_total;
+      snap_s1_severed <= enq_s1_severed;
     end
   end
 
@@ -750,6 +757,7 @@ module bls_cmd
   logic                  snap_s2_deq_error;
   logic                  snap_s2_hit_enq;
   logic                  snap_s2_hit_deq;
+  logic                  snap_s2_severed;
 
   assign snap_enq_read = half_of(snap_s1_queue[0] ? desc_rdata[1] : desc_rdata[0], snap_s1_queue[1]);
   assign snap_deq_read = half_of(snap_s1_queue[0] ? desc_rdata[3] : desc_rdata[2], snap_s1_queue[1]);
@@ -784,6 +792,7 @@ module bls_cmd
                          | (~snap_s1_hit_mark & ~(^snap_deq_read[TOTAL_PARITY:DEQ_TOTAL_LSB]));
       snap_s2_hit_enq <= enq_s3_valid & (enq_s3_queue == snap_s1_queue);
       snap_s2_hit_deq <= deq_s3_valid & (deq_s3_queue == snap_s1_queue);
+      snap_s2_severed <= snap_s1_severed;
     end
   end
 
@@ -795,9 +804,14 @@ module bls_cmd
   logic [COUNT_W-1:0] snap_deq_total;
   logic               snap_broken;
   logic               snap_error;
+  logic               snap_tail_live;
 
   // A word that a command of the previous edge rewrites is not used
   assign snap_error = (snap_s2_enq_error & ~snap_s2_hit_enq) | (snap_s2_deq_error & ~snap_s2_hit_deq);
+
+  // The next enqueue links the tail only when the queue is not severed and
+  // the tail was read without a parity error
+  assign snap_tail_live = ~snap_s2_severed & ~(snap_s2_enq_error & ~snap_s2_hit_enq);
 
   always_comb begin
     snap_head = snap_s2_head;
@@ -849,6 +863,7 @@ module bls_cmd
       snap_rsp_tail <= snap_tail;
       snap_rsp_count <= snap_enq_total - snap_deq_total;
       snap_rsp_broken <= snap_broken | snap_error;
+      snap_rsp_tail_live <= snap_tail_live;
     end
   end
 

@@ -49,6 +49,8 @@ module bls_freelist
   output logic [BANK_W-1:0] push_ev_stack,
   output logic [CELL_W-1:0] push_ev_cell,
   output logic push_ev_followed,
+  output logic cut_valid,
+  output logic [BANK_W-1:0] cut_stack,
   output logic [7:0] prefetch_valid,
   output logic [7:0][CELL_W-1:0] prefetch_cell
 );
@@ -273,6 +275,8 @@ module bls_freelist
   assign pop_cut = done_uncorrectable_q
                  | ((count_q[done_stack_q] != '0)
                     & ((pop_next[BANK_W-1:0] != done_stack_q) | (pop_next == done_cell_q)));
+  assign cut_valid = done_valid_q & pop_cut;
+  assign cut_stack = done_stack_q;
 
   always_comb begin
     for (int s = 0; s < NUM_BANKS; s++) begin

@@ -20,6 +20,14 @@ module bls_reclaim
   input  logic [1:0][ENTRY_W-1:0] enq_lw_data,
   input  logic push_lw_valid,
   input  logic [CELL_W-1:0] push_lw_cell,
+  input  logic [WALKERS-1:0] wk_flag_valid,
+  input  logic [WALKERS-1:0][2:0] wk_flag_kind,
+  input  logic [WALKERS-1:0][QUEUE_W-1:0] wk_flag_list,
+  input  logic [WALKERS-1:0] wk_flag_stack,
+  input  logic fsnap_req_valid,
+  input  logic [BANK_W-1:0] fsnap_req_stack,
+  input  logic cut_valid,
+  input  logic [BANK_W-1:0] cut_stack,
   output logic push_valid,
   output logic [CELL_W-1:0] push_cell,
   input  logic push_ready,
@@ -31,7 +39,9 @@ module bls_reclaim
   // written two or more passes back, then push it on its free stack. We watch
   // every posted enqueue and free write from the moment the candidate is taken
   // until the push is accepted, and drop the candidate if one writes the entry
-  // or links to it.
+  // or links to it. A stack whose walk stopped at an uncorrectable word still
+  // holds the unmarked cells below that word, so we drop every candidate of
+  // its bank until a pop cuts the stack or its next walk starts.
 
   typedef enum logic [1:0] {
     IDLE,
@@ -42,9 +52,39 @@ module bls_reclaim
 
   state_t state_q;
 
+  // Stacks held back from reclaim
+  logic [NUM_BANKS-1:0] held_q;
+  logic [NUM_BANKS-1:0] walk_stopped;
+
+  always_comb begin
+    walk_stopped = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      if (wk_flag_valid[w] && wk_flag_stack[w] && wk_flag_kind[w] == 3'(FLAG_UNCORRECTABLE)) begin
+        walk_stopped[wk_flag_list[w][BANK_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // A find that lands after the pop's cut holds the stack until its next walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= '0;
+    end else begin
+      for (int s = 0; s < NUM_BANKS; s++) begin
+        if (walk_stopped[s]) begin
+          held_q[s] <= 1'b1;
+        end
+        if ((fsnap_req_valid && fsnap_req_stack == BANK_W'(s)) || (cut_valid && cut_stack == BANK_W'(s))) begin
+          held_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
   logic [CELL_W-1:0] cell_q;
   logic [1:0]        pass_q;
   logic              hit_q;
+  logic              allowed;
 
   // Posted writes that touch the candidate
   logic hit_now;
@@ -65,10 +105,11 @@ module bls_reclaim
   assign arrival = rc_rd_entry[E_PASS_LSB +: 2];
   assign entry_old = (arrival != pass_q) && (arrival != pass_q - 2'd1);
 
+  assign allowed = enable && !held_q[cell_q[BANK_W-1:0]];
   assign cand_ready = (state_q == IDLE);
-  assign rc_rd_valid = (state_q == READ);
+  assign rc_rd_valid = (state_q == READ) && allowed;
   assign rc_rd_cell = cell_q;
-  assign push_valid = (state_q == PUSH) && enable && !hit_q && !hit_now;
+  assign push_valid = (state_q == PUSH) && allowed && !hit_q && !hit_now;
   assign push_cell = cell_q;
 
   always_ff @(posedge clk) begin
@@ -96,7 +137,7 @@ module bls_reclaim
           end
         end
         READ: begin
-          if (!enable) begin
+          if (!allowed) begin
             state_q <= IDLE;
           end else if (rc_rd_grant) begin
             state_q <= RESP;
@@ -104,7 +145,7 @@ module bls_reclaim
         end
         RESP: begin
           if (rc_rd_rsp_valid) begin
-            if (enable && entry_old && !rc_rd_uncorrectable && !hit_q && !hit_now) begin
+            if (allowed && entry_old && !rc_rd_uncorrectable && !hit_q && !hit_now) begin
               state_q <= PUSH;
             end else begin
               state_q <= IDLE;
@@ -112,7 +153,7 @@ module bls_reclaim
           end
         end
         PUSH: begin
-          if (!enable || hit_q || hit_now || push_ready) begin
+          if (!allowed || hit_q || hit_now || push_ready) begin
             state_q <= IDLE;
           end
         end

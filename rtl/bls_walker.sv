@@ -17,6 +17,7 @@ module bls_walker
   input  logic [CELL_W-1:0] qsnap_rsp_tail,
   input  logic [COUNT_W-1:0] qsnap_rsp_count,
   input  logic qsnap_rsp_broken,
+  input  logic qsnap_rsp_tail_live,
   input  logic fsnap_rsp_valid,
   input  logic [BANK_W-1:0] fsnap_rsp_stack,
   input  logic [CELL_W-1:0] fsnap_rsp_head,
@@ -253,10 +254,12 @@ module bls_walker
 
   // A broken queue is not walked, but its tail is marked, because the next
   // enqueue to it still rewrites the tail's link and reclaim must not hand
-  // that cell to another list meanwhile.
+  // that cell to another list meanwhile. A severed queue's enqueues link no
+  // old tail, and a tail read with a parity error is not linked either, so
+  // neither is marked. Such a cell may be on another list by now.
   logic                 tail_push;
 
-  assign tail_push = snap_hit && !is_stack_q && qsnap_rsp_broken;
+  assign tail_push = snap_hit && !is_stack_q && qsnap_rsp_broken && qsnap_rsp_tail_live;
 
   // Prefetch, tail and uncorrectable marks carry the current pass, so the marker skips its check
   assign mq_push = chk_here || pf_push || tail_push;

@@ -224,6 +224,7 @@ module hollyford_bls
   logic [CELL_W-1:0]           qsnap_rsp_tail;
   logic [COUNT_W-1:0]          qsnap_rsp_count;
   logic                        qsnap_rsp_broken;
+  logic                        qsnap_rsp_tail_live;
 
   // Free-stack snapshots
   logic                        fsnap_req_valid;
@@ -253,6 +254,8 @@ module hollyford_bls
   logic [BANK_W-1:0]           push_ev_stack;
   logic [CELL_W-1:0]           push_ev_cell;
   logic                        push_ev_followed;
+  logic                        stack_cut_valid;
+  logic [BANK_W-1:0]           stack_cut_stack;
   logic                        broken_ev_valid;
   logic [QUEUE_W-1:0]          broken_ev_queue;
 
@@ -345,6 +348,7 @@ module hollyford_bls
     .snap_rsp_tail      (qsnap_rsp_tail),
     .snap_rsp_count     (qsnap_rsp_count),
     .snap_rsp_broken    (qsnap_rsp_broken),
+    .snap_rsp_tail_live (qsnap_rsp_tail_live),
     .enq_ev_valid       (enq_ev_valid),
     .enq_ev_queue       (enq_ev_queue),
     .enq_ev_cell        (enq_ev_cell),
@@ -403,6 +407,8 @@ module hollyford_bls
     .push_ev_stack      (push_ev_stack),
     .push_ev_cell       (push_ev_cell),
     .push_ev_followed   (push_ev_followed),
+    .cut_valid          (stack_cut_valid),
+    .cut_stack          (stack_cut_stack),
     .prefetch_valid     (prefetch_valid),
     .prefetch_cell      (prefetch_cell)
   );
@@ -502,6 +508,7 @@ module hollyford_bls
       .qsnap_rsp_tail   (qsnap_rsp_tail),
       .qsnap_rsp_count  (qsnap_rsp_count),
       .qsnap_rsp_broken (qsnap_rsp_broken),
+      .qsnap_rsp_tail_live (qsnap_rsp_tail_live),
       .fsnap_rsp_valid  (fsnap_rsp_valid),
       .fsnap_rsp_stack  (fsnap_rsp_stack),
       .fsnap_rsp_head   (fsnap_rsp_head),
@@ -590,6 +597,14 @@ module hollyford_bls
     .enq_lw_data        (enq_lw_data),
     .push_lw_valid      (push_lw_valid),
     .push_lw_cell       (push_lw_cell),
+    .wk_flag_valid      (wk_flag_valid),
+    .wk_flag_kind       (wk_flag_kind),
+    .wk_flag_list       (wk_flag_list),
+    .wk_flag_stack      (wk_flag_stack),
+    .fsnap_req_valid    (fsnap_req_valid),
+    .fsnap_req_stack    (fsnap_req_stack),
+    .cut_valid          (stack_cut_valid),
+    .cut_stack          (stack_cut_stack),
     .push_valid         (reclaim_push_valid),
     .push_cell          (reclaim_push_cell),
     .push_ready         (reclaim_push_ready),
