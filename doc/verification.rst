@@ -503,6 +503,51 @@ flag on cell 8 from queue 400``, and with no mutant it passes. The case adds
 about 59,400 cycles, and the queue numbers and cell counts rest on the walk
 rates seen in that probe.
 
+Benches for walk marks
+----------------------
+
+Two rules of the walks need inputs that the locked bench does not give, so
+each has a bench of its own in ``tests/cases``, built like the severed-neighbor
+bench and run by ``make severed-tail`` and ``make stack-cut`` (both by ``make
+case-walk-marks``, with assertions on) and as extra benches of the signoff
+configuration.
+
+``severed_tail_tb`` checks that a severed queue which its dequeues break later
+does not mark its old tail. Queues 20 and 21 each hold A, B and T with a
+double error in A's next, posted by INJECT with the link to B. Every walk ends
+at A, and when reclaim has returned B and T of both queues (RECLAIM_COUNT 4,
+in pass 4) the bench allocates until queue 20's T is offered again, enqueues
+it on queue 300, frees every other cell it took, and breaks both queues with
+two dequeues each (ERROR). Two whole passes later FLAGS must read 0x50 and
+RECLAIM_COUNT 4, and queue 300 must return T and then answer EMPTY. Before
+the walker took ``tail_live`` into account the run failed with ``FLAGS 51 2
+passes after the dequeues, expected 50``, because the walk of queue 20 marked
+T ahead of queue 300's walk in every pass. The run takes about 150,500
+cycles.
+
+``stack_cut_tb`` checks that reclaim leaves alone the cells below an
+uncorrectable word on a free stack. The bench allocates one cell X, arms
+INJECT for a double error on the next push and frees X, so X is the top of its
+stack and every walk of the stack stops there. It then allocates nothing for
+three and a half periods and reads FLAGS and RECLAIM_COUNT every 2,000 cycles,
+and only the uncorrectable flag may rise. Allocations then pop X, which cuts
+the stack, and X must come within 64 offers. The cells of X's bank offered
+ahead of X were popped before it, so the rest of the bank (2,046 cells in the
+run) is below X, and RECLAIM_COUNT must reach exactly that within four
+periods, with FLAGS 0x50. Their stamps are those of the initialization, which
+the sweeps of periods 5 and 6 refuse, so they come back at the sweep of period
+7. Finally the bench allocates every cell the block offers, and each of the
+8,192 cells must be offered exactly once. Before the ``held`` flops the
+freelist's count assertion failed at 89,184 ns (``bls_freelist.sv:455``), when
+reclaim pushed the cells below X onto their own stack, and with assertions off
+the run stopped with ``RECLAIM_COUNT 62 while stack 1 holds its cells``. The
+run takes about 192,500 cycles.
+
+Both benches rest on the default build of four walkers, which is also the
+smallest that the parameters allow. The rule that a tail read from an enqueue
+word with a parity error is not marked is not reached, for the reason given
+below.
+
 What is not checked
 -------------------
 

@@ -157,3 +157,14 @@ reason = "the SCAN instruction sets test mode before a scan test and holds it th
 top = "sever_neighbor_tb"
 files = ["tests/mutants/sever_neighbor_tb.sv"]
 plusargs = ["+case=sever_neighbor"]
+
+# Own benches for faults that the locked bench does not reach
+[[extra_bench]]
+top = "severed_tail_tb"
+files = ["tests/cases/severed_tail_tb.sv"]
+plusargs = ["+case=severed_tail"]
+
+[[extra_bench]]
+top = "stack_cut_tb"
+files = ["tests/cases/stack_cut_tb.sv"]
+plusargs = ["+case=stack_cut"]
