@@ -512,8 +512,8 @@ bench and run by ``make severed-tail`` and ``make stack-cut`` (both by ``make
 case-walk-marks``, with assertions on) and as extra benches of the signoff
 configuration.
 
-``severed_tail_tb`` checks that a severed queue which its dequeues break later
-does not mark its old tail. Queues 20 and 21 each hold A, B and T with a
+``severed_tail_tb`` checks in its first run, severed_tail, that a severed
+queue which its dequeues break later does not mark its old tail. Queues 20 and 21 each hold A, B and T with a
 double error in A's next, posted by INJECT with the link to B. Every walk ends
 at A, and when reclaim has returned B and T of both queues (RECLAIM_COUNT 4,
 in pass 4) the bench allocates until queue 20's T is offered again, enqueues
@@ -524,6 +524,16 @@ the walker took ``tail_live`` into account the run failed with ``FLAGS 51 2
 passes after the dequeues, expected 50``, because the walk of queue 20 marked
 T ahead of queue 300's walk in every pass. The run takes about 150,500
 cycles.
+
+The bench's second run, tail_parity, covers a tail read from an enqueue word
+with a parity error. It holds bit 12 of queue 4's enqueue word at 1 in the
+descriptor macro model (``+bist_fault=g_desc[0].u_ram:1:12:1``), so from
+initialization on every snapshot of queue 4 reads tail 4096, a cell deep in
+free stack 0, with a parity error. No command touches queue 4, and after two
+whole passes FLAGS must read 0x00 and a dequeue of queue 4 must answer EMPTY.
+Before the mend the run failed with ``FLAGS 01 in pass 3 with a parity error
+in queue 4's enqueue word, expected 00``, because the walk of queue 4 marked
+cell 4096 ahead of stack 0's walk. The run takes about 51,700 cycles.
 
 ``stack_cut_tb`` checks that reclaim leaves alone the cells below an
 uncorrectable word on a free stack. The bench allocates one cell X, arms
@@ -544,9 +554,7 @@ the run stopped with ``RECLAIM_COUNT 62 while stack 1 holds its cells``. The
 run takes about 192,500 cycles.
 
 Both benches rest on the default build of four walkers, which is also the
-smallest that the parameters allow. The rule that a tail read from an enqueue
-word with a parity error is not marked is not reached, for the reason given
-below.
+smallest that the parameters allow.
 
 What is not checked
 -------------------
@@ -563,6 +571,8 @@ The bench does not check SCAN and ``test_mode``, the scan chains (the scan
 shift simulation covers them), or an MBIST stopped by ``tap_trst_n``. No input
 sequence gives a descriptor parity error, because initialization writes every
 descriptor word with good parity and every later write carries its group's
-parity, so the ERROR answer for a parity error is not reached. The cell that
+parity, so the ERROR answer for a parity error is not reached. The
+tail_parity run of ``severed_tail_tb`` reads one from a stuck bit of the
+macro model, but sends no command to that queue. The cell that
 FLAG_LOG gives for broken_list and count_mismatch is not checked, because the
 interface does not say which cell it is.

@@ -14,10 +14,13 @@ CASES_SOURCES = tests/gating/bench.vlt models/*.sv tests/gating/icg_model.sv $(C
 
 case-walk-marks: severed-tail stack-cut
 
-# A severed queue broken later by its dequeues, its old tail on another queue
+# A severed queue broken later by its dequeues, its old tail on another
+# queue, and a tail read with a parity error from a stuck macro bit
 severed-tail: CASE_NAME = severed_tail
+severed-tail: CASE_RUNS = severed_tail tail_parity+bist_fault=g_desc[0].u_ram:1:12:1
 # A free stack whose walk ends at an uncorrectable word on its top
 stack-cut: CASE_NAME = stack_cut
+stack-cut: CASE_RUNS = stack_cut
 
 severed-tail stack-cut:
 	@rm -rf $(CASES_OUT)/$(CASE_NAME) && mkdir -p $(CASES_OUT)/$(CASE_NAME)
@@ -26,12 +29,18 @@ severed-tail stack-cut:
 	  --Mdir $(CASES_OUT)/$(CASE_NAME)/obj -o bench $(CASES_SOURCES) tests/cases/$(CASE_NAME)_tb.sv \
 	  > $(CASES_OUT)/$(CASE_NAME)/build.log 2>&1 \
 	  || { tail -n 20 $(CASES_OUT)/$(CASE_NAME)/build.log; echo "$@: build failed"; exit 1; }
-	@start=$$(date +%s); \
-	$(CASES_OUT)/$(CASE_NAME)/obj/bench +verilator+seed+$(CASES_SEED) +verilator+rand+reset+1 \
-	  > $(CASES_OUT)/$(CASE_NAME)/run.log 2>&1; \
-	echo "$@: ran in $$(( $$(date +%s) - start )) s"; \
-	grep -v '^- ' $(CASES_OUT)/$(CASE_NAME)/run.log | tail -n 4; \
-	if grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(CASES_OUT)/$(CASE_NAME)/run.log \
-	  || [ "$$(grep -v '^- ' $(CASES_OUT)/$(CASE_NAME)/run.log | grep . | tail -n 1)" != "BENCH PASS" ]; then \
-	  echo "$@: FAIL, see $(CASES_OUT)/$(CASE_NAME)/run.log"; exit 1; \
-	fi
+	@status=0; \
+	for run in $(CASE_RUNS); do \
+	  case_name=$${run%%+*}; log=$(CASES_OUT)/$(CASE_NAME)/$$case_name.log; \
+	  extra=$$(echo "$$run" | sed -n 's/^[^+]*//p'); \
+	  start=$$(date +%s); \
+	  $(CASES_OUT)/$(CASE_NAME)/obj/bench +case=$$case_name $$extra +verilator+seed+$(CASES_SEED) \
+	    +verilator+rand+reset+1 > $$log 2>&1; \
+	  echo "$@: $$case_name ran in $$(( $$(date +%s) - start )) s"; \
+	  grep -v '^- ' $$log | tail -n 4; \
+	  if grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log \
+	    || [ "$$(grep -v '^- ' $$log | grep . | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "$@: $$case_name FAIL, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

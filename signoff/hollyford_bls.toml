@@ -162,7 +162,7 @@ plusargs = ["+case=sever_neighbor"]
 [[extra_bench]]
 top = "severed_tail_tb"
 files = ["tests/cases/severed_tail_tb.sv"]
-plusargs = ["+case=severed_tail"]
+plusargs = ["+case=severed_tail", "+case=tail_parity +bist_fault=g_desc[0].u_ram:1:12:1"]
 
 [[extra_bench]]
 top = "stack_cut_tb"

@@ -1,11 +1,18 @@
 `timescale 1ns/1ps
 
-// A severed queue that its dequeues break later must not mark its old tail.
-// Queues 20 and 21 each hold A, B and T with a double error in A's next, so
-// every walk ends at A and reclaim takes B and T. T of queue 20 is then
-// allocated again and enqueued on queue 300, T of queue 21 stays on its free
-// stack, and two dequeues break each queue. Two more passes must raise
-// nothing beyond uncorrectable and orphan, and queue 300 must return its cell.
+// A broken queue's walk must not mark a tail that no enqueue will link.
+//
+// +case=severed_tail: queues 20 and 21 each hold A, B and T with a double
+// error in A's next, so every walk ends at A and reclaim takes B and T. T of
+// queue 20 is then allocated again and enqueued on queue 300, T of queue 21
+// stays on its free stack, and two dequeues break each queue. Two more passes
+// must raise nothing beyond uncorrectable and orphan, and queue 300 must
+// return its cell.
+//
+// +case=tail_parity, run with bit 12 of queue 4's enqueue word stuck at 1 in
+// the descriptor macro (+bist_fault=g_desc[0].u_ram:1:12:1): every snapshot
+// of queue 4 reads tail 4096, a cell deep in free stack 0, with a parity
+// error. No command touches queue 4, and two passes must raise no flag.
 module severed_tail_tb;
 
   localparam real CORE_PERIOD = 1.176;
@@ -19,6 +26,8 @@ module severed_tail_tb;
   localparam int NEW_QUEUE = 300;
   localparam int OFFER_LIMIT = 64;
   localparam int PASSES_AFTER = 2;
+  localparam int PARITY_QUEUE = 4;
+  localparam int PARITY_PASSES = 2;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONFIG = 8'h01;
@@ -355,7 +364,27 @@ module severed_tail_tb;
     $display("FLAGS %02h and RECLAIM_COUNT 4 after pass %0d", FLAGS_EXPECTED, pass + PASSES_AFTER);
   endtask
 
+  // Queue 4's enqueue word reads with a parity error from initialization on
+  task automatic tail_parity_case();
+    logic [1:0] status;
+    logic [31:0] data;
+    int cell_id;
+    int pass;
+
+    wait_pass(PARITY_PASSES + 1, PARITY_PASSES + 2);
+    ring_read(REG_FLAGS, data);
+    read_pass(pass);
+    if (data[7:0] != 8'h00)
+      fail($sformatf("FLAGS %02h in pass %0d with a parity error in queue %0d's enqueue word, expected 00",
+                     data[7:0], pass, PARITY_QUEUE));
+    dequeue(PARITY_QUEUE, status, cell_id);
+    if (status != ST_EMPTY)
+      fail($sformatf("queue %0d answered status %0d, expected EMPTY", PARITY_QUEUE, status));
+    $display("FLAGS 00 in pass %0d, queue %0d empty", pass, PARITY_QUEUE);
+  endtask
+
   initial begin : main
+    string name;
     $timeformat(-9, 3, " ns", 0);
     fork
       begin
@@ -364,8 +393,14 @@ module severed_tail_tb;
       end
     join_none
 
+    if (!$value$plusargs("case=%s", name))
+      name = "severed_tail";
     bring_up();
-    severed_tail_case();
+    case (name)
+      "severed_tail": severed_tail_case();
+      "tail_parity": tail_parity_case();
+      default: fail($sformatf("no case %s", name));
+    endcase
 
     $display("%0d core cycles", core_edges);
     if (!failed)

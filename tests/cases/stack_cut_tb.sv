@@ -22,6 +22,7 @@ module stack_cut_tb;
   localparam int POLL_EDGES = 2000;
   localparam int OFFER_LIMIT = 64;
   localparam int OFFER_GAP = 400;
+  localparam int RETURN_PERIODS = 4;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONFIG = 8'h01;
@@ -313,15 +314,25 @@ module stack_cut_tb;
     read_pass(pass);
     $display("cell %0d offered in pass %0d after %0d others, %0d cells below it", top_cell, pass, offered.size() - 1, below);
 
-    // Reclaim returns the cells below X at the next sweep or the one after
-    wait_pass(pass + 2, 3);
+    // Reclaim returns the cells below X. Their stamps are those of the
+    // initialization, so a sweep that refuses that stamp modulo four leaves
+    // them for the next.
+    start = core_edges;
+    reclaimed = 0;
+    while (reclaimed < below) begin
+      if (core_edges - start > RETURN_PERIODS * pass_period)
+        fail($sformatf("RECLAIM_COUNT %0d within %0d periods of the cut, expected %0d", reclaimed, RETURN_PERIODS, below));
+      wait_edges(POLL_EDGES);
+      read_counts(flags, reclaimed);
+    end
     wait_edges(pass_period / 2);
     read_counts(flags, reclaimed);
+    read_pass(pass);
     if (flags != FLAGS_CUT)
       fail($sformatf("FLAGS %02h after the cut, expected %02h", flags, FLAGS_CUT));
     if (reclaimed != below)
       fail($sformatf("RECLAIM_COUNT %0d after the cut, expected %0d", reclaimed, below));
-    $display("FLAGS %02h and RECLAIM_COUNT %0d after the cut", flags, reclaimed);
+    $display("FLAGS %02h and RECLAIM_COUNT %0d in pass %0d", flags, reclaimed, pass);
 
     // Every cell offered once
     offers = 0;
