@@ -533,9 +533,10 @@ next walk of the stack requests its snapshot, and at a core reset. While it is
 set, reclaim drops every candidate of the stack's bank, because a stack holds
 only cells of its own bank, and a candidate taken before the flop rose is
 dropped before its read or its push. Every other bank is reclaimed as usual.
-The flop is clear at every sweep only when the stack's last walk did not stop
-at such a word, because walks start after the sweep and the sweep starts after
-every walk has ended.
+No sweep falls between a walk's snapshot and its find, because walks start
+after the sweep ends and the next sweep starts after every walk has ended. At
+every sweep the flop therefore says whether the stack's last walk stopped at
+such a word with no cut of the stack since.
 
 For example, a freed cell X whose push carries a double error is the top of
 stack 1, and no allocation comes for several periods. Each walk of stack 1
