@@ -554,7 +554,12 @@ the run stopped with ``RECLAIM_COUNT 62 while stack 1 holds its cells``. The
 run takes about 192,500 cycles.
 
 Both benches rest on the default build of four walkers, which is also the
-smallest that the parameters allow.
+smallest that the parameters allow. In the signoff coverage and mutants checks
+on the mended RTL, with the severed_tail and stack_cut runs as extra benches
+(tail_parity was added afterwards), both runs passed, coverage kept 98.1% of
+lines and 95.2% of branches by the locked bench alone, and the mutants check
+kept 27 of 30 over all modules (26 of 30 by the locked bench alone) and 18 of
+20 in control logic, with the survivors named above.
 
 What is not checked
 -------------------
