@@ -162,8 +162,18 @@ top = "sever_neighbor_tb"
 files = ["tests/mutants/sever_neighbor_tb.sv"]
 plusargs = ["+case=sever_neighbor"]
 
-# Allocation from the fullest stack while it takes frees
+# Own benches for faults that the locked bench does not reach
 [[extra_bench]]
 top = "pop_plan_tb"
 files = ["tests/cases/pop_plan_tb.sv"]
 plusargs = ["+case=skewed_frees", "+case=single_stack"]
+
+[[extra_bench]]
+top = "severed_tail_tb"
+files = ["tests/cases/severed_tail_tb.sv"]
+plusargs = ["+case=severed_tail", "+case=tail_parity +bist_fault=g_desc[0].u_ram:1:12:1"]
+
+[[extra_bench]]
+top = "stack_cut_tb"
+files = ["tests/cases/stack_cut_tb.sv"]
+plusargs = ["+case=stack_cut"]
