@@ -95,8 +95,8 @@ the test or run exists in the plan of work but has not passed yet.
        2.0 to 2.5 accesses a cycle. The block ran at 40 to 50% of the rate.
      - critical
      - One free stack per bank, and the prefetch buffer pops a stack picked by
-       an LFSR among the non-empty ones. The interface states that full rate
-       holds while no bank carries more than 40% of circulating cells.
+       an LFSR among the non-empty ones. The interface states the bank share
+       up to which full rate holds.
      - Bench run of this case printing min_command_rate, pass_cycles and
        accesses per bank.
      - passes: bench run bank_hot, min_command_rate 0.5000

@@ -140,14 +140,24 @@ The links are ready when these hold:
      - Initialization is done and the prefetch buffer holds a cell.
 
 At full rate, with all four links busy, the block accepts one transfer on each
-link every two cycles (425 million a second each way). That holds while no
-link bank carries more than 40% of the cells that the neighbors move
-(allocate, enqueue, dequeue and free). The block allocates from the free stack
+link every two cycles (425 million a second each way), and every pass ends
+within the pass period P. Both hold while every link bank carries less than
+30% of the cells that the neighbors move (allocate, enqueue, dequeue and free),
+counted over every window of 2,048 cycles, with that bank's cells spread at
+random over the window. The block allocates from the free stack
 that holds the most cells, with ties broken at random, so the free stacks stay
 level and the allocated cells spread evenly over the banks whatever order the
 neighbors use them in. This also holds when one queue holds nearly every cell,
-because its cells were spread the same way as they were allocated. A burst of commands on cells of one bank can
-still fill that bank's write buffer and hold a link off for a few cycles.
+because its cells were spread the same way as they were allocated. A burst of
+one bank's cells inside a window can fill that bank's write buffer and hold
+the enqueue and free links off. With the cells of one bank recirculated at
+random in packets of up to 16 cells, at a 27 to 30% share, up to 64 of the
+1,024 transfers asked on the enqueue or the free link in a 2,048-cycle window
+can be refused. A heavier load on one bank costs full rate but never stops the
+scrubber. Once half of P has gone with a pass still running, the walkers get
+every bank at least once in 12 cycles, so a pass ends within 2P of the start
+of its period when the commands saturate one bank, and within 3P whatever
+they do. Such a pass raises pass_overrun.
 
 Enqueue
 ~~~~~~~
@@ -216,8 +226,8 @@ The block relies on these rules, which the neighbors must keep:
   out again.
 * A cell is freed once for each allocation or dequeue, and enqueued only while
   the ingress holds it.
-* Full rate holds while no bank carries more than 40% of the cells that the
-  neighbors move.
+* Full rate needs the bank share given under Command links: less than 30% of
+  the moved cells in every 2,048-cycle window.
 
 When requests meet
 ------------------
@@ -271,7 +281,10 @@ free stack.
      - Served in the order dequeue read, free-list pop, walker reads
        (rotating), write-buffer drain, reclaim, scrub write-back. A drain
        moves ahead of the walkers once its buffer holds three writes, and a
-       scrub write-back once it has waited 15 cycles. Command latency never
+       scrub write-back once it has waited 15 cycles. A reclaim read that has
+       waited eight cycles moves ahead of everything but dequeue reads and
+       pops, and so does a walker read held off for eight cycles once half of
+       P has gone with the pass still running. Command latency never
        changes.
 
 Register ring

@@ -270,14 +270,33 @@ Link array
 ----------
 
 Per bank and cycle the arbiter grants one access in this order: dequeue read,
-free-list pop, urgent drain, aged scrub write-back, walker reads (rotating),
-write-buffer drain, reclaim, scrub write-back. A drain is urgent once its
+free-list pop, due reclaim read, due walker reads, urgent drain, aged scrub
+write-back, walker reads (rotating), write-buffer drain, reclaim, scrub
+write-back. A drain is urgent once its
 buffer holds three of its 20 writes, and a scrub write-back is aged once it has
 waited 15 cycles. Dequeue reads come in even cycles and pops in odd cycles, so
 neither ever waits. ``wbuf_busy`` rises in the cycle after any buffer holds 14
 writes. The commands taken before the ready falls can post at most six more
 (two enqueues and a free, or a reclaim push in place of the free), so a buffer
 never holds more than 20. Reclaim pushes are gated by ``wbuf_busy`` like frees.
+
+That order alone lets the commands starve the walkers. A bank whose cells
+carry a steady share of the commands keeps three or more writes buffered, so
+the drains hold the walkers off for as long as the load lasts, and no pass
+ends. Walkers and reclaim therefore take turns. A bank's walker wait counts
+the cycles in which a waiting walker lost the bank, and a reclaim read counts
+the cycles it has been up. After eight such cycles the read is due and goes
+ahead of drains and scrub write-backs, so only dequeue reads and pops can
+still hold it off. They leave a bank free at least one cycle in four, because
+dequeue reads take even cycles and the pop planner never pops one stack in two
+plans running, so a due read is served within 12 cycles of its first loss. A
+reclaim read is due whenever it has waited. The walkers are due only while
+``pass_late`` is high, which ``bls_walk_sched`` raises once half of P has gone
+with the sweep or the walks still running. A pass that is on time therefore
+leaves the whole bank to the commands, and the walker turns cost the links
+nothing while passes keep their time. The turns do not change the
+write-buffer bound above, which already holds with no drain at all between
+the rise of ``wbuf_busy`` and the last write of the commands taken before it.
 
 A scrub write-back is cancelled when any write to its entry is posted after
 the read that found the error, so it never restores a stale word over a newer
@@ -401,6 +420,10 @@ relative to the request.
        the new pass start after ``sweep_done``.
    * - ``cand_*``
      - Orphan candidates from the sweep, valid and ready.
+   * - ``pass_late``
+     - Registered in ``bls_walk_sched``: high from P/2 cycles after the start
+       of a period while its sweep or walks still run. The link array makes
+       walker reads due only while it is high.
    * - ``pass_end``
      - One cycle after the last walk of the pass ends. The accounting unit
        then compares every rebuilt total with its counter.
@@ -801,12 +824,18 @@ the 4 bank accesses a cycle:
      - One read per allocation, in odd cycles.
 
 A bank sees the accesses of the cells that move through it. With a share s of
-those cells, it needs about 2.5 s accesses a cycle from commands, which stays
-under one while s is below 40%. Pops take the fullest free stack, so the
-stacks stay level and the allocations spread evenly over the banks for any
-neighbor order, and the interface states the 40% condition. A random choice
-among the non-empty stacks would not be enough. When one queue is filled to
-nearly every cell, random pops empty the stacks at different times (each
+those cells, it needs about 2.5 s accesses a cycle from commands. That is 0.75
+at 30%, which leaves a quarter of the bank for the walkers and for the
+short-term excess of a random load, which the buffer must absorb within the
+14 writes it takes before ``wbuf_busy`` rises. The interface therefore gives
+less than 30% of the moved cells, counted over each 2,048-cycle window, as the
+condition for full rate. In the walker-share bench of the verification
+document, one bank's cells spread at random at up to 30% in a window cost one
+free in 154 windows, and windows at 31 to 34% lost up to four transfers on a
+link. Pops take the fullest free stack, so the stacks stay level and the
+allocations spread evenly over the banks for any neighbor order. A random
+choice among the non-empty stacks would not be enough. When one queue is
+filled to nearly every cell, random pops empty the stacks at different times (each
 bank's share of 8,000 pops varies by about 39 cells), and the last few dozen
 free cells end up in one or two banks, which then carry all the traffic.
 The bench checks this case in its nearly full case, run after the hot queue
@@ -828,6 +857,26 @@ cycle overlap the walks. With four walkers P is 24,576 cycles, which leaves
 ``pass_cycles`` of the bench). The walker count was set from the first
 synthesis, which gave 61,465 cells with eight walkers and 53,574 with four;
 four is the count nearest the planned 53,000.
+
+A bank's share can be higher for a while, and its accesses come in bursts.
+A burst fills the bank's write buffer and holds the enqueue and free links
+off, and the interface gives its cost from the walker-share bench: one bank's
+cells recirculated at random in packets of 1 to 16 cells at a 27 to 30%
+share, over 24 seeds of 24 windows each, lost at most 53 enqueues and 32
+frees of 1,024 in a window, and the interface allows 64. Under a steady load
+above the share the walks slow down until the pass is late, and the walker
+turns then bound them. A saturated bank serves the walkers at least once in
+12 cycles, so the walks of its 2,048 cells need at most 24,576 cycles after
+the P/2 at which the turns start, and the other banks' 6,144 cells, the sweep
+and the snapshots fit in the 12,288 cycles left of 2P. Commands make at most
+2.5 accesses a cycle, so they can saturate two banks at most, and the same sum
+with 4,096 cells at 12 cycles gives 3P. In the bench's starve case, 260 cells
+of one bank recirculated on one queue at the highest rate the block takes
+(an enqueue about every three cycles) and 1,748 more of that bank on its free
+stack, passes end after about 31,500 cycles (1.28P) with pass_overrun, and
+40 leaked cells come back while the load runs. The reclaim of a cut stack is
+not in these sums: its pushes share the push slot with the frees, one in
+eight, whatever the bank load.
 
 Reclaim gives a cell back only after it has been unmarked in two consecutive
 passes. Sweeps are P apart and every snapshot of a pass comes before its

@@ -279,6 +279,44 @@ for whole passes of 24,576 cycles.
      - 73,035
      - 2.1
 
+Walker share bench
+------------------
+
+The locked bench never loads one bank for long, so the walkers' turns at a
+busy bank have a bench of their own, ``tests/cases/walker_share_tb.sv``
+(``make walker-share``). It plays the neighbors and the ring like the locked
+bench, checks every dequeue response against its own queue model, and is an
+extra bench of the signoff configuration with one run for each case.
+
+The starve case allocates until 300 cells of bank 1 are held, parking the
+other banks' cells on queue 300, keeps 40 of them without enqueuing or
+freeing them, and puts the other 260 on queue 9. It then dequeues queue 9 in
+every even cycle while it holds more than eight cells and enqueues each cell
+again as soon as the block takes it, which keeps bank 1 saturated. STATUS
+must step at least once in 2P plus 1,000 cycles, PASS_BUSY_LAST must stay
+within 2P, RECLAIM_COUNT must reach 40 while the load runs, which lasts at
+least three passes, and FLAGS must then hold orphan and nothing else but
+pass_overrun. On the RTL without the walker turns the run fails with
+``STATUS pass count stayed at 1 for 51667 cycles under load (RECLAIM_COUNT
+0)``. On the current RTL the passes end after about 31,500 cycles, with
+pass_overrun, and the run takes 96,763 cycles (4 s).
+
+The burst case keeps 210 cells of bank 1 on queue 9, again with the other
+banks' cells allocated beside them parked, and runs all four links over 32
+further queues. The egress serves packets of 1 to 16 cells and picks queue 9
+for one packet in ten, and every cell taken from queue 9 goes back onto it,
+so bank 1 carries 27 to 30% of the moved cells. Over 24 windows of 2,048
+cycles the dequeue and allocate links must refuse nothing, the enqueue and
+free links at most the 64 transfers that the interface allows in a window,
+and PASS_BUSY_MAX must stay within P with no flag raised. The run takes
+59,382 cycles (2 s) and refuses at most 35 enqueues and 22 frees in a window.
+It gives the same figures on the RTL without the turns, because its passes
+end before P/2. The options ``+hot_pct``, ``+packet`` and ``+held`` set other
+loads and leave the share and the refusals unjudged. The specification's
+burst figures come from this case over 24 seeds, and its share figures from
+``+hot_pct=12`` and ``+hot_pct=15`` with ``+packet=1 +held=300`` over eight
+seeds each.
+
 Figures
 -------
 

@@ -47,6 +47,7 @@ module bls_link_array
   output logic rc_rd_rsp_valid,
   output logic [ENTRY_W-1:0] rc_rd_entry,
   output logic rc_rd_uncorrectable,
+  input  logic pass_late,
   input  logic inject_arm,
   input  logic inject_double,
   input  logic [3:0] inject_bit,
@@ -75,6 +76,12 @@ module bls_link_array
 
   // Drains go ahead of the walkers from here on, well before busy
   localparam int WBUF_URGENT_LEVEL = 3;
+
+  // A walker or reclaim read held off this many cycles goes ahead of drains
+  // and scrub write-backs. Busy leaves room for six writes with no drain at
+  // all, so no write is lost while such a read takes its turn.
+  localparam int READ_WAIT = 8;
+  localparam int READ_WAIT_W = $clog2(READ_WAIT);
 
   // Rotating priority: the walker after the last one granted comes first
   function automatic logic [WALKER_ID_W-1:0] walker_rank(
@@ -226,6 +233,11 @@ module bls_link_array
   logic [NUM_BANKS-1:0] pop_hit;
   logic [NUM_BANKS-1:0] rc_hit;
   logic [NUM_BANKS-1:0] walkers_held;
+  logic [NUM_BANKS-1:0] walker_due_q;
+  logic rc_due_q;
+  logic [NUM_BANKS-1:0] rc_first;
+  logic [NUM_BANKS-1:0] drain_first;
+  logic [NUM_BANKS-1:0] scrub_first;
   logic [NUM_BANKS-1:0][WALKERS-1:0] early_req;
   logic [NUM_BANKS-1:0][WALKERS-1:0] early_sel;
   logic [NUM_BANKS-1:0] early_valid;
@@ -262,8 +274,11 @@ module bls_link_array
     assign wb_nonempty[b] = wb_count_q[b] != '0;
     assign wb_urgent[b] = wb_count_q[b] >= WBUF_CNT_W'(WBUF_URGENT_LEVEL);
     assign scrub_aged[b] = scrub_valid_q[b] & (&scrub_wait_q[b]);
-    assign scrub_ahead[b] = scrub_aged[b] & ~wb_urgent[b];
-    assign walkers_held[b] = init_busy | pop_hit[b] | wb_urgent[b] | scrub_aged[b];
+    assign rc_first[b] = rc_hit[b] & rc_due_q;
+    assign drain_first[b] = wb_urgent[b] & ~walker_due_q[b] & ~rc_first[b];
+    assign scrub_first[b] = scrub_aged[b] & ~walker_due_q[b] & ~rc_first[b];
+    assign scrub_ahead[b] = scrub_first[b] & ~drain_first[b];
+    assign walkers_held[b] = init_busy | pop_hit[b] | rc_first[b] | drain_first[b] | scrub_first[b];
   end
 
   // Oldest buffered write of each bank, with its injected error
@@ -356,9 +371,11 @@ module bls_link_array
         base_row[b] = init_row_q;
       end else if (pop_hit[b]) begin
         base_row[b] = pop_lr_cell[CELL_W-1:BANK_W];
-      end else if (wb_urgent[b]) begin
+      end else if (rc_first[b]) begin
+        base_row[b] = rc_rd_cell[CELL_W-1:BANK_W];
+      end else if (drain_first[b]) begin
         base_row[b] = wb_head_row[b];
-      end else if (scrub_aged[b]) begin
+      end else if (scrub_first[b]) begin
         base_row[b] = scrub_row_q[b];
       end else if (early_valid[b]) begin
         base_row[b] = early_row[b];
@@ -395,8 +412,8 @@ module bls_link_array
     for (int b = 0; b < NUM_BANKS; b++) begin
       early_grant[b] = early_valid[b] & ~deq_hit[b] & ~walkers_held[b] & ~late_wins[b];
       walker_any[b] = early_valid[b] | (|(late_req[b] & slot_enable[b]));
-      drain_grant[b] = link_init_done & wb_nonempty[b] & ~deq_hit[b] & ~pop_hit[b] & (wb_urgent[b] | (~walker_any[b] & ~scrub_aged[b]));
-      rc_grant[b] = rc_hit[b] & ~deq_hit[b] & ~pop_hit[b] & ~walker_any[b] & ~wb_nonempty[b] & ~scrub_aged[b];
+      drain_grant[b] = link_init_done & wb_nonempty[b] & ~deq_hit[b] & ~pop_hit[b] & ~rc_first[b] & (drain_first[b] | (~walker_any[b] & ~scrub_first[b]));
+      rc_grant[b] = rc_hit[b] & ~deq_hit[b] & ~pop_hit[b] & (rc_first[b] | (~walker_any[b] & ~wb_nonempty[b] & ~scrub_first[b]));
       scrub_grant[b] = link_init_done & scrub_valid_q[b] & ~deq_hit[b] & ~pop_hit[b] & (scrub_ahead[b] | (~walker_any[b] & ~wb_nonempty[b] & ~rc_hit[b]));
     end
   end
@@ -518,6 +535,47 @@ module bls_link_array
       for (int w = 0; w < WALKERS; w++) begin
         slot_walker_q[b][w] <= bank_walker_read[b] & (bank_walker_id[b] == WALKER_ID_W'(w));
         wk_src_q[w][b] <= bank_walker_read[b] & (bank_walker_id[b] == WALKER_ID_W'(w));
+      end
+    end
+  end
+
+  // Turns of the walkers and reclaim. A bank's walker wait counts the cycles
+  // in which a waiting walker lost the bank, and clears when the walkers get
+  // it or stop asking. Reclaim's wait counts the cycles its read has been up.
+  // Only dequeue reads and pops go ahead of a read that is due, and they leave
+  // a bank free at least one cycle in four. Walkers become due only once half
+  // the period has gone with the pass still running, so that while passes are
+  // on time a burst of commands keeps the whole bank.
+  logic [NUM_BANKS-1:0][READ_WAIT_W-1:0] walker_wait_q;
+  logic [NUM_BANKS-1:0] walker_blocked;
+  logic [READ_WAIT_W-1:0] rc_wait_q;
+
+  assign walker_blocked = early_valid & (deq_hit | walkers_held);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_wait_q <= '0;
+      walker_due_q <= '0;
+      rc_wait_q <= '0;
+      rc_due_q <= 1'b0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (!walker_blocked[b]) begin
+          walker_wait_q[b] <= '0;
+          walker_due_q[b] <= 1'b0;
+        end else if (walker_wait_q[b] == READ_WAIT_W'(READ_WAIT - 1)) begin
+          walker_due_q[b] <= pass_late;
+        end else begin
+          walker_wait_q[b] <= walker_wait_q[b] + 1'b1;
+        end
+      end
+      if (!rc_rd_valid) begin
+        rc_wait_q <= '0;
+        rc_due_q <= 1'b0;
+      end else if (rc_wait_q == READ_WAIT_W'(READ_WAIT - 1)) begin
+        rc_due_q <= 1'b1;
+      end else begin
+        rc_wait_q <= rc_wait_q + 1'b1;
       end
     end
   end

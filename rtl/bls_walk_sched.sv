@@ -23,7 +23,8 @@ module bls_walk_sched
   input  logic [WALKERS-1:0] wk_done,
   output logic [15:0] pass_busy_last,
   output logic [15:0] pass_busy_max,
-  output logic pass_overrun
+  output logic pass_overrun,
+  output logic pass_late
 );
 
   // A period of PASS_PERIOD cycles starts with the sweep of the last pass and
@@ -125,12 +126,16 @@ module bls_walk_sched
       stack_walker_q <= '0;
       sweep_start <= 1'b0;
       pass_overrun <= 1'b0;
+      pass_late <= 1'b0;
       reclaim_armed <= 1'b0;
       pass_busy_last <= '0;
       pass_busy_max <= '0;
     end else begin
       sweep_start <= 1'b0;
       pass_overrun <= 1'b0;
+
+      // Half the period gone and the pass still running
+      pass_late <= (phase_q == SWEEP || phase_q == WALK) && elapsed_q >= 16'(PASS_PERIOD / 2);
 
       if (elapsed_q != '1) begin
         elapsed_q <= elapsed_q + 16'd1;

@@ -300,6 +300,7 @@ module hollyford_bls
   logic [15:0]                 pass_busy_last;
   logic [15:0]                 pass_busy_max;
   logic                        pass_overrun;
+  logic                        pass_late;
 
   // Command front end
   bls_cmd u_cmd (
@@ -443,6 +444,7 @@ module hollyford_bls
     .rc_rd_rsp_valid    (rc_rd_rsp_valid),
     .rc_rd_entry        (rc_rd_entry),
     .rc_rd_uncorrectable (rc_rd_uncorrectable),
+    .pass_late          (pass_late),
     .inject_arm         (inject_arm),
     .inject_double      (inject_double),
     .inject_bit         (inject_bit),
@@ -481,7 +483,8 @@ module hollyford_bls
     .wk_done            (wk_done),
     .pass_busy_last     (pass_busy_last),
     .pass_busy_max      (pass_busy_max),
-    .pass_overrun       (pass_overrun)
+    .pass_overrun       (pass_overrun),
+    .pass_late          (pass_late)
   );
 
   // Walkers

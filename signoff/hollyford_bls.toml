@@ -157,3 +157,9 @@ reason = "the SCAN instruction sets test mode before a scan test and holds it th
 top = "sever_neighbor_tb"
 files = ["tests/mutants/sever_neighbor_tb.sv"]
 plusargs = ["+case=sever_neighbor"]
+
+# Passes and reclaim under a load on one bank, and the cost of its bursts
+[[extra_bench]]
+top = "walker_share_tb"
+files = ["tests/cases/walker_share_tb.sv"]
+plusargs = ["+case=starve", "+case=burst"]
