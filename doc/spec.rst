@@ -280,10 +280,10 @@ writes. The commands taken before the ready falls can post at most six more
 (two enqueues and a free, or a reclaim push in place of the free), so a buffer
 never holds more than 20. Reclaim pushes are gated by ``wbuf_busy`` like frees.
 
-That order alone lets the commands starve the walkers. A bank whose cells
-carry a steady share of the commands keeps three or more writes buffered, so
-the drains hold the walkers off for as long as the load lasts, and no pass
-ends. Walkers and reclaim therefore take turns. A bank's walker wait counts
+The due reads keep the commands from starving the walkers. A bank whose cells
+carry a steady share of the commands keeps three or more writes buffered, and
+without the turns its drains would hold the walkers off for as long as the
+load lasts, so that no pass would end. A bank's walker wait counts
 the cycles in which a waiting walker lost the bank, and a reclaim read counts
 the cycles it has been up. After eight such cycles the read is due and goes
 ahead of drains and scrub write-backs, so only dequeue reads and pops can
