@@ -177,3 +177,8 @@ plusargs = ["+case=severed_tail", "+case=tail_parity +bist_fault=g_desc[0].u_ram
 top = "stack_cut_tb"
 files = ["tests/cases/stack_cut_tb.sv"]
 plusargs = ["+case=stack_cut"]
+
+[[extra_bench]]
+top = "walker_share_tb"
+files = ["tests/cases/walker_share_tb.sv"]
+plusargs = ["+case=starve", "+case=burst"]
