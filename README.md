@@ -25,25 +25,34 @@ R8 (the walker loop) is met. Run 18 is two make calls, not one, because a
 whole `make signoff` takes longer than a working session on the machine
 that ran it. Release 1.0 (run 14) is described in the same release note.
 
-**Work on release 1.2.** Since commit `59c45df` the RTL on this branch has
-179 clock gates, on the power record of run 18 (84.83 mW on the workload,
-57.21 mW of it in the macros, which the views charge on every clock edge).
-Flow run 19 ([runs/19_signoff.rst](runs/19_signoff.rst)) built the gated RTL
-to GDS and through `make signoff`: sign-off's power check gives 52.67 mW on
-the workload, and every sign-off check passes but the specification's die
-area, which the floorplan had let grow to 46,771 um2 against 46,640. Nothing
-gated is signed off yet. The floorplan now holds release 1.1's outline
-(commit `ee4cdfa`), and flow run 20 builds that from an empty `build/` for
-release 1.2. The table below is release 1.1's, and release 1.1 still builds
-from commit `5ff0ca7`.
+**Work since release 1.1.** Commit `59c45df` added 179 clock gates on the
+power record of run 18 (84.83 mW on the workload). Flow run 21
+([runs/21_release_build.rst](runs/21_release_build.rst)) built the gated RTL
+to GDS, and its `make signoff` gave SIGNOFF PASS (28 groups) with 52.615 mW on
+the workload, setup +0.155 ps and hold +6.2 ps. Eight of its nine own steps
+passed. The views step failed on one arc of the SS functional model, which
+stands in `signoff/pending`, and the release bars were not run, so no release
+1.2 was made.
+
+After run 21 the RTL was repaired at four faults, each with a bench of its
+own that fails on the old RTL: allocation now takes the fullest free stack
+also while it takes frees, the walkers and reclaim get turns at a busy link
+bank so that passes end under any command load, a severed queue's tail is no
+longer marked, and reclaim holds back the cells of a free stack whose walk
+stopped at an uncorrectable word. The functional and MBIST constraints time
+the reset-to-handshake bounds again, and both IR checks feed the grid from a
+bump array at 50 um pitch (17 bumps). Run 21's database therefore no longer
+matches the design. Flow run 22 builds the repaired design from an empty
+`build/` at commit `cd1ed9e`. The repaired design is not signed off until
+that run is, and the table below is release 1.1's, which still builds from
+commit `5ff0ca7`.
 
 ## RTL freeze
 
-The RTL was frozen at commit `fd7a02a`, and changed after that once, at
-commit `59c45df`, to add the clock gates of release 1.2 on the power record of
-run 18. A change to it needs a reason from a report, a review or a failing
-test. At the
-frozen RTL, 53% utilization gives this outline, which is now a target. The
+The RTL was frozen at commit `fd7a02a`. It changed after that at commit
+`59c45df`, to add the clock gates on the power record of run 18, and at the
+merges `a8883f5`, `c607cfd` and `cd1ed9e`, to repair the four faults above. A change to it needs a reason from a
+report, a review or a failing test. At the frozen RTL, 53% utilization gives this outline, which is now a target. The
 gated RTL has more cells, so the floorplan keeps this outline, the largest on
 the site grid within the specification's die area of 46,640 um2, and the
 utilization rises instead (0.529 at the floorplan of the gated netlist):
@@ -103,6 +112,7 @@ typical-only views and is an estimate.
 | `make check-floorplan`, `make vt-share` | Floorplan and utilization targets, and the SLVT share against the 28% ceiling. |
 | `make reset-xcheck`, `make scan-sim` | Four-state reset check and scan shift simulation of every chain, in Icarus (about three minutes each). |
 | `make reset-handshake`, `make reset-handshake-final` | Reset pins to the seven handshake outputs at SS through the synchronizers' clear, with OpenSTA's preset and clear arcs enabled, on the placed or the final database ([doc/constraints.rst](doc/constraints.rst), Reset to handshake outputs). |
+| `make pop-plan`, `make walker-share`, `make severed-tail`, `make stack-cut`, `make sever-neighbor` | Our own benches for cases that the locked bench does not reach, each in Verilator in a few minutes ([doc/verification.rst](doc/verification.rst)). The signoff configuration lists them as extra benches, so its coverage and mutants checks run them too. |
 | `make walker-loop` | The walker loop's own setup slack at SS (design review R8) on the final database with sign-off's slow-corner parasitics, against 10% of the period. |
 | `make mbist-netlist`, `make ir-drop` | MBIST through the TAP on a netlist with a fault seeded in each macro in turn (about 30 minutes), and static IR drop per rail at 1.25 times the heaviest stated load. |
 | `make bump-map` | The block's bump array at 50 um pitch, written from the power grid's M9 straps into `signoff/power_sources.toml`, which both IR checks read. |
