@@ -382,3 +382,90 @@ were fixed at their cause.
        pin over its slew limit. At the tree stage (placement estimates) the
        loop kept 127.4 ps. Run 19 is not a release (its die is over the
        specification's area), so the release run repeats both checks.
+
+Review of the repairs after run 21
+----------------------------------
+
+Four repairs changed the architecture after flow run 21: the pop plan takes
+the fullest stack while it takes frees, walkers and reclaim take turns at a
+busy link bank once a pass is late, a snapshot's tail is marked only when it
+is live, and reclaim holds back the bank of a free stack whose walk stopped at
+an uncorrectable word. A reviewer who got only the requirements and the
+changed plan hunted faults in them, with probe benches in Verilator on the
+RTL where a case could be driven and by reasoning elsewhere. The probes are
+not part of the tree, except the first, which is kept as a failing bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - V1
+     - A bit of queue 4's enqueue word stuck at 0, cell 4 enqueued and no
+       later enqueue to queue 4. Dequeues never read the enqueue word, so the
+       queue stays live, but every snapshot reports it broken and its walk
+       is skipped. Two passes later reclaim returns cell 4, allocation offers
+       it, and a dequeue of queue 4 then returns the same cell with OK. The
+       RTL before the repairs does the same and also marks the corrupt tail.
+     - critical
+     - None yet. A snapshot that finds the enqueue word in error must either
+       break the queue as an enqueue would, or keep reclaim off its cells.
+     - ``make parity-live`` (``tests/cases/parity_live_tb.sv``, runs single
+       and pair).
+     - open: fails with ``allocation offered cell 4, which queue 4 still
+       holds``; listed in the open items of the signoff folder
+   * - V2
+     - The specification said that an on-time pass leaves the whole bank to
+       the commands, but the turns start at P/2. A pass of about 18,000
+       cycles beside bursts on one bank took 197 due walker grants and
+       displaced 185 drains, within P.
+     - minor
+     - The specification says that a pass still running at P/2 takes turns
+       and can displace a bursting bank's drains.
+     - Documents only.
+     - fixed
+   * - V3
+     - The interface promised every pass within 3P, while the specification
+       left the sweep after a cut stack out of its sums. About 2,047 reclaims
+       at one push slot in eight take about 32,700 cycles while frees run at
+       full rate (reasoning only).
+     - minor
+     - The interface names the exception.
+     - Documents only.
+     - fixed
+   * - V4
+     - The full-rate condition (less than 30% of the moved cells over each
+       2,048-cycle window, spread at random) is not exact: random loads at
+       28.9 and 29.4% in an aligned window refused a few transfers, and about
+       ten consecutive slots of one bank's cells inside a window under 30%
+       reach the write buffer's busy level (reasoning only).
+     - minor
+     - The interface says that such a window can still lose a transfer now
+       and then, with the bench's rate.
+     - Walker-share bench, burst case (at most 64 refusals a window). The
+       deterministic burst is not simulated.
+     - fixed in the wording; the deterministic case is not run
+   * - V5
+     - A walker's chase that loses to an urgent drain in the cycle after its
+       grant does not count toward the wait, so two grants at a saturated
+       bank can be 13 cycles apart, not 12 (reasoning only; the starve run
+       saw at most 11).
+     - minor
+     - The pass-bound sums use 13 cycles: 26,624 cycles for a bank's walks
+       after P/2 (within 2P) and 65,536 for two banks (within 3P).
+     - Walker-share bench, starve case (passes of about 31,500 cycles).
+     - fixed
+   * - V6
+     - A stack cut by a pop at the edge ending e-1 keeps its count from
+       before the cut in the plan of cycle e, so the planner can take it as
+       the fullest (reasoning only).
+     - minor
+     - The specification states the exception. It costs balance for one
+       plan and loses no cell.
+     - Documents only.
+     - fixed

@@ -146,7 +146,9 @@ link every two cycles (425 million a second each way), and every pass ends
 within the pass period P. Both hold while every link bank carries less than
 30% of the cells that the neighbors move (allocate, enqueue, dequeue and free),
 counted over every window of 2,048 cycles, with that bank's cells spread at
-random over the window. The block keeps up to eight free cells ready to offer
+random over the window. Such a window can still lose a transfer now and then
+(one free in 154 windows at up to 30% in the walker-share bench of the
+verification document). The block keeps up to eight free cells ready to offer
 and refills them, one a slot, from the free stack that holds the most cells,
 with ties broken at random. The refill skips an empty stack and the stack that
 it took a cell from in the slot before, and a stack that takes frees is taken
@@ -162,9 +164,11 @@ random in packets of up to 16 cells, at a 27 to 30% share, up to 64 of the
 1,024 transfers asked on the enqueue or the free link in a 2,048-cycle window
 can be refused. A heavier load on one bank costs full rate but never stops the
 scrubber. Once half of P has gone with a pass still running, the walkers get
-every bank at least once in 12 cycles, so a pass ends within 2P of the start
+every bank at least once in 13 cycles, so a pass ends within 2P of the start
 of its period when the commands saturate one bank, and within 3P whatever
-they do. Such a pass raises pass_overrun. Each cell that reclaim returns may
+they do. Such a pass raises pass_overrun. The bounds leave out the sweep after
+a free stack is cut, whose reclaim of about 2,000 cells can itself take more
+than P while frees run at full rate. Each cell that reclaim returns may
 take one push slot from the free link, at most one slot in eight.
 
 Enqueue

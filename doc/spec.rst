@@ -290,12 +290,15 @@ the cycles it has been up. After eight such cycles the read is due and goes
 ahead of drains and scrub write-backs, so only dequeue reads and pops can
 still hold it off. They leave a bank free at least one cycle in four, because
 dequeue reads take even cycles and the pop planner never pops one stack in two
-plans running, so a due read is served within 12 cycles of its first loss. A
+plans running, so a due read is served within 12 cycles of its first loss.
+A walker's chase that loses to an urgent drain in the cycle after its grant
+does not count toward the wait, so two grants can be 13 cycles apart. A
 reclaim read is due whenever it has waited. The walkers are due only while
 ``pass_late`` is high, which ``bls_walk_sched`` raises once half of P has gone
-with the sweep or the walks still running. A pass that is on time therefore
-leaves the whole bank to the commands, and the walker turns cost the links
-nothing while passes keep their time. The turns do not change the
+with the sweep or the walks still running. A pass that ends within P/2
+therefore leaves the whole bank to the commands. A pass still running at P/2
+takes turns from then on, also while it keeps its time, and its turns can
+displace the drains of a bank that carries a burst. The turns do not change the
 write-buffer bound above, which already holds with no drain at all between
 the rise of ``wbuf_busy`` and the last write of the commands taken before it.
 
@@ -353,6 +356,9 @@ relative to the request.
        This is exact for every stack the planner may take, because counts
        change only at the edges ending odd cycles, and a pop issued or
        completing there is on a stack that the planner skips or finds empty.
+       The one exception is a stack cut by a pop at the edge ending e-1,
+       whose count still stands before the cut, so the planner can take it
+       as the fullest. That costs balance for one plan and no cell.
        A free or reclaim push to the planned stack that lands in e+1 comes
        after the top was registered, so the pop takes the pushed cell
        instead. The push still links to the old top, and the pop's
@@ -925,11 +931,11 @@ share, over 24 seeds of 24 windows each, lost at most 53 enqueues and 32
 frees of 1,024 in a window, and the interface allows 64. Under a steady load
 above the share the walks slow down until the pass is late, and the walker
 turns then bound them. A saturated bank serves the walkers at least once in
-12 cycles, so the walks of its 2,048 cells need at most 24,576 cycles after
+13 cycles, so the walks of its 2,048 cells need at most 26,624 cycles after
 the P/2 at which the turns start, and the other banks' 6,144 cells, the sweep
-and the snapshots fit in the 12,288 cycles left of 2P. Commands make at most
+and the snapshots fit in the 10,240 cycles left of 2P. Commands make at most
 2.5 accesses a cycle, so they can saturate two banks at most, and the same sum
-with 4,096 cells at 12 cycles gives 3P. In the bench's starve case, 260 cells
+with 4,096 cells at 13 cycles gives 65,536 cycles, within 3P. In the bench's starve case, 260 cells
 of one bank recirculated on one queue at the highest rate the block takes
 (an enqueue about every three cycles) and 1,748 more of that bank on its free
 stack, passes end after about 31,500 cycles (1.28P) with pass_overrun, and

@@ -10,7 +10,7 @@ CASES_VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fat
 CASES_SOURCES = tests/gating/bench.vlt models/*.sv tests/gating/icg_model.sv $(CASES_RTL)/hollyford_bls_pkg.sv \
   $(filter-out $(CASES_RTL)/hollyford_bls_pkg.sv,$(sort $(wildcard $(CASES_RTL)/*.sv)))
 
-.PHONY: case-walk-marks severed-tail stack-cut
+.PHONY: case-walk-marks severed-tail stack-cut parity-live
 
 case-walk-marks: severed-tail stack-cut
 
@@ -21,8 +21,13 @@ severed-tail: CASE_RUNS = severed_tail tail_parity+bist_fault=g_desc[0].u_ram:1:
 # A free stack whose walk ends at an uncorrectable word on its top
 stack-cut: CASE_NAME = stack_cut
 stack-cut: CASE_RUNS = stack_cut
+# A live queue whose enqueue word reads with a parity error. This bench fails
+# on the current RTL and stays out of the signoff configuration until the
+# fault is mended (see signoff/pending).
+parity-live: CASE_NAME = parity_live
+parity-live: CASE_RUNS = single+bist_fault=g_desc[0].u_ram:1:2:0 pair+bist_fault=g_desc[0].u_ram:1:2:0
 
-severed-tail stack-cut:
+severed-tail stack-cut parity-live:
 	@rm -rf $(CASES_OUT)/$(CASE_NAME) && mkdir -p $(CASES_OUT)/$(CASE_NAME)
 	@echo "$@: building on $(CASES_RTL)"
 	@verilator $(CASES_VERILATOR_FLAGS) --top-module $(CASE_NAME)_tb -I$(CASES_RTL) \
