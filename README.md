@@ -41,21 +41,37 @@ bank so that passes end under any command load, a severed queue's tail is no
 longer marked, and reclaim holds back the cells of a free stack whose walk
 stopped at an uncorrectable word. The functional and MBIST constraints time
 the reset-to-handshake bounds again, and both IR checks feed the grid from a
-bump array at 50 um pitch (17 bumps). Run 21's database therefore no longer
-matches the design. Flow run 22 builds the repaired design from an empty
-`build/` at commit `cd1ed9e`. The repaired design is not signed off until
-that run is, and the table below is release 1.1's, which still builds from
-commit `5ff0ca7`.
+bump array at 50 um pitch (17 bumps).
+
+Flow run 22 ([runs/22_repairs.rst](runs/22_repairs.rst)) built that design
+from an empty `build/` by `make gds` at commit `cd1ed9e` and `make signoff`
+at commit `fc60b30`, whose stage keys are the same. Timing closed with
+margin (+15.7 ps of setup at SS in the flow's own extraction, against run
+21's -0.1 ps), but two limits of the specification are missed, and both
+stand in `signoff/pending`: the core clock's insertion delay at SS (360.3 ps
+against 350 ps) and the static IR drop on VSS (3.14% against 3% in
+sign-off's check, with half the bumps of before on an unchanged grid). So the
+repaired design is not signed off.
+
+A review of the repairs found one more fault, older than them: a live queue
+whose enqueue word reads with a parity error had its cells reclaimed while
+dequeues still served them (design review V1). Its mend, a flag per queue
+that makes every later dequeue answer ERROR, came after run 22, with its own
+bench (`make parity-live`) and its own review. No layout run has built it
+yet. The table below is still release 1.1's, which builds from commit
+`5ff0ca7`.
 
 ## RTL freeze
 
 The RTL was frozen at commit `fd7a02a`. It changed after that at commit
-`59c45df`, to add the clock gates on the power record of run 18, and at the
-merges `a8883f5`, `c607cfd` and `cd1ed9e`, to repair the four faults above. A change to it needs a reason from a
-report, a review or a failing test. At the frozen RTL, 53% utilization gives this outline, which is now a target. The
-gated RTL has more cells, so the floorplan keeps this outline, the largest on
-the site grid within the specification's die area of 46,640 um2, and the
-utilization rises instead (0.529 at the floorplan of the gated netlist):
+`59c45df`, to add the clock gates on the power record of run 18, at the
+merges `a8883f5`, `c607cfd` and `cd1ed9e`, to repair the four faults above,
+and once more for design review V1. A change to it needs a reason from a
+report, a review or a failing test. At the frozen RTL, 53% utilization gives
+this outline, which is now a target. The gated RTL has more cells, so the
+floorplan keeps this outline, the largest on the site grid within the
+specification's die area of 46,640 um2, and the utilization rises instead
+(0.529 at the floorplan of the gated netlist):
 
 | Figure | Value |
 |---|---|
