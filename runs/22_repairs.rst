@@ -141,3 +141,100 @@ Hold cells are 6,423, against run 21's 5,317, and 4,676 of them drive scan
 inputs.
 
 The layout picture is ``runs/22_final.jpg``.
+
+Static IR drop
+--------------
+
+Both IR checks now read one map of 17 bumps at least 50 um apart (9 VDD, 8
+VSS), where runs up to 21 fed each rail from its own 50 um lattice (35 bumps
+in all). The grid is unchanged. Our own check at 1.25 times the heaviest
+load:
+
+.. code-block:: text
+
+   ir: 17 bumps over 46637 um2 (at most 18), closest pair 50.0 um apart, VDD (38.580, 32.300) and VDD (88.580, 32.300)
+   ir: ss solved at 1.25 x workload, 55.0 mW
+   ir: ss VDD worst drop 12.1 mV, 1.92% of 0.63 V, limit 3.0%: ok
+   ir: ss VSS worst drop 21.6 mV, 3.43% of 0.63 V, limit 3.0%: FAIL
+   ir: ff solved at 1.25 x workload, 71.7 mW
+   ir: ff VDD worst drop 13.8 mV, 1.79% of 0.77 V, limit 3.0%: ok
+   ir: ff VSS worst drop 26.4 mV, 3.43% of 0.77 V, limit 3.0%: FAIL
+
+Run 21 had 1.94% (VSS, SS) and 1.97% (VSS, FF) on the old map. Sign-off's
+check fails the same way (below). With half the bumps on the same straps,
+current runs farther along M9 and M8 to reach a bump, so the grid needs
+straps placed for the sparser map, which is a change of the power-grid stage
+and a new run.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 2716 s
+           fail drop/VSS: 3.1439 % (at most 3), 22 mV at clkbuf_4_6__f_core_clk (90.882, 94.5)
+   FAIL  clocks       40 of 44 items passed, 3220 s
+           fail slew/func/TT: 72.127 ps (at most 60), u_accounting.wa_admit[6]_reg/CLK; 8 of 10878 pins over
+   figures: ... synth_cells=65674 die_area_um2=46637 ... power_mw=54.101 period_ns=1.176 setup_slack_ns=0.015943 hold_slack_ns=0.005913 ... pass_bound=43636
+   SIGNOFF FAIL hollyford_bls (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed, among them slack (96 items, setup +15.9 ps and
+hold +5.9 ps), electrical, power (54.101 mW on the workload, against
+run 21's 52.615 mW and the target of 60), gatesim (24 of 24), coverage,
+mutants, equiv, drc and lvs. The clock slew miss and the insertion miss fall
+on the same flop, so one slow branch of the core tree is the likely common
+cause. Its input net shows the only pin that the patch left over a limit,
+``clkbuf_leaf_90_core_clk/A`` at 320.2 ps, driven by
+``clkbuf_4_14__f_core_clk`` (BUFx16f) with 16 loads; whether that buffer
+feeds ``u_accounting.wa_admit[6]_reg`` was not traced. The misses stand in
+``signoff/pending``, which the run read before they were listed, so its
+verdict is FAIL and not OPEN.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+     - Run 22
+   * - Setup at SS (sign-off)
+     - +0.155 ps
+     - +15.9 ps
+   * - Hold (sign-off)
+     - +6.2 ps
+     - +5.9 ps
+   * - Core insertion, skew at SS (routed)
+     - 309.6 ps, 54.9 ps
+     - 360.3 ps, 77.9 ps
+   * - Workload power (sign-off)
+     - 52.615 mW
+     - 54.101 mW
+   * - Worst IR drop, own check
+     - 1.97% (VSS, FF, 35 bumps)
+     - 3.43% (VSS, SS and FF, 17 bumps)
+   * - Hold cells
+     - 5,317
+     - 6,423
+   * - SLVT share
+     - 3.98%
+     - 4.43%
+   * - Walker loop at SS
+     - +166.0 ps
+     - +164.1 ps
+   * - Synthesized cells (sign-off)
+     - 65,754
+     - 65,674
+
+What is next
+------------
+
+The V1 mend (a ``word_error`` flop per queue, after run 22) needs a layout
+run, and that run needs two fixes first: straps for the 17-bump map in the
+power-grid stage, and the cause of the late tree found and mended in the
+tree stage. Run 23 built the V1 RTL on this machine through global route
+(``/var/cache/hollyford_bls/run23``, commit ``ef32ff8``, SS setup +10.7 ps at
+global route) and was stopped at detailed route, since its tree was as late
+as run 22's. It took 2,740 more cells at synthesis (68,424 against 65,684
+and utilization 0.537).

@@ -223,3 +223,12 @@ one is an estimate.
      - 0
      - 0
      - 26,853
+   * - `22 <22_repairs.rst>`_
+     - 65,684
+     - the RTL after four repairs, with the reset-to-handshake bounds timed and the 17-bump map, from an empty build on a new machine (9,715 s to GDS); ``make signoff``: SIGNOFF FAIL on IR (VSS 3.14%) and clock slew (72.1 ps at 8 pins, TT), own clock report over the insertion limit (360.3 ps at SS) and own IR check at 3.43%; workload power 54.101 mW; the other own steps pass
+     - +15.9 (sign-off)
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 27,011
