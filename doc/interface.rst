@@ -212,6 +212,15 @@ queue from then on is lost and reclaimed in the same way. Dequeues go on
 returning the cells ahead of the pointer, and the dequeue that reads it
 answers ERROR, after which the queue is broken.
 
+The scrubber may also find the queue's tail and enqueue count (the enqueue
+word of its descriptor) with a parity error while no enqueue comes. The queue
+is then broken from the scrubber's find on, although dequeues do not read
+that word. The find raises the uncorrectable flag with the queue at a core
+edge, and every dequeue of the queue taken at that edge or later answers
+ERROR. A dequeue taken before it can still answer OK. The queue's cells are
+later reclaimed as orphans. The flag is raised again in every pass until an
+enqueue to the queue rewrites the word.
+
 Allocate and free
 ~~~~~~~~~~~~~~~~~
 
@@ -403,7 +412,8 @@ with a one (RW1C).
        bit number, [25] stack (1 when the list is a free stack, so that queues
        508 to 511 and the four stacks are told apart), [31] valid. Bits 30:26
        read 0. Cleared when FLAGS is written to zero. A walker's flag gives
-       the cell it checked and its list. A command that breaks its queue gives
+       the cell it checked and its list. A command that breaks its queue, or
+       a scrubber's find of a parity error in a queue's enqueue word, gives
        the queue with cell 0. The marker's cross_link, corrected, orphan, and
        an uncorrectable word that no walker or dequeue reports first (one that
        a pop or reclaim reads) give the cell with list 0. Accounting and
@@ -479,7 +489,8 @@ Flags
    * - corrected
      - A link word was corrected.
    * - uncorrectable
-     - A link word had two bit errors, or a descriptor word a parity error.
+     - A link word had two bit errors, or a descriptor word a parity error
+       that a command or the scrubber read.
    * - pass_overrun
      - A period's sweep and walks did not end inside the period.
 

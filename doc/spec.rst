@@ -21,7 +21,8 @@ Units
      - Job
    * - ``bls_cmd``
      - Enqueue and dequeue descriptor pipelines with their forwarding, the
-       ``empty``, ``snap_parity`` and ``severed`` flops, queue snapshots,
+       ``empty``, ``snap_parity``, ``severed`` and ``word_error`` flops,
+       queue snapshots,
        command events.
    * - ``bls_link_array``
      - Four link banks, an arbiter and write buffer per bank, SEC-DED encode,
@@ -116,8 +117,8 @@ A descriptor half-row is 32 bits. The enqueue word holds ``tail`` (13),
 carries its own parity bit, so a masked write of one group never needs a read:
 the enqueue word has one parity bit over the whole word, and the dequeue word
 one over ``head`` and one over ``deq_total`` and ``broken``. The count of a
-queue is ``enq_total - deq_total`` modulo 2^14. ``empty``, ``snap_parity`` and
-``severed`` for every queue are flops (1,536 in all).
+queue is ``enq_total - deq_total`` modulo 2^14. ``empty``, ``snap_parity``,
+``severed`` and ``word_error`` for every queue are flops (2,048 in all).
 
 Our own behavioral models of both macros stand in for the kit's, whose
 regfile model has the wrong ports and whose RAM model ORs writes. A read and a
@@ -241,7 +242,34 @@ then marks the queue broken in the even slot, with ``deq_total`` set to the new
 ``enq_total`` so that the count reads 0. An uncorrectable next answers ERROR
 for that dequeue, loses the cell (no ``deq_ev``, ``deq_total`` unchanged) and
 sets ``broken``. A broken queue issues no link read, and enqueues to it link
-normally. Snapshots report ``broken`` but do not write it.
+normally. Snapshots report ``broken`` but never write the dequeue word.
+
+A snapshot can find the enqueue word in error while no enqueue comes to read
+it. Dequeues never read that word, so the queue would go on serving its
+cells, while the snapshot reports it broken, its walk is skipped and its tail
+is not marked (``tail_live`` low). Reclaim then returns the cells two passes
+later, and a cell would be offered by allocation and served by the queue. So
+such a snapshot breaks the queue. It sets the queue's ``word_error`` flop at
+the edge ending s+2 (s is the even cycle of the snapshot's reads, described
+below), and a dequeue that finds the flop set in stage 1, which
+is every dequeue taken at that edge or later, answers ERROR, issues no link
+read and sets ``broken`` as for a parity error in its own word (``deq_total``
+unchanged). The find also raises the uncorrectable flag with the queue and
+cell 0 in the even cycle s+2, as a broken mark does, and does so in every pass
+until an enqueue rewrites the word. It shares the flag event with the
+dequeues' broken marks, and a mark in the same cycle wins the log, which then
+names the other queue. The first dequeue after the find raises the flag once
+more. A snapshot whose queue had an enqueue at the edge ending s-2 takes the
+tail from that enqueue and sets no flop, since the enqueue read the word first
+and marked the queue itself. ``word_error`` clears only at a core reset.
+
+We keep the find in a flop rather than write ``broken`` into the dequeue word
+because the dequeue word's write port is taken in both slots at full rate
+(dequeues in odd cycles, head writes in even cycles), and a queued write would
+need its own forwarding to the younger commands. The flop needs none. A
+dequeue taken at the edge ending s still reads the flop clear and can answer
+OK, but it ends in cycle s+4, and reclaim cannot return the queue's cells
+before the sweep that follows the next pass, more than P cycles later.
 
 A walker can meet an uncorrectable next before any dequeue does. Its walk ends
 at that cell, so the cells behind it go unmarked and reclaim returns them two
@@ -409,7 +437,10 @@ relative to the request.
        s. ``tail_live`` is high when the queue is not severed and the tail
        was read without a parity error. ``severed`` is read in cycle s
        through the enqueue read port of the queue flags, which no enqueue
-       uses in an even cycle.
+       uses in an even cycle. A snapshot that reads the enqueue word with a
+       parity error sets the queue's ``word_error`` flop at the edge ending
+       s+2 and raises the uncorrectable flag in cycle s+2 (see Descriptor
+       words).
    * - ``fsnap_*``
      - The same for a free stack, answered by ``bls_freelist``: head is the
        top of the stack, tail its bottom.

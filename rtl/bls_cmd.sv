@@ -210,6 +210,7 @@ module bls_cmd
   logic                  deq_s2_hit_deq;
   logic                  deq_s2_hit_head;
   logic                  deq_s2_hit_mark;
+  logic                  deq_s2_word_error;
 
   logic                  enq_s3_valid;
   logic [QUEUE_W-1:0]    enq_s3_queue;
@@ -294,6 +295,8 @@ module bls_cmd
   logic enq_s1_severed;
   logic deq_s1_empty;
   logic deq_s1_snap_parity;
+  logic deq_s1_word_error;
+  logic snap_word_error;
 
   assign flag_enq_queue = even_q ? snap_req_queue : enq_s1_queue;
 
@@ -307,6 +310,7 @@ module bls_cmd
     .deq_queue        (deq_s1_queue),
     .deq_empty        (deq_s1_empty),
     .deq_snap_parity  (deq_s1_snap_parity),
+    .deq_word_error   (deq_s1_word_error),
     .deq_commit_valid (deq_s4_valid),
     .deq_commit_queue (deq_s4_queue),
     .deq_commit_empty (deq_s4_empty),
@@ -315,6 +319,8 @@ module bls_cmd
     .snap_valid       (snap_req_valid),
     .snap_queue       (snap_req_queue),
     .snap_parity      (pass_num[0]),
+    .word_error_valid (snap_word_error),
+    .word_error_queue (snap_s2_queue),
     .sever_valid      (sever_valid_q),
     .sever_queue      (sever_queue_q)
   );
@@ -373,6 +379,7 @@ module bls_cmd
       deq_s2_hit_deq <= deq_s3_valid & (deq_s3_queue == deq_s1_queue);
       deq_s2_hit_head <= enq_s3_valid & enq_s3_to_empty & (enq_s3_queue == deq_s1_queue);
       deq_s2_hit_mark <= enq_s3_valid & enq_s3_mark & (enq_s3_queue == deq_s1_queue);
+      deq_s2_word_error <= deq_s1_word_error;
     end
   end
 
@@ -414,11 +421,11 @@ module bls_cmd
   assign deq_head_parity_error = ~deq_s2_hit_head & ~deq_s2_hit_deq & ~(^deq_word_read[HEAD_PARITY:HEAD_LSB]);
   assign deq_total_parity_error = ~deq_s2_hit_mark & ~deq_s2_hit_deq & ~(^deq_word_read[TOTAL_PARITY:DEQ_TOTAL_LSB]);
   assign deq_empty_before = deq_s2_hit_enq ? 1'b0 : (deq_s2_hit_deq ? deq_s4_empty : deq_s2_empty);
-  assign deq_error = deq_broken | deq_head_parity_error | deq_total_parity_error;
+  assign deq_error = deq_broken | deq_s2_word_error | deq_head_parity_error | deq_total_parity_error;
   assign deq_ok = ~deq_error & ~deq_empty_before;
 
   // Link read; parity is left off this path and only drops the result
-  assign deq_lr_valid = deq_s2_valid & ~deq_empty_before & ~deq_broken;
+  assign deq_lr_valid = deq_s2_valid & ~deq_empty_before & ~deq_broken & ~deq_s2_word_error;
   assign deq_lr_cell = deq_head;
 
   always_ff @(posedge clk) begin
@@ -587,9 +594,15 @@ module bls_cmd
   assign deq_ev_next = deq_s4_next;
   assign deq_ev_followed = deq_s4_followed;
 
-  // Enqueue marks come in odd cycles and dequeue ones in even cycles
-  assign broken_ev_valid = (enq_s3_valid & enq_s3_mark) | (deq_s4_valid & deq_s4_newly_broken);
-  assign broken_ev_queue = enq_s3_valid ? enq_s3_queue : deq_s4_queue;
+  // Enqueue marks come in odd cycles, dequeue marks and snapshot finds in
+  // even ones. A find that meets a dequeue mark is not logged, which costs
+  // only the FLAG_LOG entry: both raise the same flag, and the next pass's
+  // snapshot finds the word again.
+  logic deq_mark_event;
+
+  assign deq_mark_event = deq_s4_valid & deq_s4_newly_broken;
+  assign broken_ev_valid = (enq_s3_valid & enq_s3_mark) | deq_mark_event | snap_word_error;
+  assign broken_ev_queue = enq_s3_valid ? enq_s3_queue : (deq_mark_event ? deq_s4_queue : snap_s2_queue);
 
   // Descriptor reads: commands in odd cycles, snapshots in even cycles
   for (genvar d = 0; d < NUM_DESC; d++) begin : g_desc_read
@@ -808,6 +821,11 @@ module bls_cmd
 
   // A word that a command of the previous edge rewrites is not used
   assign snap_error = (snap_s2_enq_error & ~snap_s2_hit_enq) | (snap_s2_deq_error & ~snap_s2_hit_deq);
+
+  // An enqueue word in error breaks the queue from the next edge on. Its
+  // walk is skipped, so reclaim will take the cells, and dequeues must stop
+  // serving them before then.
+  assign snap_word_error = snap_s2_valid & snap_s2_enq_error & ~snap_s2_hit_enq;
 
   // The next enqueue links the tail only when the queue is not severed and
   // the tail was read without a parity error

@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
 // A queue whose enqueue word reads with a parity error and that no enqueue
-// touches afterwards. Dequeues do not read that word, so the queue is still
-// live, yet its snapshot reports it broken and its walk is skipped.
+// touches afterwards. Dequeues do not read that word, yet its snapshot
+// reports it broken and its walk is skipped, so reclaim takes its cells. The
+// snapshot's find must break the queue, so that no dequeue serves them.
 module parity_live_tb;
 
   localparam real CORE_PERIOD = 1.176;
@@ -23,11 +24,13 @@ module parity_live_tb;
   localparam logic [7:0] REG_CONFIG = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h03;
   localparam logic [7:0] REG_FLAGS = 8'h04;
+  localparam logic [7:0] REG_FLAG_LOG = 8'h06;
   localparam logic [7:0] REG_RECLAIM_COUNT = 8'h0B;
   localparam logic [7:0] REG_INJECT = 8'h0C;
 
   localparam logic [31:0] ID_VALUE = 32'h484C_0001;
   localparam logic [7:0] FLAGS_EXPECTED = 8'h50;
+  localparam int FLAG_UNCORRECTABLE = 6;
 
   localparam logic [1:0] ST_OK = 2'd0;
   localparam logic [1:0] ST_EMPTY = 2'd1;
@@ -296,6 +299,7 @@ module parity_live_tb;
     logic [1:0] status;
     logic [31:0] data;
     logic [31:0] flags_seen;
+    logic [31:0] log_seen;
     int reclaimed;
 
     head_cell = -1;
@@ -310,26 +314,36 @@ module parity_live_tb;
     $display("queue %0d holds %s%0d (tail, bit 2 set) from pass %0d; no further command to it",
              FAULT_QUEUE, two_cells ? $sformatf("%0d then ", head_cell) : "", tail_cell, pass);
 
+    // The snapshot's find breaks the queue and raises uncorrectable, which
+    // is the first flag since reset. Reclaim then returns the queue's cells.
     wait_pass(WAIT_PASS, WAIT_PASS + 2);
     ring_read(REG_FLAGS, flags_seen);
+    ring_read(REG_FLAG_LOG, log_seen);
     ring_read(REG_RECLAIM_COUNT, data);
     reclaimed = int'(data[15:0]);
     read_pass(pass);
-    $display("pass %0d: FLAGS %02h, RECLAIM_COUNT %0d", pass, flags_seen[7:0], reclaimed);
-    if (reclaimed != 0 || flags_seen[4])
-      seen($sformatf("RECLAIM_COUNT %0d and FLAGS %02h in pass %0d while queue %0d still holds its cells; expected 0 and no orphan",
-                     reclaimed, flags_seen[7:0], pass, FAULT_QUEUE));
+    $display("pass %0d: FLAGS %02h, FLAG_LOG %08h, RECLAIM_COUNT %0d", pass, flags_seen[7:0], log_seen, reclaimed);
+    if (flags_seen[7:0] != FLAGS_EXPECTED)
+      seen($sformatf("FLAGS %02h in pass %0d; expected %02h (uncorrectable from the snapshot's find, orphan from the reclaim)",
+                     flags_seen[7:0], pass, FLAGS_EXPECTED));
+    if (!log_seen[31] || int'(log_seen[24:22]) != FLAG_UNCORRECTABLE || int'(log_seen[21:13]) != FAULT_QUEUE
+        || log_seen[25] || log_seen[12:0] != 13'd0)
+      seen($sformatf("FLAG_LOG %08h; expected uncorrectable on queue %0d with cell 0", log_seen, FAULT_QUEUE));
 
-    // Any cell of the queue offered by allocation is a cell in two places
+    // A cell of the queue is now offered by allocation, so the queue must
+    // never serve it again
     for (int i = 0; i < OFFERS; i++) begin
       allocate(cell_id);
       offered.push_back(cell_id);
       if (cell_id == tail_cell || cell_id == head_cell)
-        seen($sformatf("allocation offered cell %0d, which queue %0d still holds", cell_id, FAULT_QUEUE));
+        $display("allocation offered cell %0d of queue %0d", cell_id, FAULT_QUEUE);
     end
 
     dequeue(FAULT_QUEUE, status, cell_id);
     $display("dequeue of queue %0d: status %0d cell %0d", FAULT_QUEUE, status, cell_id);
+    if (status != ST_ERROR || cell_id != 0)
+      seen($sformatf("dequeue of queue %0d answered status %0d cell %0d; expected ERROR with cell 0 from a broken queue",
+                     FAULT_QUEUE, status, cell_id));
     if (status == ST_OK) begin
       foreach (offered[i])
         if (offered[i] == cell_id)

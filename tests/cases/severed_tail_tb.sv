@@ -12,7 +12,9 @@
 // +case=tail_parity, run with bit 12 of queue 4's enqueue word stuck at 1 in
 // the descriptor macro (+bist_fault=g_desc[0].u_ram:1:12:1): every snapshot
 // of queue 4 reads tail 4096, a cell deep in free stack 0, with a parity
-// error. No command touches queue 4, and two passes must raise no flag.
+// error. No command touches queue 4. Two passes must raise uncorrectable
+// alone, from the snapshots' finds, and no cross_link from a mark of that
+// tail, and the find leaves queue 4 broken.
 module severed_tail_tb;
 
   localparam real CORE_PERIOD = 1.176;
@@ -374,13 +376,13 @@ module severed_tail_tb;
     wait_pass(PARITY_PASSES + 1, PARITY_PASSES + 2);
     ring_read(REG_FLAGS, data);
     read_pass(pass);
-    if (data[7:0] != 8'h00)
-      fail($sformatf("FLAGS %02h in pass %0d with a parity error in queue %0d's enqueue word, expected 00",
+    if (data[7:0] != 8'h40)
+      fail($sformatf("FLAGS %02h in pass %0d with a parity error in queue %0d's enqueue word, expected 40",
                      data[7:0], pass, PARITY_QUEUE));
     dequeue(PARITY_QUEUE, status, cell_id);
-    if (status != ST_EMPTY)
-      fail($sformatf("queue %0d answered status %0d, expected EMPTY", PARITY_QUEUE, status));
-    $display("FLAGS 00 in pass %0d, queue %0d empty", pass, PARITY_QUEUE);
+    if (status != ST_ERROR)
+      fail($sformatf("queue %0d answered status %0d, expected ERROR", PARITY_QUEUE, status));
+    $display("FLAGS 40 in pass %0d, queue %0d broken", pass, PARITY_QUEUE);
   endtask
 
   initial begin : main
