@@ -413,12 +413,16 @@ not part of the tree, except the first, which is kept as a failing bench.
        it, and a dequeue of queue 4 then returns the same cell with OK. The
        RTL before the repairs does the same and also marks the corrupt tail.
      - critical
-     - None yet. A snapshot that finds the enqueue word in error must either
-       break the queue as an enqueue would, or keep reclaim off its cells.
+     - A snapshot that finds the enqueue word in error sets the queue's
+       ``word_error`` flop and raises the uncorrectable flag with the queue.
+       Every dequeue taken from the edge that sets the flop answers ERROR and
+       sets ``broken``, so the walker's skip and the reclaim of the cells are
+       right, more than P cycles after the last dequeue that could still
+       answer OK.
      - ``make parity-live`` (``tests/cases/parity_live_tb.sv``, runs single
-       and pair).
-     - open: fails with ``allocation offered cell 4, which queue 4 still
-       holds``; listed in the open items of the signoff folder
+       and pair), an extra bench of the signoff configuration.
+     - passes (failed before the mend with ``dequeue of queue 4 answered
+       status 0 cell 4``)
    * - V2
      - The specification said that an on-time pass leaves the whole bank to
        the commands, but the turns start at P/2. A pass of about 18,000

@@ -591,11 +591,11 @@ rates seen in that probe.
 Benches for walk marks
 ----------------------
 
-Two rules of the walks need inputs that the locked bench does not give, so
+Three rules of the walks need inputs that the locked bench does not give, so
 each has a bench of its own in ``tests/cases``, built like the severed-neighbor
-bench and run by ``make severed-tail`` and ``make stack-cut`` (both by ``make
-case-walk-marks``, with assertions on) and as extra benches of the signoff
-configuration.
+bench and run by ``make severed-tail``, ``make stack-cut`` and ``make
+parity-live`` (all three by ``make case-walk-marks``, with assertions on) and
+as extra benches of the signoff configuration.
 
 ``severed_tail_tb`` checks in its first run, severed_tail, that a severed
 queue which its dequeues break later does not mark its old tail. Queues 20 and 21 each hold A, B and T with a
@@ -615,10 +615,11 @@ with a parity error. It holds bit 12 of queue 4's enqueue word at 1 in the
 descriptor macro model (``+bist_fault=g_desc[0].u_ram:1:12:1``), so from
 initialization on every snapshot of queue 4 reads tail 4096, a cell deep in
 free stack 0, with a parity error. No command touches queue 4, and after two
-whole passes FLAGS must read 0x00 and a dequeue of queue 4 must answer EMPTY.
-Before the mend the run failed with ``FLAGS 01 in pass 3 with a parity error
-in queue 4's enqueue word, expected 00``, because the walk of queue 4 marked
-cell 4096 ahead of stack 0's walk. The run takes about 51,700 cycles.
+whole passes FLAGS must read 0x40 (uncorrectable from the snapshots' finds, no
+cross_link) and a dequeue of queue 4 must answer ERROR, because the find
+breaks the queue. Before the walker took ``tail_live`` into account the run
+failed with ``FLAGS 01 in pass 3``, because the walk of queue 4 marked cell
+4096 ahead of stack 0's walk. The run takes about 51,700 cycles.
 
 ``stack_cut_tb`` checks that reclaim leaves alone the cells below an
 uncorrectable word on a free stack. The bench allocates one cell X, arms
@@ -637,6 +638,22 @@ freelist's count assertion failed at 89,184 ns (``bls_freelist.sv:455``), when
 reclaim pushed the cells below X onto their own stack, and with assertions off
 the run stopped with ``RECLAIM_COUNT 62 while stack 1 holds its cells``. The
 run takes about 192,500 cycles.
+
+``parity_live_tb`` checks that a queue whose enqueue word reads with a parity
+error, and which no enqueue reads afterwards, is broken by its snapshot, so
+that it never serves a cell that reclaim has returned. Bit 2 of queue 4's
+enqueue word is stuck at 0 in the descriptor macro model
+(``+bist_fault=g_desc[0].u_ram:1:2:0``). The single run enqueues one cell with
+bit 2 set on queue 4, and the pair run a cell with bit 2 clear and then one
+with it set, so the tail reads back with a parity error. No command touches
+queue 4 until pass 5. FLAGS must then read 0x50 (uncorrectable from the find,
+orphan from the reclaim of the queue's cells), with FLAG_LOG naming
+uncorrectable on queue 4 with cell 0, and after 64 allocations, which offer
+the reclaimed cells, a dequeue of queue 4 must answer ERROR with cell 0. On the
+RTL before the ``word_error`` flops both runs failed: the cells were reclaimed
+and offered as now, but the dequeue answered OK (``dequeue of queue 4 answered
+status 0 cell 4; expected ERROR with cell 0 from a broken queue``), so one cell
+was in two places. Each run takes about 101,500 cycles.
 
 Both benches rest on the default build of four walkers, which is also the
 smallest that the parameters allow. In the signoff coverage and mutants checks
@@ -661,8 +678,9 @@ The bench does not check SCAN and ``test_mode``, the scan chains (the scan
 shift simulation covers them), or an MBIST stopped by ``tap_trst_n``. No input
 sequence gives a descriptor parity error, because initialization writes every
 descriptor word with good parity and every later write carries its group's
-parity, so the ERROR answer for a parity error is not reached. The
-tail_parity run of ``severed_tail_tb`` reads one from a stuck bit of the
-macro model, but sends no command to that queue. The cell that
+parity. The tail_parity run of ``severed_tail_tb`` and ``parity_live_tb`` read
+one from a stuck bit of the macro model and see the ERROR answer of a queue
+broken by its snapshot, but no bench sends an enqueue to such a queue, so an
+enqueue's broken mark is not reached. The cell that
 FLAG_LOG gives for broken_list and count_mismatch is not checked, because the
 interface does not say which cell it is.

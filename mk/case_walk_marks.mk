@@ -12,7 +12,7 @@ CASES_SOURCES = tests/gating/bench.vlt models/*.sv tests/gating/icg_model.sv $(C
 
 .PHONY: case-walk-marks severed-tail stack-cut parity-live
 
-case-walk-marks: severed-tail stack-cut
+case-walk-marks: severed-tail stack-cut parity-live
 
 # A severed queue broken later by its dequeues, its old tail on another
 # queue, and a tail read with a parity error from a stuck macro bit
@@ -21,9 +21,7 @@ severed-tail: CASE_RUNS = severed_tail tail_parity+bist_fault=g_desc[0].u_ram:1:
 # A free stack whose walk ends at an uncorrectable word on its top
 stack-cut: CASE_NAME = stack_cut
 stack-cut: CASE_RUNS = stack_cut
-# A live queue whose enqueue word reads with a parity error. This bench fails
-# on the current RTL and stays out of the signoff configuration until the
-# fault is mended (see signoff/pending).
+# A live queue whose enqueue word reads with a parity error
 parity-live: CASE_NAME = parity_live
 parity-live: CASE_RUNS = single+bist_fault=g_desc[0].u_ram:1:2:0 pair+bist_fault=g_desc[0].u_ram:1:2:0
 

@@ -182,3 +182,8 @@ plusargs = ["+case=stack_cut"]
 top = "walker_share_tb"
 files = ["tests/cases/walker_share_tb.sv"]
 plusargs = ["+case=starve", "+case=burst"]
+
+[[extra_bench]]
+top = "parity_live_tb"
+files = ["tests/cases/parity_live_tb.sv"]
+plusargs = ["+case=single +bist_fault=g_desc[0].u_ram:1:2:0", "+case=pair +bist_fault=g_desc[0].u_ram:1:2:0"]
