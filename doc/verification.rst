@@ -653,7 +653,13 @@ the reclaimed cells, a dequeue of queue 4 must answer ERROR with cell 0. On the
 RTL before the ``word_error`` flops both runs failed: the cells were reclaimed
 and offered as now, but the dequeue answered OK (``dequeue of queue 4 answered
 status 0 cell 4; expected ERROR with cell 0 from a broken queue``), so one cell
-was in two places. Each run takes about 101,500 cycles.
+was in two places. Each run takes about 101,500 cycles. In the signoff
+coverage and mutants checks with parity_live as an extra bench, both its runs
+passed, coverage kept 98.0% of lines and 95.2% of branches by the locked bench
+alone, and the mutants check kept 28 of 30 (27 by the locked bench alone) and
+18 of 20 in control logic. The survivors are the reset synchronizer copy, the
+marker's init done, the inverted parity term and the write-buffer entry named
+above, and no mutant of that draw fell in the ``word_error`` logic.
 
 Both benches rest on the default build of four walkers, which is also the
 smallest that the parameters allow. In the signoff coverage and mutants checks
