@@ -297,6 +297,7 @@ module bls_cmd
   logic deq_s1_snap_parity;
   logic deq_s1_word_error;
   logic snap_word_error;
+  logic [QUEUE_W-1:0] snap_s2_queue;
 
   assign flag_enq_queue = even_q ? snap_req_queue : enq_s1_queue;
 
@@ -760,7 +761,6 @@ module bls_cmd
   logic [HALF_W-1:0]     snap_enq_read;
   logic [HALF_W-1:0]     snap_deq_read;
   logic                  snap_s2_valid;
-  logic [QUEUE_W-1:0]    snap_s2_queue;
   logic [CELL_W-1:0]     snap_s2_head;
   logic [CELL_W-1:0]     snap_s2_tail;
   logic [COUNT_W-1:0]    snap_s2_enq_total;
