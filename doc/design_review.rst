@@ -473,3 +473,69 @@ not part of the tree, except the first, which is kept as a failing bench.
        plan and loses no cell.
      - Documents only.
      - fixed
+
+The mend of V1 adds a flop per queue and a new way for a queue to break, so it
+got the same review: a reviewer with only the requirements and the changed
+plan, and probe benches in Verilator with a stuck bit in queue 4's enqueue
+word. A window probe with 36 back-to-back dequeues across the find saw every
+dequeue taken at or after the edge that sets the flop answer ERROR, and
+reclaim return no cell that had been served, and a core reset clear the flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - W1
+     - ``make synth`` stopped at the mend: slang rejects ``snap_s2_queue``
+       used before its declaration in ``bls_cmd``, which Verilator and the
+       benches accept.
+     - critical
+     - The declaration moved ahead of its first use.
+     - ``make synth`` (flow run 23).
+     - fixed
+   * - W2
+     - After the find and a clear of FLAGS, the first dequeue of the queue
+       raises uncorrectable again, which the interface did not say.
+     - minor
+     - The interface states it.
+     - Documents only.
+     - fixed
+   * - W3
+     - When an enqueue has marked the queue broken after the find, the next
+       dequeue finds ``broken`` set and raises nothing, against the
+       specification's "raises the flag once more".
+     - minor
+     - The specification and the interface give the exception.
+     - Documents only.
+     - fixed
+   * - W4
+     - The interface gave no FLAG_LOG order for a find and another queue's
+       broken mark in one cycle (reasoning only).
+     - minor
+     - The interface states that the command's queue is logged.
+     - Documents only.
+     - fixed
+   * - W5
+     - The specification's reason for setting no flop after an enqueue at
+       s-2 was wrong for back-to-back enqueues, which forward the tail and
+       read no word (reasoning only; the outcome is right).
+     - minor
+     - The reason now given is that the enqueue rewrites the word at the
+       edge ending s+1, so the word in error is never used.
+     - Documents only.
+     - fixed
+   * - W6
+     - Once an enqueue has marked such a queue broken, its count reads 0
+       while the admission counter keeps its lost cells, so the accounting
+       flag comes back in every pass until a core reset. The RTL before the
+       mend does the same.
+     - minor
+     - None. The interface states it.
+     - Documents only.
+     - stated, not changed

@@ -217,9 +217,15 @@ word of its descriptor) with a parity error while no enqueue comes. The queue
 is then broken from the scrubber's find on, although dequeues do not read
 that word. The find raises the uncorrectable flag with the queue at a core
 edge, and every dequeue of the queue taken at that edge or later answers
-ERROR. A dequeue taken before it can still answer OK. The queue's cells are
+ERROR. A dequeue taken before it can still answer OK. The first dequeue that
+answers ERROR because of the find raises the uncorrectable flag once more,
+unless an enqueue has marked the queue broken first. The queue's cells are
 later reclaimed as orphans. The flag is raised again in every pass until an
-enqueue to the queue rewrites the word.
+enqueue to the queue rewrites the word. When the find and a command's broken
+mark of another queue come in one cycle, both raise the flag and FLAG_LOG
+names the command's queue. Once an enqueue has marked such a queue broken, its
+count reads 0 while the admission counter keeps its lost cells, so the
+accounting flag is raised in every pass until a core reset.
 
 Allocate and free
 ~~~~~~~~~~~~~~~~~

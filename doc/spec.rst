@@ -259,9 +259,11 @@ cell 0 in the even cycle s+2, as a broken mark does, and does so in every pass
 until an enqueue rewrites the word. It shares the flag event with the
 dequeues' broken marks, and a mark in the same cycle wins the log, which then
 names the other queue. The first dequeue after the find raises the flag once
-more. A snapshot whose queue had an enqueue at the edge ending s-2 takes the
-tail from that enqueue and sets no flop, since the enqueue read the word first
-and marked the queue itself. ``word_error`` clears only at a core reset.
+more, unless an enqueue has already marked the queue broken, in which case the
+dequeue finds ``broken`` set and raises nothing. A snapshot whose queue had an
+enqueue at the edge ending s-2 takes the tail from that enqueue and sets no
+flop, because that enqueue rewrites the word at the edge ending s+1, so the
+word in error is never used. ``word_error`` clears only at a core reset.
 
 We keep the find in a flop rather than write ``broken`` into the dequeue word
 because the dequeue word's write port is taken in both slots at full rate
