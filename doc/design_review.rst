@@ -393,7 +393,7 @@ is live, and reclaim holds back the bank of a free stack whose walk stopped at
 an uncorrectable word. A reviewer who got only the requirements and the
 changed plan hunted faults in them, with probe benches in Verilator on the
 RTL where a case could be driven and by reasoning elsewhere. The probes are
-not part of the tree, except the first, which is kept as a failing bench.
+not part of the tree, except the first, which became the bench of V1.
 
 .. list-table::
    :header-rows: 1

@@ -58,8 +58,7 @@ whose enqueue word reads with a parity error had its cells reclaimed while
 dequeues still served them (design review V1). Its mend, a flag per queue
 that makes every later dequeue answer ERROR, came after run 22, with its own
 bench (`make parity-live`) and its own review. No layout run has built it
-yet. The table below is still release 1.1's, which builds from commit
-`5ff0ca7`.
+yet. Release 1.1 still builds from commit `5ff0ca7`.
 
 ## RTL freeze
 
@@ -82,6 +81,25 @@ specification's die area of 46,640 um2, and the utilization rises instead
 | Cells after synthesis | 64,818 |
 
 ## Targets and results
+
+Run 22 is the newest layout, of the RTL before the V1 mend. Its figures
+against the targets, from its `make signoff` ([runs/22_repairs.rst](runs/22_repairs.rst)):
+
+| Target | Limit | Run 22 | Source |
+|---|---|---|---|
+| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +15.9 ps in every mode, TNS 0 | `signoff` slack |
+| Hold | no negative slack | +5.9 ps | `signoff` slack |
+| Insertion delay, skew | at most 350 ps, 80 ps | **360.3 ps**, 77.9 ps at SS; 267.1 ps, 69.0 ps at FF | `make clock-report-final` (miss) |
+| Clock slew | 60 ps at TT | **72.1 ps** at 8 of 10,878 clock pins | `signoff` clocks (miss) |
+| Static IR drop | at most 3% | **3.43%** (VSS, SS and FF, own check at 1.25 times the workload), **3.14%** in sign-off's check | `make ir-drop`, `signoff` ir (miss) |
+| Workload power | target 60 mW | 54.101 mW | `signoff` power |
+| Walker loop (design review R8) | 117.6 ps | +164.1 ps at SS | `make walker-loop` |
+| Reset to handshake outputs | 1,176 ps | 7 paths within it at SS | `make reset-handshake-final` |
+| SLVT share, utilization | 28%, outline 1.5 to 1 | 4.43%; 59.1% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
+| Scan, four-state reset, MBIST | every chain, no unknown output, all ten macros | 16 chains of 673 to 674 flops; passes; 11 runs pass | own steps |
+| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.1% of lines, 95.3% of branches; passes | `signoff` |
+
+The table below is release 1.1's, the newest signed-off result.
 
 Every figure is from flow run 18 ([runs/18_release.rst](runs/18_release.rst)),
 the run of release 1.1. Sign-off figures come from the `signoff run` of its
