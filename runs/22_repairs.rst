@@ -140,6 +140,19 @@ builds on this machine are the candidates.
 Hold cells are 6,423, against run 21's 5,317, and 4,676 of them drive scan
 inputs.
 
+The views step passed, and with it the SS functional model's tap_tdo arcs
+that failed in run 21 (now 1.3 and 1.6 ps early against the 3.0 ps
+tolerance):
+
+.. code-block:: text
+
+   liberty_check: tap       tap_tdo           output tap_tck  fall fall    193.0    194.2    203.9   -1.3    186.5 ok
+   liberty_check: tap       tap_tdo           output tap_tck  fall rise    203.2    204.8    215.0   -1.6    197.0 ok
+   liberty_check: PASS build/views/ss/hollyford_bls_ss.lib
+
+``make signoff`` ended after 4,638 s with 7 steps passed and 3 failed (the
+clock report, our IR check and the sign-off command).
+
 The layout picture is ``runs/22_final.jpg``.
 
 Static IR drop

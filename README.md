@@ -30,9 +30,9 @@ power record of run 18 (84.83 mW on the workload). Flow run 21
 ([runs/21_release_build.rst](runs/21_release_build.rst)) built the gated RTL
 to GDS, and its `make signoff` gave SIGNOFF PASS (28 groups) with 52.615 mW on
 the workload, setup +0.155 ps and hold +6.2 ps. Eight of its nine own steps
-passed. The views step failed on one arc of the SS functional model, which
-stands in `signoff/pending`, and the release bars were not run, so no release
-1.2 was made.
+passed. The views step failed on one arc of the SS functional model (it
+passes in run 22), and the release bars were not run, so no release 1.2 was
+made.
 
 After run 21 the RTL was repaired at four faults, each with a bench of its
 own that fails on the old RTL: allocation now takes the fullest free stack
@@ -98,6 +98,7 @@ against the targets, from its `make signoff` ([runs/22_repairs.rst](runs/22_repa
 | SLVT share, utilization | 28%, outline 1.5 to 1 | 4.43%; 59.1% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
 | Scan, four-state reset, MBIST | every chain, no unknown output, all ten macros | 16 chains of 673 to 674 flops; passes; 11 runs pass | own steps |
 | Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.1% of lines, 95.3% of branches; passes | `signoff` |
+| Hand-off views | every view read back, Liberty within 3 ps of flat timing | passes | `make views` |
 
 The table below is release 1.1's, the newest signed-off result.
 
