@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids: M5 straps over each macro join its M4 supply pins
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo "$pdn_macro_halo $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo"
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 3}] -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -99,6 +99,13 @@ set mesh_width 1.6
 set m8_pitch 12.5
 set m9_width 3.2
 set bump_pitch 50.0
+# The macro grids' halo, inside which pdngen stops the core straps. The rows
+# are cut at macro_halo, so a grid halo as wide left the rails of the last
+# rows under a bank macro without an M5 strap over 40 um of the bank pair:
+# run 22's worst VSS drop (3.43% at SS) sat on a clock buffer in that row,
+# against 14 mV elsewhere. A narrower grid halo takes the straps over every
+# row that holds cells.
+set pdn_macro_halo 1.0
 
 # Tap cells
 set tap_cell TAPCELL_ASAP7_75t_L
