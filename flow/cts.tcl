@@ -437,6 +437,10 @@ set leaf_take 3
 set leaf_delay_cell BUFx4_ASAP7_75t_SL
 set leaf_delays 2
 set leaf_passes 8
+# No move loads a net past leaf_net_max pins: in run 22 the latest flops
+# after routing sat behind a leaf that the balance had moved onto a leaf
+# buffer of register gates, which then drove 16 loads at 79 ps of slew
+set leaf_net_max 12
 set leaf_delay_master [[ord::get_db] findMaster $leaf_delay_cell]
 set leaf_delay_index 0
 set delayed {}
@@ -485,6 +489,9 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
         continue
       }
       if {[string match leaf_delay_net_* [$candidate getName]]} {
+        continue
+      }
+      if {[llength [$candidate getITerms]] > $leaf_net_max} {
         continue
       }
       if {$candidate eq [$input getNet] || [dict exists $taken $candidate] && [dict get $taken $candidate] >= $leaf_take} {
