@@ -211,12 +211,22 @@ puts "cts: [llength $register_gates] register gates stand in the core tree witho
 
 # Trees
 # SLVT tree buffers with large leaf clusters keep the insertion delay short.
+# The builder takes the register gates as macro sinks and gives them a tree
+# of their own beside the flops' tree. Left to itself it clustered them four
+# to a cluster over up to 342 um, in a four-level tree that reached the gates
+# in the north-east channel from a branch 57 um west and 61 um south of them:
+# on run 24's placement the tree as built put the flops at 274.3 to 402.4 ps
+# (mean 309.0 ps), the latest all behind those gates. Eight gates a cluster
+# within 45 um give the gates' tree three levels, and thirty flops a cluster
+# within 50 um take a level off the flops' tree: 260.2 to 354.9 ps (mean
+# 305.0 ps) on the same placement.
 # No non-default rule on the tree, because repair after the tree can stop on
 # nets that carry one (ODB-0445). No dummy loads either: the builder finds no
 # layout for its kit inverter (CTS-0118).
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 unset_dont_use $clock_buffers
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 45 \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 45 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_buffer BUFx12f_ASAP7_75t_SL
 detailed_placement
@@ -430,8 +440,18 @@ core_spread "gated flops back"
 # gates move up and the early buffer leaves move later or take a delay.
 # Each pass records its moves, and the passes after the one with the least
 # spread are undone at the end.
+# The mean is taken once, on the tree as built. Measured again each pass, it
+# rose with every delay buffer, so more leaves fell early and took one: in run
+# 22 it rose from 309.7 to 335.2 ps over eight passes, and the latest flop
+# with it. A leaf takes a delay buffer only when it lies more than
+# leaf_delay_gap early, about half the buffer's own delay, so that the buffer
+# does not leave it as late as it was early. The reach of 65 um lets the late
+# leaves of the north-east channel find the flops' tree beside them. On run
+# 24's placement these took the flops after the balance from 275.0 to 369.7 ps
+# (mean 323.0 ps) to 286.3 to 360.6 ps (mean 312.9 ps).
 set leaf_tolerance 12.0
-set leaf_reach 45.0
+set leaf_reach 65.0
+set leaf_delay_gap 18.0
 set leaf_gain 4.0
 set leaf_take 3
 set leaf_delay_cell BUFx4_ASAP7_75t_SL
@@ -449,11 +469,12 @@ proc spread_now {} {
   return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
 }
 core_spread "tree as built"
+set balance_mean [core_flop_mean]
 set best_pass 0
 set best_spread [spread_now]
 set undo_log {}
 for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
-  set mean [core_flop_mean]
+  set mean $balance_mean
   lassign [tree_nodes $core_net] order nodes
   set taken {}
   set moved 0
@@ -512,7 +533,7 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
       $input connect $best
       dict incr taken $best
       incr moved
-    } elseif {$leaf_mean < $mean && (![dict exists $delayed $net] || [dict get $delayed $net] < $leaf_delays)} {
+    } elseif {$leaf_mean < $mean - $leaf_delay_gap && (![dict exists $delayed $net] || [dict get $delayed $net] < $leaf_delays)} {
       set old_net [$input getNet]
       lassign $at x y
       set delay [odb::dbInst_create $block $leaf_delay_master leaf_delay_$leaf_delay_index]
