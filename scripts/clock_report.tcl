@@ -21,7 +21,15 @@ proc fail {message} {
 read_db $::env(CLOCK_INPUT)
 source flow/corners.tcl
 set ::clock_tree_built 1
+# Insertion counts from the block's clock pin, as the integration notes define
+# it and as the hand-off views carry it in max_clock_tree_path, which they
+# write without a driving cell. The BUFx4 that the constraints put on every
+# input stands for the top's driver, not for the block's tree: with it, the
+# report up to run 22 counted that driver's delay into core_clk's 66 um of
+# wire to the first tree buffer (31.8 ps at SS in run 22) into every sink.
+set ::ideal_input_drivers 1
 read_sdc $::env(FUNC_SDC)
+set ::ideal_input_drivers 0
 # Extracted parasitics on a routed database, else placement estimates
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   foreach corner $corners {
