@@ -30,7 +30,8 @@ GRT_KEY := $(call key,$(CTS_KEY),flow/grt.tcl)
 ROUTE_KEY := $(call key,$(GRT_KEY),flow/route.tcl)
 PATCH_KEY := $(call key,$(ROUTE_KEY),flow/patch.tcl flow/route_rounds.tcl flow/route_step.tcl flow/extract.tcl)
 ECO_KEY := $(call key,$(PATCH_KEY),flow/eco.tcl flow/extract.tcl)
-FINAL_KEY := $(call key,$(ECO_KEY),flow/final.tcl)
+REBUFFER_KEY := $(call key,$(ECO_KEY),flow/rebuffer.tcl flow/route_rounds.tcl flow/route_step.tcl flow/extract.tcl)
+FINAL_KEY := $(call key,$(REBUFFER_KEY),flow/final.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),flow/gds.sh)
 
 SYNTH_DIR := $(FLOW_BUILD)/synth/$(SYNTH_KEY)
@@ -44,6 +45,7 @@ GRT_DIR := $(FLOW_BUILD)/grt/$(GRT_KEY)
 ROUTE_DIR := $(FLOW_BUILD)/route/$(ROUTE_KEY)
 PATCH_DIR := $(FLOW_BUILD)/patch/$(PATCH_KEY)
 ECO_DIR := $(FLOW_BUILD)/eco/$(ECO_KEY)
+REBUFFER_DIR := $(FLOW_BUILD)/rebuffer/$(REBUFFER_KEY)
 FINAL_DIR := $(FLOW_BUILD)/final/$(FINAL_KEY)
 GDS_DIR := $(FLOW_BUILD)/gds/$(GDS_KEY)
 
@@ -62,7 +64,7 @@ define stage
 	@ln -sfn $(patsubst $(FLOW_BUILD)/%,%,$(1))/$(2).log $(FLOW_BUILD)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn tap scan place cts grt route patch eco final gds ci-flow check-floorplan clock-report picture picture-final congestion clean-flow
+.PHONY: synth floorplan pdn tap scan place cts grt route patch eco rebuffer final gds ci-flow check-floorplan clock-report picture picture-final congestion clean-flow
 
 synth: $(SYNTH_DIR)/1_synth.v
 floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
@@ -75,6 +77,7 @@ grt: $(GRT_DIR)/8_grt.odb
 route: $(ROUTE_DIR)/9_route.odb
 patch: $(PATCH_DIR)/9_patch.odb
 eco: $(ECO_DIR)/9_eco.odb
+rebuffer: $(REBUFFER_DIR)/9_rebuffer.odb
 final: $(FINAL_DIR)/10_final.odb
 gds: $(GDS_DIR)/10_final.gds
 
@@ -115,8 +118,13 @@ $(PATCH_DIR)/9_patch.odb: $(ROUTE_DIR)/9_route.odb
 $(ECO_DIR)/9_eco.odb: $(PATCH_DIR)/9_patch.odb
 	$(call stage,$(ECO_DIR),eco,STAGE_INPUT=$< $(OPENROAD) flow/eco.tcl,9_eco.odb)
 
+# The rebuffer puts a buffer at the driver of each long wire on an SS setup
+# path that the ECO left failing, and reroutes the nets that it touches
+$(REBUFFER_DIR)/9_rebuffer.odb: $(ECO_DIR)/9_eco.odb
+	$(call stage,$(REBUFFER_DIR),rebuffer,STAGE_INPUT=$< $(OPENROAD) flow/rebuffer.tcl,9_rebuffer.odb)
+
 # The final stage also links its netlist, DEF and parasitics for sign-off
-$(FINAL_DIR)/10_final.odb: $(ECO_DIR)/9_eco.odb
+$(FINAL_DIR)/10_final.odb: $(REBUFFER_DIR)/9_rebuffer.odb
 	$(call stage,$(FINAL_DIR),final,STAGE_INPUT=$< $(OPENROAD) flow/final.tcl,10_final.odb)
 	@for file in 10_final.v 10_final.def 10_final.spef; do ln -sfn final/$(FINAL_KEY)/$$file $(FLOW_BUILD)/$$file; done
 
@@ -167,7 +175,7 @@ congestion: grt
 	  $(OPENROAD) -gui flow/congestion.tcl > $(FLOW_BUILD)/congestion.log 2>&1
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW_BUILD)/,synth floorplan pdn tap scan place cts grt route patch eco final gds)
+	rm -rf $(addprefix $(FLOW_BUILD)/,synth floorplan pdn tap scan place cts grt route patch eco rebuffer final gds)
 
 # Further checks, one file a group
 include $(sort $(wildcard mk/*.mk))
