@@ -298,6 +298,11 @@ in phase. Insertion is measured from the block's clock pin.
      - 2 ns
      - ``signoff`` clocks
 
+The figures of run 18 count the delay of the ``BUFx4_ASAP7_75t_R`` driving
+cell that the constraints put on every input into each sink (24.4 ps at SS
+on run 22's final database; run 18's share was not measured). From run 24 on, the own clock report leaves that driver out and measures
+from the pin, as the hand-off views do.
+
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. This is the latency that the queue-manager
 neighbors balance against. For example, at SS an ingress writer flop that is

@@ -232,3 +232,12 @@ one is an estimate.
      - 0
      - 0
      - 27,011
+   * - `24 <24_grid_tree.rst>`_
+     - 68,414
+     - the V1 mend, with the core straps over the last rows under the banks, the tree clustered anew and the leaf balance at a fixed mean, insertion measured from the pin, and a rebuffer stage after the ECO (one buffer, -8.2 to +7.2 ps); ``make signoff``: SIGNOFF FAIL on slew at 11 scan-enable pins of register gates (357 ps against 320 ps), own clock report over the skew limit (90.5 ps at SS), IR drop 2.21% (own) and 1.64% (sign-off), insertion 307.1 ps, workload power 52.075 mW; the other own steps pass, the scan step once its chain map, lost to a mistaken second make call, was given back
+     - +7.5 (sign-off)
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 27,262

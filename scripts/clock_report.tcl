@@ -26,7 +26,8 @@ set ::clock_tree_built 1
 # write without a driving cell. The BUFx4 that the constraints put on every
 # input stands for the top's driver, not for the block's tree: with it, the
 # report up to run 22 counted that driver's delay into core_clk's 66 um of
-# wire to the first tree buffer (31.8 ps at SS in run 22) into every sink.
+# wire to the first tree buffer into every sink (24.4 ps of run 22's SS
+# insertion).
 set ::ideal_input_drivers 1
 read_sdc $::env(FUNC_SDC)
 set ::ideal_input_drivers 0

@@ -41,24 +41,35 @@ bank so that passes end under any command load, a severed queue's tail is no
 longer marked, and reclaim holds back the cells of a free stack whose walk
 stopped at an uncorrectable word. The functional and MBIST constraints time
 the reset-to-handshake bounds again, and both IR checks feed the grid from a
-bump array at 50 um pitch (17 bumps).
+bump array at 50 um pitch (17 bumps). Flow run 22
+([runs/22_repairs.rst](runs/22_repairs.rst)) built that design and missed
+the static IR drop and the clock slew limit in sign-off. A review of the
+repairs then found one more fault, older than them (design review V1: a live
+queue whose enqueue word reads with a parity error had its cells reclaimed
+while dequeues still served them); its mend is a flag per queue that makes
+every later dequeue answer ERROR, with its own bench (`make parity-live`).
 
-Flow run 22 ([runs/22_repairs.rst](runs/22_repairs.rst)) built that design
-from an empty `build/` by `make gds` at commit `cd1ed9e` and `make signoff`
-at commit `fc60b30`, whose stage keys are the same. Timing closed with
-margin (+15.7 ps of setup at SS in the flow's own extraction, against run
-21's -0.1 ps), but two limits of the specification are missed, and both
-stand in `signoff/pending`: the core clock's insertion delay at SS (360.3 ps
-against 350 ps) and the static IR drop on VSS (3.14% against 3% in
-sign-off's check, with half the bumps of before on an unchanged grid). So the
-repaired design is not signed off.
-
-A review of the repairs found one more fault, older than them: a live queue
-whose enqueue word reads with a parity error had its cells reclaimed while
-dequeues still served them (design review V1). Its mend, a flag per queue
-that makes every later dequeue answer ERROR, came after run 22, with its own
-bench (`make parity-live`) and its own review. No layout run has built it
-yet. Release 1.1 still builds from commit `5ff0ca7`.
+Flow run 24 ([runs/24_grid_tree.rst](runs/24_grid_tree.rst)) is the newest
+layout and the first of the V1 mend. Before it, the power grid's core straps
+were taken over the last rows under the bank macros, where run 22's worst
+VSS drop sat; the clock tree stage clusters the register gates' tree and the
+flops' tree anew and keeps the leaf balance from overloading nets; and the
+own clock report measures insertion from the block's clock pin, as the
+integration notes and the hand-off views do, no longer counting the input
+driver's delay (by that measure run 22 had 335.9 ps, not 360.3 ps). A new
+rebuffer stage after the ECO buffered the one long wire that left four
+endpoints short at SS. `make gds` built run 24 from an empty `build/` at
+commit `b5aa684`, with the rebuffer stage added at `d824eb2`, and
+`make signoff` ran at `a9b4a67`, whose stage keys are those of `d824eb2`.
+The static IR drop (2.21% on VSS), the insertion delay (307.1 ps) and sign-off's
+clock slew now pass, but two limits are missed, and both stand in
+`signoff/pending`: the core clock's skew (90.5 ps at SS against 80 ps, own
+clock report) and the 320 ps slew limit at 11 scan-enable pins of the
+accounting's register gates (sign-off's electrical group). The scan step of `make signoff` failed because a second `make`
+call, started by mistake during placement, had emptied the place stage's
+folder and its scan chain map; a rerun of that stage gave the same database
+byte for byte and the map back, and the step then passed. So the repaired
+design is not signed off. Release 1.1 still builds from commit `5ff0ca7`.
 
 ## RTL freeze
 
@@ -82,23 +93,25 @@ specification's die area of 46,640 um2, and the utilization rises instead
 
 ## Targets and results
 
-Run 22 is the newest layout, of the RTL before the V1 mend. Its figures
-against the targets, from its `make signoff` ([runs/22_repairs.rst](runs/22_repairs.rst)):
+Run 24 is the newest layout, of the RTL with the V1 mend. Its figures
+against the targets, from its `make signoff` ([runs/24_grid_tree.rst](runs/24_grid_tree.rst));
+insertion counts from the block's clock pin:
 
-| Target | Limit | Run 22 | Source |
+| Target | Limit | Run 24 | Source |
 |---|---|---|---|
-| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +15.9 ps in every mode, TNS 0 | `signoff` slack |
-| Hold | no negative slack | +5.9 ps | `signoff` slack |
-| Insertion delay, skew | at most 350 ps, 80 ps | **360.3 ps**, 77.9 ps at SS; 267.1 ps, 69.0 ps at FF | `make clock-report-final` (miss) |
-| Clock slew | 60 ps at TT | **72.1 ps** at 8 of 10,878 clock pins | `signoff` clocks (miss) |
-| Static IR drop | at most 3% | **3.43%** (VSS, SS and FF, own check at 1.25 times the workload), **3.14%** in sign-off's check | `make ir-drop`, `signoff` ir (miss) |
-| Workload power | target 60 mW | 54.101 mW | `signoff` power |
-| Walker loop (design review R8) | 117.6 ps | +164.1 ps at SS | `make walker-loop` |
+| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +7.5 ps in every mode, TNS 0 | `signoff` slack |
+| Hold | no negative slack | +5.8 ps | `signoff` slack |
+| Slew, load, fanout | 320 ps and the libraries' limits | **357 ps** at 11 scan-enable pins of register gates, every mode and corner | `signoff` electrical (miss) |
+| Insertion delay, skew | at most 350 ps, 80 ps | 307.1 ps, **90.5 ps** at SS; 241.9 ps, **88.0 ps** at FF | `make clock-report-final` (miss) |
+| Clock slew | 60 ps at TT | within it at every clock pin | `signoff` clocks |
+| Static IR drop | at most 3% | 2.21% (VSS, SS), 2.18% (VSS, FF) at 1.25 times the workload; 1.64% in sign-off's check | `make ir-drop`, `signoff` ir |
+| Workload power | target 60 mW | 52.075 mW | `signoff` power |
+| Walker loop (design review R8) | 117.6 ps | +163.7 ps at SS | `make walker-loop` |
 | Reset to handshake outputs | 1,176 ps | 7 paths within it at SS | `make reset-handshake-final` |
-| SLVT share, utilization | 28%, outline 1.5 to 1 | 4.43%; 59.1% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
-| Scan, four-state reset, MBIST | every chain, no unknown output, all ten macros | 16 chains of 673 to 674 flops; passes; 11 runs pass | own steps |
-| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.1% of lines, 95.3% of branches; passes | `signoff` |
-| Hand-off views | every view read back, Liberty within 3 ps of flat timing | passes | `make views` |
+| SLVT share, utilization | 28%, outline 1.5 to 1 | 3.47%; 59.7% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
+| Scan, four-state reset, MBIST | every chain, no unknown output, all ten macros | 16 chains of 705 to 706 flops; passes; 11 runs pass | own steps |
+| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; passes | `signoff` |
+| Hand-off views | every view read back, Liberty within 3 ps of flat timing | passes, 16 views | `make views` |
 
 The table below is release 1.1's, the newest signed-off result.
 
@@ -141,7 +154,7 @@ typical-only views and is an estimate.
 | `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check, the reset-to-handshake check and the Python tests. `.ci/run` calls it. |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the ten steps. About three hours from an empty `build/` on 15 cores (run 15), and about eight on a machine of half that speed (run 18, in two calls). `make signoff-steps` runs the same steps on stages already built. |
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
-| `make synth floorplan pdn tap scan place cts grt route patch eco final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire. |
+| `make synth floorplan pdn tap scan place cts grt route patch eco rebuffer final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire; the rebuffer puts a buffer at the driver of each long wire on an SS setup path that still misses and reroutes the nets that it touches, and passes the database on unchanged when none misses. |
 | `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at its ports ([doc/handoff.rst](doc/handoff.rst)). |
 | `make clock-report`, `make clock-report-final` | Core insertion delay and skew over every sink, macros included, at SS and FF, after the tree or on the routed block. |
 | `make check-floorplan`, `make vt-share` | Floorplan and utilization targets, and the SLVT share against the 28% ceiling. |
