@@ -344,6 +344,9 @@ accounting's register gates in the south-west corner:
   or an ECO that moves those gates' clock pins to a nearer net on the routed
   database, whose effect on the setup paths into the port registers must be
   read first, since they are now clocked late.
-* Slew at the SE pins. A buffer tree for ``net23449`` by location, as a
-  routed ECO in the rebuffer stage or before the tree in placement, and the
-  reason that the patch's repair left it.
+* Slew at the SE pins. A trial after the run, by hand on the final database
+  with its extracted parasitics and the test controls free as in the patch,
+  found the same 12 SE pins over 320 ps (up to 376.6 ps on the flow's own
+  extraction), and ``repair_design`` counted one slew violation and left it
+  as it was. The net needs a buffer tree of its own by location, as a routed
+  ECO in the rebuffer stage or before the tree in placement.
