@@ -58,15 +58,17 @@ own clock report measures insertion from the block's clock pin, as the
 integration notes and the hand-off views do, no longer counting the input
 driver's delay (by that measure run 22 had 335.9 ps, not 360.3 ps). A new
 rebuffer stage after the ECO buffered the one long wire that left four
-endpoints short at SS. `make gds` built run 24 from an empty `build/` at
-commit `b5aa684`, with the rebuffer stage added at `d824eb2`, and
-`make signoff` ran at `a9b4a67`, whose stage keys are those of `d824eb2`.
+endpoints short at SS. Run 24 was built from an empty `build/` by
+`make place` at commit `91239ad` and `make gds` at `b5aa684`, whose keys
+up to placement are the same, then `make gds` again once the rebuffer stage
+was added at `d824eb2`; `make signoff` ran at `a9b4a67`, whose stage keys
+are those of `d824eb2`.
 The static IR drop (2.21% on VSS), the insertion delay (307.1 ps) and sign-off's
 clock slew now pass, but two limits are missed, and both stand in
 `signoff/pending`: the core clock's skew (90.5 ps at SS against 80 ps, own
 clock report) and the 320 ps slew limit at 11 scan-enable pins of the
-accounting's register gates (sign-off's electrical group). The scan step of `make signoff` failed because a second `make`
-call, started by mistake during placement, had emptied the place stage's
+accounting's register gates (sign-off's electrical group). The scan step
+of `make signoff` failed because a second `make` call, started by mistake during placement, had emptied the place stage's
 folder and its scan chain map; a rerun of that stage gave the same database
 byte for byte and the map back, and the step then passed. So the repaired
 design is not signed off. Release 1.1 still builds from commit `5ff0ca7`.
