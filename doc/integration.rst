@@ -208,12 +208,8 @@ because the drops add. The block's share is its own drop at 1.25 times the
 heaviest of the stated loads. The top must keep its own drop, from the supply
 to the block's M9 straps, within 3% less the block's share.
 
-The figures for this bump array so far come from the placed database of the
-present RTL, which has no clock tree and no extracted wires, so they fall
-short of a routed block's. On that database the same check gave 0.67% (VDD)
-and 0.64% (VSS) at SS with the former feed (a bump of each rail every 50 um
-along each strap, 35 bumps with VDD and VSS bumps 35.4 um apart), so this
-array roughly doubles the block's drop.
+The figures for this bump array come from run 24's routed block, the first
+built with the core straps over every row under the bank macros.
 
 .. list-table::
    :header-rows: 1
@@ -222,25 +218,20 @@ array roughly doubles the block's drop.
    * - Block drop, worst rail
      - Value
      - Source
-   * - Own check at 1.25 x the workload (38.9 mW), SS
-     - 1.27% (8.0 mV) on VSS
-     - ``make ir-drop``, placed database
-   * - Own check at 1.25 x the workload (46.1 mW), FF
-     - 1.16% (9.0 mV) on VSS
-     - ``make ir-drop``, placed database
-   * - Routed block at SS, estimate
-     - at most 3.05% (19.2 mV) on VSS
-     - see below
+   * - Own check at 1.25 x the workload (52.8 mW), SS
+     - 2.21% (13.9 mV) on VSS
+     - ``make ir-drop``, run 24
+   * - Own check at 1.25 x the workload (68.0 mW), FF
+     - 2.18% (16.8 mV) on VSS
+     - ``make ir-drop``, run 24
+   * - Sign-off's check at its own power
+     - 1.64% on VDD, 1.63% on VSS
+     - ``signoff`` ir, run 24
 
-The estimate is a bound, not a measurement. On the placed database the
-array raises the drop of any node by at most 5.2 mV at SS (5.6 mV at FF).
-Scaled to the routed block's power (52.5 mW at SS in run 19), that is at most
-7.0 mV, and run 21's routed block, fed the former way, dropped 12.2 mV on VSS.
-The sum, 19.2 mV, lies just above the 18.9 mV limit at SS, and the FF bound
-is 23.4 mV (3.04%) against 23.1 mV. The nodes worst in the former feed gain
-only 0.4 to 2.5 mV, so the routed figure is likely lower. Until a routed
-block is measured with this array, the block's share must be taken as the
-whole 3%, which leaves the top none.
+So the block's share is 2.21%, and the top keeps its own drop within 0.79%
+of the supply. Run 22, on the same bump array with the former straps, had
+3.43% on VSS, all of it at one row under the bank pair whose rail no strap
+reached.
 
 The own check takes the workload and MBIST activity from the RTL bench, as
 the specification describes under IR drop. Sign-off's check charges the
