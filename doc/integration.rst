@@ -230,7 +230,7 @@ built with the core straps over every row under the bank macros.
 
 So the block's share is 2.21%, and the top keeps its own drop within 0.79%
 of the supply. Run 22, on the same bump array with the former straps, had
-3.43% on VSS, all of it at one row under the bank pair whose rail no strap
+3.43% on VSS, its worst node in a row under the bank pair whose rail no strap
 reached.
 
 The own check takes the workload and MBIST activity from the RTL bench, as
