@@ -286,8 +286,8 @@ asynchronous clear of its synchronizer's output flop (``RESETN`` to ``QN`` of
 a ``DFFASRHQNx1``). OpenSTA follows that arc only with preset and clear arcs
 enabled, and without them the core bound above matches no path. The sign-off
 configuration therefore sets ``sta_preset_clear_arcs_enabled`` to 1 in the
-functional and MBIST modes. The flow's own sessions leave it at 0, so timing
-repair does not see these paths. With the arcs enabled, the 1,176 ps bound
+functional and MBIST modes. The flow's timing stages set it to 1 as well, so
+timing repair sees these paths. With the arcs enabled, the 1,176 ps bound
 from each reset pin also covers every flop that takes the reset
 synchronously, and it would reach ``tap_tdo`` through the TDO flop's clear
 with the 16 ns TDO budget taken off, which is why that path is cut. In MBIST

@@ -164,9 +164,9 @@ random in packets of up to 16 cells, at a 27 to 30% share, up to 64 of the
 1,024 transfers asked on the enqueue or the free link in a 2,048-cycle window
 can be refused. A heavier load on one bank costs full rate but never stops the
 scrubber. Once half of P has gone with a pass still running, the walkers get
-every bank at least once in 13 cycles, so a pass ends within 2P of the start
-of its period when the commands saturate one bank, and within 3P whatever
-they do. Such a pass raises pass_overrun. The bounds leave out the sweep after
+every bank at least once in 13 cycles. With the four walkers of this build, a
+pass ends within 2P of the start of its period when the commands saturate one
+bank, and within 3P whatever they do. Such a pass raises pass_overrun. The bounds leave out the sweep after
 a free stack is cut, whose reclaim of about 2,000 cells can itself take more
 than P while frees run at full rate. Each cell that reclaim returns may
 take one push slot from the free link, at most one slot in eight.

@@ -56,8 +56,9 @@ Units
        Every clock gate of the block is an instance of it (see Clock gating).
 
 The walker count is ``WALKERS`` in ``hollyford_bls_pkg``, four in this build.
-Only four and five walkers keep the pass bound when one queue holds most cells
-(see Throughput and pass time).
+Only four walkers keep the pass bounds that the interface gives. With more, a
+pass over one long queue, under one or two saturated banks, or with many
+orphans can run past them (see Throughput and pass time).
 
 Memories
 --------
