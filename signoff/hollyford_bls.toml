@@ -169,6 +169,11 @@ files = ["tests/cases/pop_plan_tb.sv"]
 plusargs = ["+case=skewed_frees", "+case=single_stack"]
 
 [[extra_bench]]
+top = "full_rate_tb"
+files = ["tests/cases/full_rate_tb.sv"]
+plusargs = ["+case=uniform_rate +verilator+seed+1", "+case=bank_share +verilator+seed+1"]
+
+[[extra_bench]]
 top = "severed_tail_tb"
 files = ["tests/cases/severed_tail_tb.sv"]
 plusargs = ["+case=severed_tail", "+case=tail_parity +bist_fault=g_desc[0].u_ram:1:12:1"]
