@@ -4,11 +4,12 @@
 // top, bottom and count registers. Frees and reclaimed cells are pushed in odd
 // cycles with one link write each. Pops are planned in even cycles on the
 // eligible stack with the most free cells, an LFSR breaking ties, and issued
-// from registers in the odd cycle that follows. A pop issued in the cycle of a
-// push to its stack takes the pushed cell. The popped cell goes into an
-// eight-cell prefetch buffer, which offers cells in even cycles once they are
-// old enough, and its checked entry is registered and gives the new top one
-// cycle later.
+// from registers in the odd cycle that follows. A stack that is being pushed
+// is eligible only while it leads the others by LEAD cells, and a pop issued
+// in the cycle of a push to its stack takes the pushed cell. The popped cell
+// goes into an eight-cell prefetch buffer, which offers cells in even cycles
+// once they are old enough, and its checked entry is registered and gives the
+// new top one cycle later.
 module bls_freelist
   import hollyford_bls_pkg::*;
 (
@@ -60,6 +61,7 @@ module bls_freelist
   localparam int STACK_W = ROW_W + 1;
   localparam int PREFETCH = 8;
   localparam int PREFETCH_W = $clog2(PREFETCH + 1);
+  localparam int LEAD = 64;
 
   // Stack registers
   logic [NUM_BANKS-1:0][ROW_W-1:0] top_q;
@@ -88,6 +90,9 @@ module bls_freelist
   logic [15:0] lfsr_q;
   logic [NUM_BANKS-1:0][STACK_W-1:0] depth;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0] fuller_q;
+  logic [NUM_BANKS-1:0] leads;
+  logic [NUM_BANKS-1:0] leads_q;
+  logic [NUM_BANKS-1:0] pushing;
   logic [NUM_BANKS-1:0] eligible;
   logic [NUM_BANKS-1:0] chosen;
   logic plan_valid;
@@ -190,24 +195,50 @@ module bls_freelist
     end
   end
 
+  // Stacks ahead of every other non-empty stack by LEAD cells
+  always_comb begin
+    for (int a = 0; a < NUM_BANKS; a++) begin
+      leads[a] = 1'b1;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (b != a && depth[b] != '0 && depth[a] < depth[b] + STACK_W'(LEAD)) begin
+          leads[a] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int a = 0; a < NUM_BANKS; a++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         fuller_q[a][b] <= depth[a] > depth[b];
       end
     end
+    leads_q <= leads;
   end
 
   // Pop plan. The stack popped last is left out, because its top is known
   // only when that pop completes, after the next issue. Of the other
-  // non-empty stacks, the fullest is popped, also while it takes frees. A
-  // random pick would leave the last free cells in one or two banks when
-  // nearly every cell is queued, and those banks could not carry full
-  // traffic.
+  // non-empty stacks, the fullest is popped. A random pick would leave the
+  // last free cells in one or two banks when nearly every cell is queued,
+  // and those banks could not carry full traffic.
+  //
+  // A stack pushed in the last cycle, or about to take a free or a reclaimed
+  // cell, is left out too unless it leads every other non-empty stack by
+  // LEAD cells. Its bank has just taken the push's link write, and a pop
+  // read there, which goes ahead of every drain, would let that bank's write
+  // buffer fill. Random traffic keeps the stacks within a few dozen cells,
+  // so the pops go to other banks. A stack that takes much more than its
+  // share of the frees pulls ahead and is then popped while it takes them.
   always_comb begin
     for (int s = 0; s < NUM_BANKS; s++) begin
+      pushing[s] = (recent_push_valid_q && recent_push_stack_q == BANK_W'(s))
+                 | (free_ready && free_bank_q == BANK_W'(s))
+                 | (reclaim_take && reclaim_push_cell[BANK_W-1:0] == BANK_W'(s));
       eligible[s] = count_q[s] != '0;
       if (pop_k_valid_q && pop_k_stack_q == BANK_W'(s)) begin
+        eligible[s] = 1'b0;
+      end
+      if (pushing[s] && !leads_q[s]) begin
         eligible[s] = 1'b0;
       end
     end
