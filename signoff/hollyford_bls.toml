@@ -171,7 +171,7 @@ plusargs = ["+case=skewed_frees", "+case=single_stack"]
 [[extra_bench]]
 top = "full_rate_tb"
 files = ["tests/cases/full_rate_tb.sv"]
-plusargs = ["+case=uniform_rate +verilator+seed+1", "+case=bank_share +verilator+seed+1"]
+plusargs = ["+case=uniform_rate +verilator+seed+1", "+case=bank_share +verilator+seed+1", "+case=uniform_reclaim +verilator+seed+1"]
 
 [[extra_bench]]
 top = "severed_tail_tb"

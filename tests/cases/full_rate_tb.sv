@@ -4,7 +4,9 @@
 // slot, and no link may refuse a transfer in any 2,048-cycle window. The
 // uniform_rate case spreads the cells over 64 random queues, and the
 // bank_share case keeps each bank's cells on a queue of their own and gives
-// bank 0's queue 27% of the dequeues.
+// bank 0's queue 27% of the dequeues. The uniform_reclaim case leaks 150
+// cells before the uniform traffic, and each cell that reclaim returns may
+// take one slot from the free link.
 module full_rate_tb;
 
   localparam real CORE_PERIOD = 1.176;
@@ -24,20 +26,26 @@ module full_rate_tb;
   localparam int UNIFORM_EOP_PERCENT = 30;
   localparam int EGRESS_RESERVE = 3;
 
+  localparam int LEAKED_CELLS = 150;
+  localparam int RECLAIM_PERIODS = 5;
+
   localparam int SHARE_FILL = 6000;
   localparam int SHARE_PERCENT = 27;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONFIG = 8'h01;
   localparam logic [7:0] REG_FLAGS = 8'h04;
+  localparam logic [7:0] REG_RECLAIM = 8'h0B;
 
   localparam logic [31:0] ID_VALUE = 32'h484C_0001;
+  localparam logic [7:0] FLAG_ORPHAN = 8'h10;
   localparam logic [7:0] FLAG_OVERRUN = 8'h80;
 
   localparam logic [1:0] ST_OK = 2'd0;
 
   localparam int CS_FREE = 0;
   localparam int CS_HELD = 1;
+  localparam int CS_LEAKED = 2;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -172,6 +180,7 @@ module full_rate_tb;
   bit deq_on = 1'b0;
   bit free_on = 1'b0;
   int share_queue = -1;
+  int leak_left = 0;
 
   initial
     for (int c = 0; c < CELLS; c++) begin
@@ -271,7 +280,7 @@ module full_rate_tb;
 
       if (alloc_valid) begin
         cell_id = int'(alloc_cell);
-        if (cell_state[cell_id] != CS_FREE)
+        if (cell_state[cell_id] != CS_FREE && cell_state[cell_id] != CS_LEAKED)
           fail($sformatf("alloc offers cell %0d, which is not free", cell_id));
         if (int'(core_edges) - cell_free_edge[cell_id] < REOFFER_GAP)
           fail($sformatf("cell %0d offered %0d cycles after its free", cell_id, int'(core_edges) - cell_free_edge[cell_id]));
@@ -332,6 +341,11 @@ module full_rate_tb;
       @(negedge core_clk);
       while (alloc_pool.size() != 0) begin
         cell_id = alloc_pool.pop_front();
+        if (leak_left > 0) begin
+          cell_state[cell_id] = CS_LEAKED;
+          leak_left--;
+          continue;
+        end
         enq_pool.push_back(cell_id);
         if (share_queue >= 0)
           enq_pool_queue.push_back(active_queues[bank_of(cell_id)]);
@@ -447,9 +461,9 @@ module full_rate_tb;
     alloc_on = 1'b1;
   endtask
 
-  // 64 random queues, 600 cells queued on them, then every link in every
-  // slot for 2P plus 3,000 cycles
-  task automatic uniform_rate();
+  // 64 random queues, 600 cells queued on them and, for uniform_reclaim,
+  // 150 more leaked
+  task automatic uniform_fill(input int leaked);
     int queue;
     bit chosen [QUEUES];
     while (active_queues.size() < UNIFORM_QUEUES) begin
@@ -460,16 +474,54 @@ module full_rate_tb;
       end
     end
     bring_up();
+    leak_left = leaked;
     alloc_on = 1'b1;
-    while (taken[2] < UNIFORM_FILL)
+    while (taken[2] < UNIFORM_FILL + leaked)
       @(negedge core_clk);
     alloc_on = 1'b0;
     while (queued() < UNIFORM_FILL)
       @(negedge core_clk);
     wait_edges(8);
-    $display("%0d cells on %0d queues by core edge %0d, P = %0d", queued(), UNIFORM_QUEUES, core_edges, pass_period);
+    $display("%0d cells on %0d queues and %0d leaked by core edge %0d, P = %0d", queued(), UNIFORM_QUEUES,
+             leaked, core_edges, pass_period);
+  endtask
+
+  // Every link in every slot for 2P plus 3,000 cycles
+  task automatic uniform_rate();
+    uniform_fill(0);
     start_traffic();
     run_windows((2 * pass_period + UNIFORM_EXTRA + WINDOW - 1) / WINDOW, "uniform_rate");
+  endtask
+
+  // The same traffic until reclaim has returned the leaked cells. Only the
+  // free link may refuse, once for each returned cell.
+  task automatic uniform_reclaim();
+    logic [31:0] data;
+    int reclaimed;
+    int windows;
+    uniform_fill(LEAKED_CELLS);
+    start_traffic();
+    reclaimed = 0;
+    windows = 0;
+    while (reclaimed < LEAKED_CELLS) begin
+      wait_edges(WINDOW);
+      ring_read(REG_RECLAIM, data);
+      reclaimed = int'(data[15:0]);
+      if (++windows > RECLAIM_PERIODS * pass_period / WINDOW)
+        fail($sformatf("RECLAIM_COUNT %0d after %0d windows", reclaimed, windows));
+    end
+    wait_edges(WINDOW);
+    $display("uniform_reclaim: RECLAIM_COUNT %0d after %0d windows; asked enqueue %0d, dequeue %0d, allocate %0d, free %0d; refused %0d, %0d, %0d, %0d",
+             reclaimed, windows, asked[0], asked[1], asked[2], asked[3], refused[0], refused[1], refused[2], refused[3]);
+    if (reclaimed != LEAKED_CELLS)
+      fail($sformatf("RECLAIM_COUNT %0d, expected the %0d leaked cells", reclaimed, LEAKED_CELLS));
+    if (refused[0] != 0 || refused[1] != 0 || refused[2] != 0)
+      fail("the enqueue, dequeue or allocate link refused a transfer");
+    if (refused[3] > reclaimed)
+      fail($sformatf("the free link refused %0d transfers for %0d returned cells", refused[3], reclaimed));
+    ring_read(REG_FLAGS, data);
+    if ((data[7:0] & ~(FLAG_ORPHAN | FLAG_OVERRUN)) != 8'h00 || (data[7:0] & FLAG_ORPHAN) == 8'h00)
+      fail($sformatf("FLAGS %02h after uniform_reclaim, expected orphan and at most pass_overrun", data[7:0]));
   endtask
 
   // 6,000 cells on queues 0 to 3 by bank, then every link in every slot for
@@ -498,7 +550,7 @@ module full_rate_tb;
     $timeformat(-9, 3, " ns", 0);
     fork
       begin
-        #200us;
+        #400us;
         fail("watchdog");
       end
     join_none
@@ -507,6 +559,7 @@ module full_rate_tb;
       which = "uniform_rate";
     case (which)
       "uniform_rate": uniform_rate();
+      "uniform_reclaim": uniform_reclaim();
       "bank_share": bank_share();
       default: fail($sformatf("no case %s", which));
     endcase
