@@ -146,16 +146,16 @@ link every two cycles (425 million a second each way), and every pass ends
 within the pass period P. Both hold while every link bank carries less than
 30% of the cells that the neighbors move (allocate, enqueue, dequeue and free),
 counted over every window of 2,048 cycles, with that bank's cells spread at
-random over the window. Such a window can still lose a transfer now and then
-(one free in 154 windows at up to 30% in the walker-share bench of the
-verification document). The block keeps up to eight free cells ready to offer
+random over the window. The block keeps up to eight free cells ready to offer
 and refills them, one a slot, from the free stack that holds the most cells,
-with ties broken at random. The refill skips an empty stack and the stack that
-it took a cell from in the slot before, and a stack that takes frees is taken
-like the others. The fullest stack therefore gives at most every other cell,
-and while only one stack holds cells an allocation is offered every fourth
-cycle. The free stacks stay level and the allocated cells spread evenly over
-the banks whatever order the neighbors use them in. This also holds when one
+with ties broken at random. The refill skips an empty stack, the stack that it
+took a cell from in the slot before, and a stack that took a free or a
+reclaimed cell in the slot before or takes one in this slot, unless that
+stack holds at least 64 cells more than every other stack that holds cells.
+The fullest stack therefore gives at most every other cell, and while only
+one stack holds cells an allocation is offered every fourth cycle. The free
+stacks stay level and the allocated cells spread evenly over the banks
+whatever order the neighbors use them in. This also holds when one
 queue holds nearly every cell, because its cells were spread the same way as
 they were allocated. A burst of
 one bank's cells inside a window can fill that bank's write buffer and hold

@@ -378,14 +378,20 @@ relative to the request.
        edge ending e+3 (a cut sets the count to 0 there). ``pop_ev`` leaves
        in e+5. The planner skips a stack that is empty or was popped by the
        previous plan, so the fullest stack gives at most every other pop, and
-       with one non-empty stack pops come every fourth cycle. Stacks that
-       take frees or reclaimed cells are not skipped. Of the stacks left it
-       pops the one with the most cells, and equal counts go to the first
-       stack counted from an LFSR offset. The counts are compared from
-       registers loaded at the edge ending e-1 with that edge's push added.
+       with one non-empty stack pops come every fourth cycle. It also skips a
+       stack that was pushed in e-1, is the bank of a free that
+       ``free_ready`` can take at the edge ending e, or takes a reclaimed
+       cell there, unless that stack holds at least 64 cells more than every
+       other non-empty stack. A lone non-empty stack is never skipped for a
+       push. Of the stacks left it pops the one with the most cells, and
+       equal counts go to the first stack counted from an LFSR offset. The counts and the 64-cell lead are
+       compared from registers loaded at the edge ending e-1 with that edge's
+       push added.
        This is exact for every stack the planner may take, because counts
        change only at the edges ending odd cycles, and a pop issued or
        completing there is on a stack that the planner skips or finds empty.
+       Such a pop can only make the lead seen by the planner smaller than
+       the true one.
        The one exception is a stack cut by a pop at the edge ending e-1,
        whose count still stands before the cut, so the planner can take it
        as the fullest. That costs balance for one plan and no cell.
@@ -922,10 +928,16 @@ at 30%, which leaves a quarter of the bank for the walkers and for the
 short-term excess of a random load, which the buffer must absorb within the
 14 writes it takes before ``wbuf_busy`` rises. The interface therefore gives
 less than 30% of the moved cells, counted over each 2,048-cycle window, as the
-condition for full rate. In the walker-share bench of the verification
-document, one bank's cells spread at random at up to 30% in a window cost one
-free in 154 windows, and windows at 31 to 34% lost up to four transfers on a
-link. Pops take the fullest free stack, also while it takes frees, so the stacks stay level and the
+condition for full rate. The walker-share bench of the verification document
+measured this with one bank's cells spread at random (burst case with
+``+hot_pct=12`` and ``+hot_pct=15``, ``+packet=1 +held=300``, eight seeds
+each). None of the 140 windows below 30% refused a transfer, 2 of the 124
+windows at 30 to 31% lost one free each, and windows at 31 to 34% lost up to
+three enqueues and four frees. The full-rate bench of the same document
+checks that no transfer is refused at ordinary shares, with cells spread over
+64 queues and with one bank at 27% of the dequeues.
+
+Pops take the fullest free stack, so the stacks stay level and the
 allocations spread evenly over the banks for any neighbor order. A random
 choice among the non-empty stacks would not be enough. When one queue is
 filled to nearly every cell, random pops empty the stacks at different times (each
@@ -936,20 +948,31 @@ The bench checks this case in its nearly full case, run after the hot queue
 and paused, and queue 301 then carries all four links through the 82 cells
 left for one pass. Every 2,048-cycle window must
 keep ``min_command_rate`` at 0.5, and the pass, which walks the 8,110-cell
-queue, must end within P (``pass_cycles`` 13,345).
+queue, must end within P (``pass_cycles`` 12,430).
+
+A stack that is being pushed is left out while the stacks are level, because
+its bank has just taken the push's link write, and a pop read there goes
+ahead of every drain. Without that rule the depth compare, which counts the
+push, makes the stack just pushed the fullest, the pops follow the frees onto
+one bank, and its write buffer can reach the busy level at an ordinary share.
+A stack that takes much more than its share of the frees pulls ahead, and
+once it leads the others by 64 cells it is popped while it takes them, so it
+cannot grow while the other stacks run empty. Random traffic keeps the stacks
+well within that lead. In the full-rate bench's bank_share case, over 48
+seeds, a pushed stack was popped at most four times in a run.
 
 The walkers share the 1.5 accesses a cycle left over, and the bitmap's one
 write port limits marking to one cell a cycle in all. A pass walks every cell
 in circulation and every free cell once, 8,192 in all, so the pass takes at
 least 8,192 cycles when the work spreads. When one queue holds nearly every
 cell, its walker loses its bank to dequeue and pop reads and to urgent drains,
-and the bench measured 16,609 cycles for a 7,700-cell queue. The sweep reads
+and the bench measured 16,605 cycles for a 7,700-cell queue. The sweep reads
 128 bitmap words in about 130 cycles, and the 516 snapshots at one per even
 cycle overlap the walks. Each orphan candidate holds the sweep for its read and
 push, a few cycles and about sixteen while frees run at full rate, so a sweep
 after a stack is cut can run past P and raise ``pass_overrun``. With four
 walkers P is 24,576 cycles, which leaves 32% margin over the hot-queue pass
-and 56% over the workload's 10,909 (both ``pass_cycles`` of the bench). One
+and 56% over the workload's 10,919 (both ``pass_cycles`` of the bench). One
 walker walks each list, so more walkers do not shorten the hot-queue pass. Five
 walkers give a P of 19,660 cycles, and six or more give 16,384 cycles or less,
 shorter than that pass. The walker count was set from the first synthesis,
@@ -960,8 +983,8 @@ A bank's share can be higher for a while, and its accesses come in bursts.
 A burst fills the bank's write buffer and holds the enqueue and free links
 off, and the interface gives its cost from the walker-share bench: one bank's
 cells recirculated at random in packets of 1 to 16 cells at a 27 to 30%
-share, over 24 seeds of 24 windows each, lost at most 53 enqueues and 32
-frees of 1,024 in a window, and the interface allows 64. Under a steady load
+share (burst case, seeds 1 to 24, 24 windows each) lost at most 53 enqueues
+and 32 frees of 1,024 in a window, and the interface allows 64. Under a steady load
 above the share the walks slow down until the pass is late, and the walker
 turns then bound them. A saturated bank serves the walkers at least once in
 13 cycles, so the walks of its 2,048 cells need at most 26,624 cycles after

@@ -183,7 +183,7 @@ for whole passes of 24,576 cycles.
        while one cell is pushed and 200 allocations pop past it, and every
        popped cell is enqueued before it resumes. No flag.
      - R3
-     - 195,530
+     - 195,428
      - 6.6
    * - reclaim, review_stamp
      - Light load. Cells held for 9,000 and for 12,000 cycles after they were
@@ -218,7 +218,7 @@ for whole passes of 24,576 cycles.
        dequeues: no reclaimed cell is lost, X2 and T2 are never offered, and
        two later passes raise nothing new.
      - R4, F2
-     - 254,518
+     - 254,484
      - 8.7
    * - resets
      - Full-rate traffic, ring flits and TAP scans, with each reset alone at
@@ -268,7 +268,7 @@ for whole passes of 24,576 cycles.
        (polled for 3,000 cycles, since the restart that follows fails if the
        engine ran on), and a restart runs a whole test.
      - test
-     - 116,440
+     - 116,406
      - 3.3
    * - mbist_fault
      - Stuck-at faults seeded in link bank 2 (address 1234) and bitmap 1
@@ -325,6 +325,85 @@ A pop plan that skips a stack with a free about to be pushed or pushed in the
 cycle before fails both runs. skewed_frees then stops in its first window with
 ``237 of 1024 allocations from stack 0, the fullest``, and single_stack with
 ``0 allocations while stack 0 took 1996 frees``.
+
+Full-rate bench
+~~~~~~~~~~~~~~~
+
+``tests/cases/full_rate_tb.sv`` (``make full-rate``) checks the full-rate
+rule of the interface at ordinary bank shares. It asks all four links in
+every slot and counts, in each 2,048-cycle window, the slots in which a link
+was asked (valid high, or ``alloc_ready`` for the allocate link) and the
+transfer was not taken. Any such refusal fails the run. The bench checks
+every dequeue response against its own copy of the queues, fails on an
+offered cell that is not free or was freed less than eight cycles before,
+and ends by reading FLAGS, which must show nothing but pass_overrun. It is
+an extra bench of the signoff configuration with one run of each case, and
+``make full-rate`` runs uniform_rate with seeds 1 and 3 and the other two
+cases with seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 12 8
+
+   * - Run
+     - What it drives and checks
+     - Cycles
+     - Seconds
+   * - uniform_rate
+     - 64 queues are picked at random and 600 cells allocated onto them.
+       For 2P plus 3,000 cycles every allocated cell is then enqueued on one
+       of the 64 at random (end of packet on 30%), a random non-empty queue
+       of the 64 is dequeued in every slot, and every dequeued cell is freed,
+       the egress holding three cells in reserve. Over seeds 1 to 48 no bank
+       carries more than 28.6% of the moved cells in a window.
+     - 56,797
+     - 2
+   * - bank_share
+     - 6,000 cells are allocated and each enqueued on queue k for its bank
+       k. For 2P the egress then dequeues queue 0 in 27% of the slots and
+       one of the other three otherwise, frees every dequeued cell, and the
+       ingress enqueues every allocated cell on the queue of its bank. Over
+       seeds 1 to 48 bank 0 carries 22.4 to 30.1% of the moved cells in a
+       window.
+     - 63,498
+     - 3
+   * - uniform_reclaim
+     - As uniform_rate, with 150 more cells allocated and kept before the
+       traffic starts, which then runs until RECLAIM_COUNT reaches 150. The
+       free link may refuse one transfer for each returned cell and the
+       other links nothing, and FLAGS must show orphan.
+     - 80,300
+     - 2
+
+A pop plan that takes the stack just pushed whenever it is the fullest fails
+every run of ``make full-rate``. The current plan skips that stack unless it
+leads the others by 64 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - Pushed stack taken when fullest
+     - Pushed stack skipped below a 64-cell lead
+   * - uniform_rate, seed 1
+     - 2 enqueues and 5 frees refused in window 19
+     - nothing refused
+   * - uniform_rate, seed 3
+     - 3 enqueues and 7 frees refused in one window
+     - nothing refused
+   * - bank_share, seed 1
+     - 3 of 24 windows refuse, at most 2 enqueues and 6 frees in one
+     - nothing refused
+   * - seeds 1 to 16
+     - uniform_rate refuses in 12 seeds, bank_share in each of 4
+     - nothing refused (seeds 1 to 48 of both cases)
+   * - uniform_reclaim, seed 1
+     - 157 frees and 2 enqueues refused for 150 returned cells
+     - 150 frees refused
+
+With a lead of 32 cells one bank_share seed in 48 refused 3 enqueues and 6
+frees, and with 16 three in 16 refused.
 
 Walker share bench
 ~~~~~~~~~~~~~~~~~~
@@ -383,7 +462,7 @@ Measured on the RTL with four walkers, in the runs above.
      - at most 5
    * - ``pass_cycles``
      - workload
-     - 10,909
+     - 10,919
      - within P (24,576)
    * - ``walkers_credited``
      - workload
@@ -395,7 +474,7 @@ Measured on the RTL with four walkers, in the runs above.
      - at least 0.5
    * - ``pass_cycles``
      - hot_class, hot_queue, bank_hot
-     - 11,204, 16,609, 11,320 (13,345 in review_nearly_full)
+     - 11,111, 16,605, 11,288 (12,430 in review_nearly_full)
      - within P
    * - ``min_command_rate``
      - hot_class, hot_queue, bank_hot
