@@ -5,11 +5,11 @@
 // cycles with one link write each. Pops are planned in even cycles on the
 // eligible stack with the most free cells, an LFSR breaking ties, and issued
 // from registers in the odd cycle that follows. A stack that is being pushed
-// is eligible only while it leads the others by LEAD cells, and a pop issued
-// in the cycle of a push to its stack takes the pushed cell. The popped cell
-// goes into an eight-cell prefetch buffer, which offers cells in even cycles
-// once they are old enough, and its checked entry is registered and gives the
-// new top one cycle later.
+// is eligible only while it leads the others by LEAD cells or no other stack
+// can be popped, and a pop issued in the cycle of a push to its stack takes
+// the pushed cell. The popped cell goes into an eight-cell prefetch buffer,
+// which offers cells in even cycles once they are old enough, and its
+// checked entry is registered and gives the new top one cycle later.
 module bls_freelist
   import hollyford_bls_pkg::*;
 (
@@ -93,6 +93,7 @@ module bls_freelist
   logic [NUM_BANKS-1:0] leads;
   logic [NUM_BANKS-1:0] leads_q;
   logic [NUM_BANKS-1:0] pushing;
+  logic [NUM_BANKS-1:0] available;
   logic [NUM_BANKS-1:0] eligible;
   logic [NUM_BANKS-1:0] chosen;
   logic plan_valid;
@@ -234,13 +235,18 @@ module bls_freelist
       pushing[s] = (recent_push_valid_q && recent_push_stack_q == BANK_W'(s))
                  | (free_ready && free_bank_q == BANK_W'(s))
                  | (reclaim_take && reclaim_push_cell[BANK_W-1:0] == BANK_W'(s));
-      eligible[s] = count_q[s] != '0;
+      available[s] = count_q[s] != '0;
       if (pop_k_valid_q && pop_k_stack_q == BANK_W'(s)) begin
-        eligible[s] = 1'b0;
+        available[s] = 1'b0;
       end
-      if (pushing[s] && !leads_q[s]) begin
-        eligible[s] = 1'b0;
-      end
+      eligible[s] = available[s] & (~pushing[s] | leads_q[s]);
+    end
+
+    // Pushed stacks are popped when no other can be, since two stacks that
+    // take frees in turn would otherwise both be skipped for as long as
+    // the frees alternate
+    if (eligible == '0) begin
+      eligible = available;
     end
 
     // Equal depths go to the first stack counted from the LFSR
