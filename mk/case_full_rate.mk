@@ -2,7 +2,7 @@
 
 FULL_RATE_RTL ?= rtl
 FULL_RATE_OUT ?= build/cases/full_rate
-FULL_RATE_RUNS ?= uniform_rate:1 uniform_rate:3 bank_share:1 uniform_reclaim:1
+FULL_RATE_RUNS ?= uniform_rate:1 uniform_rate:3 bank_share:1 nearly_full_share:2 uniform_reclaim:1
 
 FULL_RATE_FLAGS = $(subst --build-jobs 4,--build-jobs 2,$(MUTANTS_VERILATOR_FLAGS))
 FULL_RATE_SOURCES = tests/gating/bench.vlt models/*.sv tests/gating/icg_model.sv $(FULL_RATE_RTL)/hollyford_bls_pkg.sv \

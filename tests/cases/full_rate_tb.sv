@@ -4,9 +4,10 @@
 // slot, and no link may refuse a transfer in any 2,048-cycle window. The
 // uniform_rate case spreads the cells over 64 random queues, and the
 // bank_share case keeps each bank's cells on a queue of their own and gives
-// bank 0's queue 27% of the dequeues. The uniform_reclaim case leaks 150
-// cells before the uniform traffic, and each cell that reclaim returns may
-// take one slot from the free link.
+// bank 0's queue 27% of the dequeues. The nearly_full_share case does the
+// same with 8,100 cells queued and 28%, so that the stacks run short. The
+// uniform_reclaim case leaks 150 cells before the uniform traffic, and each
+// cell that reclaim returns may take one slot from the free link.
 module full_rate_tb;
 
   localparam real CORE_PERIOD = 1.176;
@@ -29,8 +30,8 @@ module full_rate_tb;
   localparam int LEAKED_CELLS = 150;
   localparam int RECLAIM_PERIODS = 5;
 
-  localparam int SHARE_FILL = 6000;
-  localparam int SHARE_PERCENT = 27;
+  int share_fill = 6000;
+  int share_percent = 27;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONFIG = 8'h01;
@@ -202,10 +203,10 @@ module full_rate_tb;
   endtask
 
   // Dequeues go to a random non-empty queue of the case's set. With
-  // share_queue set, that queue is picked in SHARE_PERCENT of the slots.
+  // share_queue set, that queue is picked in share_percent of the slots.
   function automatic int pick_deq_queue();
     int candidates [$];
-    if (share_queue >= 0 && queue_model[share_queue].size() != 0 && $urandom_range(99) < SHARE_PERCENT)
+    if (share_queue >= 0 && queue_model[share_queue].size() != 0 && $urandom_range(99) < share_percent)
       return share_queue;
     foreach (active_queues[i])
       if (active_queues[i] != share_queue && queue_model[active_queues[i]].size() != 0)
@@ -532,10 +533,10 @@ module full_rate_tb;
     share_queue = 0;
     bring_up();
     alloc_on = 1'b1;
-    while (taken[2] < SHARE_FILL)
+    while (taken[2] < share_fill)
       @(negedge core_clk);
     alloc_on = 1'b0;
-    while (queued() < SHARE_FILL)
+    while (queued() < share_fill)
       @(negedge core_clk);
     wait_edges(8);
     $display("%0d cells on queues 0 to 3 (%0d, %0d, %0d, %0d) by core edge %0d, P = %0d", queued(),
@@ -561,6 +562,11 @@ module full_rate_tb;
       "uniform_rate": uniform_rate();
       "uniform_reclaim": uniform_reclaim();
       "bank_share": bank_share();
+      "nearly_full_share": begin
+        share_fill = 8100;
+        share_percent = 28;
+        bank_share();
+      end
       default: fail($sformatf("no case %s", which));
     endcase
 
