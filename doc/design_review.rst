@@ -539,3 +539,69 @@ reclaim return no cell that had been served, and a core reset clear the flop.
      - None. The interface states it.
      - Documents only.
      - stated, not changed
+
+The lead rule of the pop plan, which came with the full-rate bench, changed
+the plan again and got the same review: a reviewer with only the requirements
+and the changed plan, and probe benches in Verilator built from the own
+benches with the traffic made adjustable. The forward path and the prefetch
+holds were taken up to 215 times in one run with no assertion firing and no
+cell offered twice or within eight cycles of its free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - L1
+     - With stacks 2 and 3 empty and frees to banks 0 and 1 in turn in every
+       slot, both stacks are skipped as pushed at every plan, neither leads
+       the other by 64, and the allocate link gave 11 cells in 1,996 frees.
+     - major
+     - When the lead rule leaves no stack, the pushed stacks are planned
+       again. 1,999 allocations in the same case.
+     - ``make pop-plan``, case ``two_stacks``
+     - fixed
+   * - L2
+     - With 8,100 cells queued and bank 0 at a 28 to 29% share, stack 0
+       held 70 cells, was skipped as pushed, and no other stack could be
+       popped, so allocations were refused in windows under 30% (5 in one
+       window). The plan before the lead rule refused frees and enqueues in
+       the same runs.
+     - major
+     - The same fix as L1. The case passes at seeds 1 to 3.
+     - ``make full-rate``, case ``nearly_full_share``
+     - fixed
+   * - L3
+     - A neighbor that changes ``free_cell`` in the cycle before the
+       transfer while ``free_valid`` is high makes the plan use the wrong
+       bank, and cells are lost from their stacks. No neighbor rule forbade
+       it. Older than the lead rule.
+     - major
+     - The interface's neighbor requirements state that ``free_cell`` holds
+       while ``free_valid`` is high.
+     - The assertion in ``bls_freelist`` that a taken free is on the bank
+       planned for, which fired in the reviewer's probe, runs in every
+       bench.
+     - stated, not changed
+   * - L4
+     - The specification's ``pop_lr_*`` row put the count update at the
+       edge ending e+3, where the RTL takes the pop off the count at the
+       issue edge.
+     - minor
+     - The row gives the issue edge for the count and e+3 for the top.
+     - Documents only.
+     - fixed
+   * - L5
+     - The interface said the refill skips a stack that takes a free in this
+       slot, where the RTL skips the bank of a free that ``free_ready`` can
+       take.
+     - minor
+     - The interface names the offered cell's bank while ``free_ready`` is
+       high.
+     - Documents only.
+     - fixed

@@ -150,10 +150,13 @@ random over the window. The block keeps up to eight free cells ready to offer
 and refills them, one a slot, from the free stack that holds the most cells,
 with ties broken at random. The refill skips an empty stack, the stack that it
 took a cell from in the slot before, and a stack that took a free or a
-reclaimed cell in the slot before or takes one in this slot, unless that
-stack holds at least 64 cells more than every other stack that holds cells.
-The fullest stack therefore gives at most every other cell, and while only
-one stack holds cells an allocation is offered every fourth cycle. The free
+reclaimed cell in the slot before or may take one in this slot (the bank of
+the offered ``free_cell`` while ``free_ready`` is high), unless that stack
+holds at least 64 cells more than every other stack that holds cells. When
+that leaves no stack, the refill takes the fullest of the skipped pushed
+stacks. The fullest stack therefore gives at most every other cell, and
+while only one stack holds cells an allocation is offered every fourth
+cycle. The free
 stacks stay level and the allocated cells spread evenly over the banks
 whatever order the neighbors use them in. This also holds when one
 queue holds nearly every cell, because its cells were spread the same way as
@@ -263,6 +266,10 @@ The block relies on these rules, which the neighbors must keep:
   the ingress holds it.
 * Full rate needs the bank share given under Command links: less than 30% of
   the moved cells in every 2,048-cycle window.
+* While ``free_valid`` is high, ``free_cell`` holds until the block takes the
+  free. The block plans its pops on the bank of the offered cell one cycle
+  ahead of the transfer, and a cell changed in that cycle can be lost from
+  its stack.
 
 When requests meet
 ------------------

@@ -375,7 +375,8 @@ relative to the request.
    * - ``pop_lr_*``
      - The same for ``bls_freelist`` pops, which come in odd cycles. A pop is
        planned in even cycle e, issued from registers in e+1, its checked
-       entry registered in e+2, and the stack's top and count updated at the
+       entry registered in e+2. The pop comes off the stack's count at the
+       issue edge, the one ending e+1, and the stack's top follows at the
        edge ending e+3 (a cut sets the count to 0 there). ``pop_ev`` leaves
        in e+5. The planner skips a stack that is empty or was popped by the
        previous plan, so the fullest stack gives at most every other pop, and
@@ -383,8 +384,9 @@ relative to the request.
        stack that was pushed in e-1, is the bank of a free that
        ``free_ready`` can take at the edge ending e, or takes a reclaimed
        cell there, unless that stack holds at least 64 cells more than every
-       other non-empty stack. A lone non-empty stack is never skipped for a
-       push. Of the stacks left it pops the one with the most cells, and
+       other non-empty stack. When that skips every stack that could be
+       popped, the pushed stacks are planned again, so a lone non-empty
+       stack, or two that take frees in turn, are still popped. Of the stacks left it pops the one with the most cells, and
        equal counts go to the first stack counted from an LFSR offset. The counts and the 64-cell lead are
        compared from registers loaded at the edge ending e-1 with that edge's
        push added.
