@@ -320,6 +320,15 @@ reading FLAGS, which must show nothing but pass_overrun.
        frees take about 6,000 cycles.
      - 27,605
      - 0.9
+   * - level_pair
+     - Stacks 0 and 2 are left level at about 900 cells and 600 ahead of the
+       other two, and bank 2's cells are then freed and an allocation asked
+       in every slot. Stack 2 may give no cell until it leads every other
+       non-empty stack by 64 (54 as the bench counts, since it sees
+       prefetched cells as free), and from a lead of 74 on it must give at
+       least 40% of the cells.
+     - 20,640
+     - 0.6
 
 A pop plan that skips a stack with a free about to be pushed or pushed in the
 cycle before fails both runs. skewed_frees then stops in its first window with

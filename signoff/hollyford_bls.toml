@@ -166,7 +166,7 @@ plusargs = ["+case=sever_neighbor"]
 [[extra_bench]]
 top = "pop_plan_tb"
 files = ["tests/cases/pop_plan_tb.sv"]
-plusargs = ["+case=skewed_frees", "+case=single_stack"]
+plusargs = ["+case=skewed_frees", "+case=single_stack", "+case=level_pair"]
 
 [[extra_bench]]
 top = "full_rate_tb"

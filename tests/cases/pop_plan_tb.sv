@@ -18,6 +18,7 @@ module pop_plan_tb;
   localparam int RING_RETURN = 7;
   localparam int REOFFER_GAP = 8;
   localparam int WINDOW = 2048;
+  localparam int PREFETCH = 8;
 
   localparam int SKEW_CELLS = 7700;
   localparam int SKEW_DRAIN = 1300;
@@ -28,6 +29,17 @@ module pop_plan_tb;
 
   localparam int SINGLE_FREES = 2000;
   localparam int SINGLE_MIN_ALLOCS = 400;
+
+  localparam int LEAD = 64;
+  localparam int PAIR_CELLS = 7000;
+  localparam int PAIR_DRAIN = 600;
+  localparam int PAIR_PUSHED = 2;
+  localparam int PAIR_LEVEL = 0;
+  localparam int PAIR_PRIME = 8;
+  localparam int PAIR_SLACK = 10;
+  localparam int PAIR_SLOTS = 320;
+  localparam int PAIR_MIN_AFTER = 100;
+  localparam int PAIR_MIN_PERCENT = 40;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONFIG = 8'h01;
@@ -163,11 +175,14 @@ module pop_plan_tb;
     return queue_tail[queue] - queue_head[queue];
   endfunction
 
-  initial
+  initial begin
     for (int c = 0; c < CELLS; c++) begin
       cell_state[c] = CS_FREE;
       cell_free_edge[c] = -100;
     end
+    for (int b = 0; b < BANKS; b++)
+      free_by_bank[b] = CELLS / BANKS;
+  end
 
   // Neighbors. Each link is driven from a list of work and holds its valid
   // until the block takes it, so the bench needs no knowledge of the slot
@@ -190,6 +205,9 @@ module pop_plan_tb;
   int alloc_by_bank [BANKS];
   int alloc_edges [$];
   int free_taken = 0;
+  int free_last_edge = 0;
+  bit free_paused = 1'b0;
+  int free_by_bank [BANKS];
   int deq_answered = 0;
 
   task automatic accept_enq(input int queue, input int cell_id);
@@ -223,6 +241,7 @@ module pop_plan_tb;
         alloc_taken++;
         alloc_budget--;
         alloc_by_bank[cell_id % BANKS]++;
+        free_by_bank[cell_id % BANKS]--;
         alloc_edges.push_back(now);
         if (hold_allocations)
           held.push_back(cell_id);
@@ -242,6 +261,8 @@ module pop_plan_tb;
         cell_state[cell_id] = CS_FREE;
         cell_free_edge[cell_id] = now;
         free_taken++;
+        free_last_edge = now;
+        free_by_bank[cell_id % BANKS]++;
         void'(free_work.pop_front());
       end
 
@@ -273,7 +294,7 @@ module pop_plan_tb;
     deq_valid <= deq_work.size() != 0;
     if (deq_work.size() != 0)
       deq_queue <= 9'(deq_work[0]);
-    free_valid <= free_work.size() != 0;
+    free_valid <= free_work.size() != 0 && !free_paused;
     if (free_work.size() != 0)
       free_cell <= 13'(free_work[0]);
   end
@@ -425,6 +446,104 @@ module pop_plan_tb;
     check_flags("single stack");
   endtask
 
+  // Lead of one bank's free cells over every other bank that has free cells
+  function automatic int free_lead(input int bank);
+    int lead;
+    lead = CELLS;
+    for (int b = 0; b < BANKS; b++)
+      if (b != bank && free_by_bank[b] != 0 && free_by_bank[bank] - free_by_bank[b] < lead)
+        lead = free_by_bank[bank] - free_by_bank[b];
+    return lead;
+  endfunction
+
+  task automatic level_pair();
+    int pushed;
+    int lead;
+    int first_lead;
+    int after;
+    int after_pushed;
+    int gap;
+    int start;
+
+    fill_queues(PAIR_CELLS);
+    $display("%0d cells on queues 0 to 3 (%0d, %0d, %0d, %0d) by core edge %0d", PAIR_CELLS,
+             queued[0], queued[1], queued[2], queued[3], core_edges);
+
+    // Stacks 0 and 2 refilled together
+    repeat (PAIR_DRAIN) begin
+      queued[PAIR_LEVEL]--;
+      deq_work.push_back(PAIR_LEVEL);
+      queued[PAIR_PUSHED]--;
+      deq_work.push_back(PAIR_PUSHED);
+    end
+    wait_egress();
+    wait_edges(8);
+    $display("free cells by bank %0d %0d %0d %0d at core edge %0d",
+             free_by_bank[0], free_by_bank[1], free_by_bank[2], free_by_bank[3], core_edges);
+    gap = free_by_bank[PAIR_PUSHED] - free_by_bank[PAIR_LEVEL];
+    if (gap > PREFETCH || -gap > PREFETCH || free_by_bank[1] + 4 * LEAD > free_by_bank[PAIR_PUSHED]
+        || free_by_bank[3] + 4 * LEAD > free_by_bank[PAIR_PUSHED])
+      fail("stacks 0 and 2 are not level and far ahead");
+
+    // Bank 2's cells are dequeued ahead, so that its bank takes only the frees
+    free_paused = 1'b1;
+    repeat (PAIR_SLOTS + PAIR_PRIME) begin
+      queued[PAIR_PUSHED]--;
+      deq_work.push_back(PAIR_PUSHED);
+    end
+    while (deq_work.size() != 0 || deq_pending.size() != 0)
+      @(negedge core_clk);
+
+    // Frees to stack 2 in every slot, an allocation asked in every slot
+    hold_allocations = 1'b1;
+    free_paused = 1'b0;
+    wait_edges(8);
+    alloc_budget = CELLS;
+    start = alloc_taken;
+    pushed = alloc_by_bank[PAIR_PUSHED];
+    first_lead = -CELLS;
+    after = -1;
+    after_pushed = 0;
+    for (int slot = 0; slot < PAIR_SLOTS; slot++) begin
+      repeat (2) begin
+        @(negedge core_clk);
+        if (int'(core_edges) - free_last_edge > 2)
+          fail($sformatf("free link idle for %0d cycles at core edge %0d", int'(core_edges) - free_last_edge, core_edges));
+        lead = free_lead(PAIR_PUSHED);
+        // The prefetch buffer's eight cells were popped before the frees began
+        if (alloc_by_bank[PAIR_PUSHED] != pushed && alloc_taken - start > PREFETCH) begin
+          if (first_lead == -CELLS)
+            first_lead = lead + 1;
+          // The bench counts prefetched cells as free, so the lead it sees can
+          // fall up to ten cells short of the lead that the plan compared
+          if (lead + 1 < LEAD - PAIR_SLACK)
+            fail($sformatf("stack %0d gave a cell while taking frees %0d cells ahead of the others, below the %0d-cell lead",
+                           PAIR_PUSHED, lead + 1, LEAD));
+        end
+        pushed = alloc_by_bank[PAIR_PUSHED];
+        if (after < 0 && lead >= LEAD + PAIR_SLACK) begin
+          after = alloc_taken;
+          after_pushed = pushed;
+        end
+      end
+    end
+    $display("stack %0d gave its first cell at a lead of %0d, and %0d of %0d after the lead reached %0d (lead %0d at core edge %0d)",
+             PAIR_PUSHED, first_lead, pushed - after_pushed, after < 0 ? 0 : alloc_taken - after,
+             LEAD + PAIR_SLACK, lead, core_edges);
+    if (after < 0 || alloc_taken - after < PAIR_MIN_AFTER)
+      fail($sformatf("stack %0d reached no lead of %0d cells with %0d allocations to follow", PAIR_PUSHED, LEAD + PAIR_SLACK, PAIR_MIN_AFTER));
+    if (100 * (pushed - after_pushed) < PAIR_MIN_PERCENT * (alloc_taken - after))
+      fail($sformatf("%0d of %0d allocations from stack %0d while it leads the others", pushed - after_pushed,
+                     alloc_taken - after, PAIR_PUSHED));
+
+    alloc_budget = 0;
+    wait_egress();
+    while (held.size() != 0)
+      free_work.push_back(held.pop_front());
+    wait_egress();
+    check_flags("level pair");
+  endtask
+
   initial begin : main
     string which;
     $timeformat(-9, 3, " ns", 0);
@@ -441,6 +560,7 @@ module pop_plan_tb;
     case (which)
       "skewed_frees": skewed_frees();
       "single_stack": single_stack();
+      "level_pair": level_pair();
       default: fail($sformatf("no case %s", which));
     endcase
 
