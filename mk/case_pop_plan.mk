@@ -3,7 +3,7 @@
 POP_PLAN_RTL ?= rtl
 POP_PLAN_OUT ?= build/cases/pop_plan
 POP_PLAN_SEED ?= 1
-POP_PLAN_CASES := skewed_frees single_stack level_pair
+POP_PLAN_CASES := skewed_frees single_stack level_pair two_stacks
 
 POP_PLAN_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \

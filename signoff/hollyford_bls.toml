@@ -166,12 +166,12 @@ plusargs = ["+case=sever_neighbor"]
 [[extra_bench]]
 top = "pop_plan_tb"
 files = ["tests/cases/pop_plan_tb.sv"]
-plusargs = ["+case=skewed_frees", "+case=single_stack", "+case=level_pair"]
+plusargs = ["+case=skewed_frees", "+case=single_stack", "+case=level_pair", "+case=two_stacks"]
 
 [[extra_bench]]
 top = "full_rate_tb"
 files = ["tests/cases/full_rate_tb.sv"]
-plusargs = ["+case=uniform_rate +verilator+seed+1", "+case=bank_share +verilator+seed+1", "+case=uniform_reclaim +verilator+seed+1"]
+plusargs = ["+case=uniform_rate +verilator+seed+1", "+case=bank_share +verilator+seed+1", "+case=nearly_full_share +verilator+seed+2", "+case=uniform_reclaim +verilator+seed+1"]
 
 [[extra_bench]]
 top = "severed_tail_tb"

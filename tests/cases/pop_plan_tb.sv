@@ -7,6 +7,7 @@
 // queues every cell, then frees bank 0's cells in every slot while the
 // ingress asks for a cell in every slot, so stack 0 is the only stack with
 // cells and is pushed in every cycle in which it could be popped.
+// The two_stacks case does the same with banks 0 and 1 freed in turn.
 module pop_plan_tb;
 
   localparam real CORE_PERIOD = 1.176;
@@ -446,6 +447,53 @@ module pop_plan_tb;
     check_flags("single stack");
   endtask
 
+  // Stacks 2 and 3 empty and banks 0 and 1 freed in turn, so that each plan
+  // finds one stack pushed in the last cycle and the other about to take a
+  // free, neither leading the other; allocations must go on
+  task automatic two_stacks();
+    int first;
+    int start;
+    int allocations;
+    fill_queues(CELLS);
+    hold_allocations = 1'b1;
+    for (int i = 0; i < 400; i++) begin
+      while (deq_work.size() > 1)
+        @(negedge core_clk);
+      queued[i % 2]--;
+      deq_work.push_back(i % 2);
+      wait_edges(2);
+    end
+    wait_egress();
+    wait_edges(16);
+    $display("stacks hold %0d %0d %0d %0d cells by core edge %0d", dut.u_freelist.count_q[0], dut.u_freelist.count_q[1],
+             dut.u_freelist.count_q[2], dut.u_freelist.count_q[3], core_edges);
+    @(negedge core_clk);
+    alloc_budget = CELLS;
+    start = alloc_edges.size();
+    first = free_taken;
+    for (int i = 0; i < SINGLE_FREES; i++) begin
+      while (deq_work.size() > 1)
+        @(negedge core_clk);
+      queued[i % 2]--;
+      deq_work.push_back(i % 2);
+      wait_edges(2);
+    end
+    while (free_taken - first < SINGLE_FREES - 4)
+      @(negedge core_clk);
+    allocations = alloc_edges.size() - start;
+    $display("%0d frees to stacks 0 and 1 by core edge %0d, %0d allocations meanwhile, stacks hold %0d %0d %0d %0d cells",
+             free_taken - first, core_edges, allocations, dut.u_freelist.count_q[0], dut.u_freelist.count_q[1],
+             dut.u_freelist.count_q[2], dut.u_freelist.count_q[3]);
+    if (allocations < SINGLE_MIN_ALLOCS)
+      fail($sformatf("%0d allocations while stacks 0 and 1 held cells and took %0d frees", allocations, free_taken - first));
+    alloc_budget = 0;
+    wait_egress();
+    while (held.size() != 0)
+      free_work.push_back(held.pop_front());
+    wait_egress();
+    check_flags("two stacks");
+  endtask
+
   // Lead of one bank's free cells over every other bank that has free cells
   function automatic int free_lead(input int bank);
     int lead;
@@ -561,6 +609,7 @@ module pop_plan_tb;
       "skewed_frees": skewed_frees();
       "single_stack": single_stack();
       "level_pair": level_pair();
+      "two_stacks": two_stacks();
       default: fail($sformatf("no case %s", which));
     endcase
 
