@@ -329,11 +329,23 @@ reading FLAGS, which must show nothing but pass_overrun.
        least 40% of the cells.
      - 20,640
      - 0.6
+   * - two_stacks
+     - All cells are queued by bank and 200 cells each of banks 0 and 1
+       freed, so stacks 2 and 3 are empty. Banks 0 and 1 are then freed in
+       turn in every slot while the ingress asks for a cell in every slot.
+       Each plan finds one of the two stacks pushed in the cycle before and
+       the other about to take a free, and during 2,000 frees at least 400
+       allocations must come.
+     - 27,477
+     - 0.8
 
 A pop plan that skips a stack with a free about to be pushed or pushed in the
 cycle before fails both runs. skewed_frees then stops in its first window with
 ``237 of 1024 allocations from stack 0, the fullest``, and single_stack with
-``0 allocations while stack 0 took 1996 frees``.
+``0 allocations while stack 0 took 1996 frees``. A plan that skips every
+pushed stack below the 64-cell lead, with no fallback when that leaves no
+stack, fails two_stacks with ``11 allocations while stacks 0 and 1 held
+cells and took 1996 frees``.
 
 Full-rate bench
 ~~~~~~~~~~~~~~~
@@ -347,8 +359,8 @@ every dequeue response against its own copy of the queues, fails on an
 offered cell that is not free or was freed less than eight cycles before,
 and ends by reading FLAGS, which must show nothing but pass_overrun. It is
 an extra bench of the signoff configuration with one run of each case, and
-``make full-rate`` runs uniform_rate with seeds 1 and 3 and the other two
-cases with seed 1.
+``make full-rate`` runs uniform_rate with seeds 1 and 3, nearly_full_share
+with seed 2 and the other cases with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +388,12 @@ cases with seed 1.
        window.
      - 63,498
      - 3
+   * - nearly_full_share
+     - As bank_share, with 8,100 cells queued and queue 0 given 28% of the
+       dequeues, so that the free stacks run short and the plan often finds
+       only a pushed stack with cells.
+     - 67,698
+     - 2
    * - uniform_reclaim
      - As uniform_rate, with 150 more cells allocated and kept before the
        traffic starts, which then runs until RECLAIM_COUNT reaches 150. The
@@ -412,7 +430,8 @@ leads the others by 64 cells:
      - 150 frees refused
 
 With a lead of 32 cells one bank_share seed in 48 refused 3 enqueues and 6
-frees, and with 16 three in 16 refused.
+frees, and with 16 three in 16 refused. Without the fallback to pushed stacks,
+nearly_full_share at seed 2 refused allocations in 3 of 24 windows.
 
 Walker share bench
 ~~~~~~~~~~~~~~~~~~
