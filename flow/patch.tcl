@@ -74,12 +74,86 @@ foreach control $test_controls {
   unset_case_analysis $control
 }
 set violators [limit_violators]
+
+# Slow nets split by location
+# A wide signal net whose far loads see a slow edge gets a copy of its
+# driver for each group of far loads. The copies stand beside the driver and
+# share its input, so that the driver's net loses its far branches and each
+# copy drives one short group at the end of a wire of its own. In run 24
+# one scan-enable net of 81 pins behind a BUFx24 reached 376 ps at its far
+# register gates on the routed wire, over the 320 ps limit, and repair_design
+# left it. Copies at the groups' centres, fed over the driver's input net,
+# made that net's far end slower still (394 ps at the copies in a trial).
+set split_slew 300.0
+set split_fanout 16
+set split_cell BUFx6f_ASAP7_75t_R
+set split_near 12.0
+set split_group_loads 16
+set split_group_span 30.0
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc iterm_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Loads halved along the longer side until a group is small and close
+proc split_groups {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $points]
+  if {$count <= $::split_group_loads && $width + $height <= $::split_group_span} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {$count / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [net_loads $net]
+  if {[llength $loads] <= $split_fanout} {
+    continue
+  }
+  set worst [tcl::mathfunc::max 0.0 {*}[lmap load $loads {iterm_slew $load}]]
+  if {$worst > $split_slew} {
+    lappend split_nets [list [$net getName] $worst]
+  }
+}
+puts "patch: [llength $split_nets] nets of more than $split_fanout loads with a load over $split_slew ps to split"
 set setup_ends [llength [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max [expr {$setup_margin * 1e-12}]]]
 set hold_ends [llength [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max [expr {$hold_margin * 1e-12}]]]
 puts "patch: $violators pins over a limit, $setup_ends SS setup endpoints under $setup_margin ps, $hold_ends FF hold endpoints under $hold_margin ps, test controls free"
-if {$violators == 0 && $setup_ends == 0 && $hold_ends == 0} {
+if {$violators == 0 && $setup_ends == 0 && $hold_ends == 0 && [llength $split_nets] == 0} {
   file copy -force $::env(STAGE_INPUT) $stage_dir/9_patch.odb
   puts "patch: nothing to repair, the input database is written unchanged"
   exit
@@ -102,6 +176,48 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The splits, before the repairs see the nets
+set split_index 0
+set split_master [[ord::get_db] findMaster $split_cell]
+foreach item $split_nets {
+  lassign $item name worst
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set source [[$driver findITerm A] getNet]
+  set origin [iterm_point [$driver findITerm Y]]
+  set load_count [llength [net_loads $net]]
+  set far {}
+  foreach load [net_loads $net] {
+    set point [iterm_point $load]
+    if {abs([lindex $point 0] - [lindex $origin 0]) + abs([lindex $point 1] - [lindex $origin 1]) > $split_near} {
+      lappend far [concat $point [list $load]]
+    }
+  }
+  if {[llength $far] == 0} {
+    puts [format "patch: %s (%.1f ps) has no load beyond %.0f um of its driver, left as it is" $name $worst $split_near]
+    continue
+  }
+  set groups [split_groups $far]
+  foreach group $groups {
+    set copy [odb::dbInst_create $block $split_master split_copy_$split_index]
+    set copy_net [odb::dbNet_create $block split_net_$split_index]
+    [$copy findITerm A] connect $source
+    [$copy findITerm Y] connect $copy_net
+    foreach point $group {
+      set load [lindex $point 2]
+      $load disconnect
+      $load connect $copy_net
+    }
+    set location [$driver getLocation]
+    $copy setLocation [lindex $location 0] [lindex $location 1]
+    $copy setPlacementStatus PLACED
+    incr split_index
+  }
+  puts [format "patch: %s (%.1f ps at its slowest load) split, %d of %d loads on %d copies of %s beside its driver" \
+    $name $worst [llength $far] $load_count [llength $groups] $split_cell]
+}
+global_connect
 
 # Slew, load and fanout
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
