@@ -28,7 +28,8 @@ PLACE_KEY := $(call key,$(SCAN_KEY),flow/place.tcl flow/scan_stitch.tcl flow/wir
 CTS_KEY := $(call key,$(PLACE_KEY),flow/cts.tcl $(CONSTRAINTS))
 GRT_KEY := $(call key,$(CTS_KEY),flow/grt.tcl)
 ROUTE_KEY := $(call key,$(GRT_KEY),flow/route.tcl)
-PATCH_KEY := $(call key,$(ROUTE_KEY),flow/patch.tcl flow/route_rounds.tcl flow/route_step.tcl flow/extract.tcl)
+SKEW_KEY := $(call key,$(ROUTE_KEY),flow/skew.tcl flow/route_rounds.tcl flow/route_step.tcl flow/extract.tcl)
+PATCH_KEY := $(call key,$(SKEW_KEY),flow/patch.tcl flow/route_rounds.tcl flow/route_step.tcl flow/extract.tcl)
 ECO_KEY := $(call key,$(PATCH_KEY),flow/eco.tcl flow/extract.tcl)
 REBUFFER_KEY := $(call key,$(ECO_KEY),flow/rebuffer.tcl flow/route_rounds.tcl flow/route_step.tcl flow/extract.tcl)
 FINAL_KEY := $(call key,$(REBUFFER_KEY),flow/final.tcl)
@@ -43,6 +44,7 @@ PLACE_DIR := $(FLOW_BUILD)/place/$(PLACE_KEY)
 CTS_DIR := $(FLOW_BUILD)/cts/$(CTS_KEY)
 GRT_DIR := $(FLOW_BUILD)/grt/$(GRT_KEY)
 ROUTE_DIR := $(FLOW_BUILD)/route/$(ROUTE_KEY)
+SKEW_DIR := $(FLOW_BUILD)/skew/$(SKEW_KEY)
 PATCH_DIR := $(FLOW_BUILD)/patch/$(PATCH_KEY)
 ECO_DIR := $(FLOW_BUILD)/eco/$(ECO_KEY)
 REBUFFER_DIR := $(FLOW_BUILD)/rebuffer/$(REBUFFER_KEY)
@@ -64,7 +66,7 @@ define stage
 	@ln -sfn $(patsubst $(FLOW_BUILD)/%,%,$(1))/$(2).log $(FLOW_BUILD)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn tap scan place cts grt route patch eco rebuffer final gds ci-flow check-floorplan clock-report picture picture-final congestion clean-flow
+.PHONY: synth floorplan pdn tap scan place cts grt route skew patch eco rebuffer final gds ci-flow check-floorplan clock-report picture picture-final congestion clean-flow
 
 synth: $(SYNTH_DIR)/1_synth.v
 floorplan: $(FLOORPLAN_DIR)/2_floorplan.odb
@@ -75,6 +77,7 @@ place: $(PLACE_DIR)/6_place.odb
 cts: $(CTS_DIR)/7_cts.odb
 grt: $(GRT_DIR)/8_grt.odb
 route: $(ROUTE_DIR)/9_route.odb
+skew: $(SKEW_DIR)/9_skew.odb
 patch: $(PATCH_DIR)/9_patch.odb
 eco: $(ECO_DIR)/9_eco.odb
 rebuffer: $(REBUFFER_DIR)/9_rebuffer.odb
@@ -108,9 +111,14 @@ $(GRT_DIR)/8_grt.odb: $(CTS_DIR)/7_cts.odb
 $(ROUTE_DIR)/9_route.odb: $(GRT_DIR)/8_grt.odb
 	$(call stage,$(ROUTE_DIR),route,STAGE_INPUT=$< $(OPENROAD) flow/route.tcl,9_route.odb)
 
+# The skew repair moves the register gates whose flops come latest onto
+# earlier tree nets, and keeps the result only if the routed spread falls
+$(SKEW_DIR)/9_skew.odb: $(ROUTE_DIR)/9_route.odb
+	$(call stage,$(SKEW_DIR),skew,STAGE_INPUT=$< $(OPENROAD) flow/skew.tcl,9_skew.odb)
+
 # The routed patch inserts and sizes cells, and reroutes only the nets that
 # they touch
-$(PATCH_DIR)/9_patch.odb: $(ROUTE_DIR)/9_route.odb
+$(PATCH_DIR)/9_patch.odb: $(SKEW_DIR)/9_skew.odb
 	$(call stage,$(PATCH_DIR),patch,STAGE_INPUT=$< $(OPENROAD) flow/patch.tcl,9_patch.odb)
 
 # The timing ECO swaps threshold-voltage flavors on the patched block, which
@@ -175,7 +183,7 @@ congestion: grt
 	  $(OPENROAD) -gui flow/congestion.tcl > $(FLOW_BUILD)/congestion.log 2>&1
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW_BUILD)/,synth floorplan pdn tap scan place cts grt route patch eco rebuffer final gds)
+	rm -rf $(addprefix $(FLOW_BUILD)/,synth floorplan pdn tap scan place cts grt route skew patch eco rebuffer final gds)
 
 # Further checks, one file a group
 include $(sort $(wildcard mk/*.mk))

@@ -3,7 +3,7 @@
 .PHONY: mbist-netlist ir-drop bump-map
 
 # Newest stage first; a netlist is linked in build/flow or lies beside its stage's database
-CHECK_STAGES := 10_final 9_rebuffer 9_eco 9_patch 9_route 8_grt 7_cts 6_place
+CHECK_STAGES := 10_final 9_rebuffer 9_eco 9_patch 9_skew 9_route 8_grt 7_cts 6_place
 stage_netlist = $(or $(realpath $(FLOW_BUILD)/$(1).v),$(realpath $(dir $(realpath $(FLOW_BUILD)/$(1).odb))$(1).v))
 
 MBIST_NETLIST ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(call stage_netlist,$(stage))))

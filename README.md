@@ -156,7 +156,7 @@ typical-only views and is an estimate.
 | `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check, the reset-to-handshake check and the Python tests. `.ci/run` calls it. |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the ten steps. About three hours from an empty `build/` on 15 cores (run 15), and about eight on a machine of half that speed (run 18, in two calls). `make signoff-steps` runs the same steps on stages already built. |
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
-| `make synth floorplan pdn tap scan place cts grt route patch eco rebuffer final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The patch inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire; the rebuffer puts a buffer at the driver of each long wire on an SS setup path that still misses and reroutes the nets that it touches, and passes the database on unchanged when none misses. |
+| `make synth floorplan pdn tap scan place cts grt route skew patch eco rebuffer final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The skew repair moves the clock pin of each register gate whose flops come latest to an earlier tree net beside it, reroutes, measures, and keeps the result only if the routed spread falls. The patch splits each wide buffered net whose far loads see more than 300 ps of slew onto copies of its driver, inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire; the rebuffer puts a buffer at the driver of each long wire on an SS setup path that still misses and reroutes the nets that it touches, and passes the database on unchanged when none misses. |
 | `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at its ports ([doc/handoff.rst](doc/handoff.rst)). |
 | `make clock-report`, `make clock-report-final` | Core insertion delay and skew over every sink, macros included, at SS and FF, after the tree or on the routed block. |
 | `make check-floorplan`, `make vt-share` | Floorplan and utilization targets, and the SLVT share against the 28% ceiling. |
