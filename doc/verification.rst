@@ -183,7 +183,7 @@ for whole passes of 24,576 cycles.
        while one cell is pushed and 200 allocations pop past it, and every
        popped cell is enqueued before it resumes. No flag.
      - R3
-     - 195,428
+     - 196,244
      - 6.6
    * - reclaim, review_stamp
      - Light load. Cells held for 9,000 and for 12,000 cycles after they were
