@@ -78,7 +78,8 @@ design is not signed off. Release 1.1 still builds from commit `5ff0ca7`.
 The RTL was frozen at commit `fd7a02a`. It changed after that at commit
 `59c45df`, to add the clock gates on the power record of run 18, at the
 merges `a8883f5`, `c607cfd` and `cd1ed9e`, to repair the four faults above,
-and once more for design review V1. A change to it needs a reason from a
+once more for design review V1, and at merge `9a52f2c` and commit `91ad894`
+for the pop plan's lead rule. A change to it needs a reason from a
 report, a review or a failing test. At the frozen RTL, 53% utilization gives
 this outline, which is now a target. The gated RTL has more cells, so the
 floorplan keeps this outline, the largest on the site grid within the
