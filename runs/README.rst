@@ -241,3 +241,12 @@ one is an estimate.
      - 0
      - 0
      - 27,262
+   * - `25 <25_lead_rule_skew.rst>`_
+     - 68,851
+     - the pop plan's lead rule and its fallback, a skew stage after the route (5 register gates moved, routed skew 74.1 to 66.1 ps at SS) and the patch's split of wide enable nets (no pin over a limit after it); ``make signoff`` under way at the time of this row
+     - +2.2 (flow)
+     - 0.0
+     - +5.3 (flow)
+     - 0
+     - 0
+     - 27,368
