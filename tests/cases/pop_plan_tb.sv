@@ -465,8 +465,7 @@ module pop_plan_tb;
     end
     wait_egress();
     wait_edges(16);
-    $display("stacks hold %0d %0d %0d %0d cells by core edge %0d", dut.u_freelist.count_q[0], dut.u_freelist.count_q[1],
-             dut.u_freelist.count_q[2], dut.u_freelist.count_q[3], core_edges);
+    $display("400 cells of banks 0 and 1 freed by core edge %0d", core_edges);
     @(negedge core_clk);
     alloc_budget = CELLS;
     start = alloc_edges.size();
@@ -481,9 +480,8 @@ module pop_plan_tb;
     while (free_taken - first < SINGLE_FREES - 4)
       @(negedge core_clk);
     allocations = alloc_edges.size() - start;
-    $display("%0d frees to stacks 0 and 1 by core edge %0d, %0d allocations meanwhile, stacks hold %0d %0d %0d %0d cells",
-             free_taken - first, core_edges, allocations, dut.u_freelist.count_q[0], dut.u_freelist.count_q[1],
-             dut.u_freelist.count_q[2], dut.u_freelist.count_q[3]);
+    $display("%0d frees to stacks 0 and 1 by core edge %0d, %0d allocations meanwhile",
+             free_taken - first, core_edges, allocations);
     if (allocations < SINGLE_MIN_ALLOCS)
       fail($sformatf("%0d allocations while stacks 0 and 1 held cells and took %0d frees", allocations, free_taken - first));
     alloc_budget = 0;
