@@ -52,7 +52,10 @@ FINAL_DIR := $(FLOW_BUILD)/final/$(FINAL_KEY)
 GDS_DIR := $(FLOW_BUILD)/gds/$(GDS_KEY)
 
 # Runs one stage in its folder, logs it, times it, and links its database
-# under the stage's plain name in build/flow
+# under the stage's plain name in build/flow. The database is touched at the
+# end, since a stage that passes its input on unchanged copies it with the
+# input's time cut to whole seconds, older than the input, and every later
+# make call would build that stage again.
 define stage
 	@rm -rf $(1) && mkdir -p $(1)
 	@echo "$(2): key $(notdir $(1))"
@@ -62,6 +65,7 @@ define stage
 	fi; \
 	echo $$(( $$(date +%s) - start )) > $(1)/seconds; \
 	echo "$(2): done in $$(cat $(1)/seconds) s"
+	@touch $(1)/$(4)
 	@ln -sfn $(patsubst $(FLOW_BUILD)/%,%,$(1))/$(4) $(FLOW_BUILD)/$(4)
 	@ln -sfn $(patsubst $(FLOW_BUILD)/%,%,$(1))/$(2).log $(FLOW_BUILD)/$(2).log
 endef
