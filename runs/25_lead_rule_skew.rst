@@ -165,3 +165,129 @@ Census
    census: hold cell loads, flop D 94, flop SI 3790, hold cell 1253, logic 457, macro pin 12
 
 The layout picture is ``runs/25_final.jpg``.
+
+Own steps
+---------
+
+``make signoff`` began at 05:27, with the ``signoff run`` in the background
+and our own steps one after another:
+
+.. code-block:: text
+
+   clock report: PASS, core insertion within 350 ps and skew within 80 ps at SS and FF
+   vt: 93620 cells, LVT 75341, RVT 14661, SLVT 3618, SLVT share 3.86% (limit 28%)
+   check: utilization 0.599 (target 0.53)
+   check: floorplan PASS
+   scan_shift_sim: chains of 705 to 706 flops, 11287 in all
+   SCAN SHIFT PASS: 16 chains, 2824 shift cycles
+   RESET XCHECK PASS: power-up with TCK parked, core, ring and TAP resets
+   reset: PASS 7 paths within their bounds at SS
+   mbist_netlist: PASS, 11 runs
+   ir: ss VDD worst drop 12.2 mV, 1.94% of 0.63 V, limit 3.0%: ok
+   ir: ss VSS worst drop 14.9 mV, 2.37% of 0.63 V, limit 3.0%: ok
+   ir: ff VDD worst drop 13.9 mV, 1.81% of 0.77 V, limit 3.0%: ok
+   ir: ff VSS worst drop 18.1 mV, 2.35% of 0.77 V, limit 3.0%: ok
+   ir: PASS
+   (the views step was still running when this record was written)
+
+``make walker-loop`` on the final database with sign-off's SS parasitics:
+
+.. code-block:: text
+
+   loop: worst walker loop to the bank address, g_bank[2].u_ram.u_macro/rd_out[0] to g_bank[3].u_ram.u_macro/addr_in[6], slack 189.2 ps at SS against 117.6 ps (10% of 1176 ps)
+   loop: worst walker loop to the bank gate enable, g_bank[2].u_ram.u_macro/rd_out[0] to g_bank[3].u_ram.u_clock_gate.u_icg/ENA, slack 219.1 ps at SS against 117.6 ps (10% of 1176 ps)
+   loop: PASS
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 2905 s
+   PASS  slack        96 of 96 items passed, 2909 s
+   PASS  ir           2 of 2 items passed, 3824 s
+   FAIL  clocks       40 of 44 items passed, 3967 s
+           fail slew/func/TT: 60.17 ps (at most 60), u_accounting.g_port[15].diff[6]_reg/CLK; 1 of 11395 pins over
+   FAIL  mutants
+           error run: the bench does not build: %Error: tests/cases/pop_plan_tb.sv:468:72: Can't find definition of 'u_freelist' in dotted scope/variable: 'dut.u_freelist'
+   figures: ... synth_cells=68841 ... power_mw=52.134 period_ns=1.176 setup_slack_ns=0.002581 hold_slack_ns=0.005407 ... pass_bound=43676
+   SIGNOFF FAIL hollyford_bls (not signed off): 26 passed; failed: mutants, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The electrical group, which failed run 24 at 11 scan-enable pins, passes:
+the patch's split left no pin over a limit. Slack passes at +2.6 ps setup
+and +5.4 ps hold, the ir group at 1.77%, and bench, gatesim (24 of 24),
+coverage (98.0% of lines, 95.2% of branches), power (52.134 mW), equiv,
+lvs and drc pass.
+
+The clocks group fails on clock slew at TT at one flop clock pin, 60.17 ps
+against 60 ps in every mode. The flow's repairs check slew at SS and FF
+against the libraries' limits and never the 60 ps TT clock limit, so a
+clock net just over it is not seen before sign-off. The miss stands in
+``signoff/pending``. Run 24 passed this check.
+
+The mutants group did not run: the ``two_stacks`` case, ported into the
+pop-plan bench from the review's probe, read the free list's counters
+through the design hierarchy, which the mutants check's netlist does not
+have. The case reads them no more since commit ``f7eb905``, and the case
+still fails on the RTL before the fallback. A rerun of the mutants group alone on the mended bench was started after the run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 24
+     - Run 25
+   * - Setup at SS (sign-off)
+     - +7.5 ps
+     - +2.6 ps
+   * - Hold (sign-off)
+     - +5.8 ps
+     - +5.4 ps
+   * - Core insertion at SS, from the pin (routed)
+     - 307.1 ps
+     - 276.4 ps
+   * - Core skew at SS, FF (routed)
+     - 90.5 ps, 88.0 ps
+     - 66.1 ps, 60.7 ps
+   * - Pins over the slew limit (sign-off)
+     - 11
+     - 0
+   * - Clock slew at TT (sign-off)
+     - within 60 ps
+     - 60.17 ps at one pin
+   * - Worst IR drop, own check
+     - 2.21% (VSS, SS)
+     - 2.37% (VSS, SS)
+   * - Worst IR drop, sign-off
+     - 1.64%
+     - 1.77%
+   * - Workload power (sign-off)
+     - 52.075 mW
+     - 52.134 mW
+   * - Tree buffers, hold cells
+     - 416, 5,771
+     - 424, 5,448
+   * - SLVT share
+     - 3.47%
+     - 3.86%
+   * - Walker loop at SS
+     - +163.7 ps
+     - +189.2 ps
+   * - Synthesized cells (sign-off)
+     - 68,414
+     - 68,841
+
+What is next
+------------
+
+* Clock slew at TT. One flop clock pin reads 60.17 ps. A TT clock slew
+  check in the patch, with a margin, and a larger register gate where it
+  fails would catch it before sign-off.
+* The mutants group, on the mended bench, in the next sign-off run.
+* The skew stage measures its spread on late arrivals with the derate taken
+  back as a whole, which is close to the own clock report's measure but not
+  the same (78.5 ps against 74.1 ps on run 25's routed block). The report
+  is the one that binds.

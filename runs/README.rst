@@ -243,10 +243,10 @@ one is an estimate.
      - 27,262
    * - `25 <25_lead_rule_skew.rst>`_
      - 68,851
-     - the pop plan's lead rule and its fallback, a skew stage after the route (5 register gates moved, routed skew 74.1 to 66.1 ps at SS) and the patch's split of wide enable nets (no pin over a limit after it); ``make signoff`` under way at the time of this row
-     - +2.2 (flow)
+     - the pop plan's lead rule and its fallback, a skew stage after the route (5 register gates moved, routed skew 74.1 to 66.1 ps at SS) and the patch's split of wide enable nets (no pin over a limit after it); ``make signoff``: SIGNOFF FAIL on clock slew at TT at one accounting port flop (60.17 ps against 60 ps) and on the mutants group, whose new pop-plan case did not build against its netlist; own clock report passes (66.1 ps skew, 276.4 ps insertion), IR drop 2.37% (own) and 1.77% (sign-off), workload power 52.134 mW
+     - +2.6 (sign-off)
      - 0.0
-     - +5.3 (flow)
+     - +5.4
      - 0
      - 0
      - 27,368

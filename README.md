@@ -49,28 +49,40 @@ queue whose enqueue word reads with a parity error had its cells reclaimed
 while dequeues still served them); its mend is a flag per queue that makes
 every later dequeue answer ERROR, with its own bench (`make parity-live`).
 
-Flow run 24 ([runs/24_grid_tree.rst](runs/24_grid_tree.rst)) is the newest
-layout and the first of the V1 mend. Before it, the power grid's core straps
-were taken over the last rows under the bank macros, where run 22's worst
-VSS drop sat; the clock tree stage clusters the register gates' tree and the
-flops' tree anew and keeps the leaf balance from overloading nets; and the
-own clock report measures insertion from the block's clock pin, as the
-integration notes and the hand-off views do, no longer counting the input
-driver's delay (by that measure run 22 had 335.9 ps, not 360.3 ps). A new
-rebuffer stage after the ECO buffered the one long wire that left four
-endpoints short at SS. Run 24 was built from an empty `build/` by
-`make place` at commit `91239ad` and `make gds` at `b5aa684`, whose keys
-up to placement are the same, then `make gds` again once the rebuffer stage
-was added at `d824eb2`; `make signoff` ran at `a9b4a67`, whose stage keys
-are those of `d824eb2`.
-The static IR drop (2.21% on VSS), the insertion delay (307.1 ps) and sign-off's
-clock slew now pass, but two limits are missed, and both stand in
-`signoff/pending`: the core clock's skew (90.5 ps at SS against 80 ps, own
-clock report) and the 320 ps slew limit at 11 scan-enable pins of the
-accounting's register gates (sign-off's electrical group). The scan step
-of `make signoff` failed because a second `make` call, started by mistake during placement, had emptied the place stage's
-folder and its scan chain map; a rerun of that stage gave the same database
-byte for byte and the map back, and the step then passed. So the repaired
+Flow run 24 ([runs/24_grid_tree.rst](runs/24_grid_tree.rst)) laid out the
+V1 mend with the power grid's core straps over the last rows under the bank
+macros, a new clustering and balance of the clock tree, and insertion
+measured from the block's clock pin (by that measure run 22 had 335.9 ps,
+not 360.3 ps). It passed the IR drop and insertion limits and missed two:
+the core clock's skew (90.5 ps at SS) and the slew limit at 11 scan-enable
+pins of the accounting's register gates (357 ps against 320 ps).
+
+After run 24 the pop plan repair was found to lose full rate at an ordinary
+bank share, since the pops followed the frees onto one bank. The plan now
+skips a stack being pushed unless it leads every other non-empty stack by
+64 cells, and plans the pushed stacks again when that leaves no stack
+(benches `make pop-plan` and `make full-rate`). Flow run 25
+([runs/25_lead_rule_skew.rst](runs/25_lead_rule_skew.rst)) is the newest
+layout and the first of that RTL. Before it, a skew stage after the route
+moves the clock pin of each register gate whose flops come latest to an
+earlier tree net and keeps the result only if the routed spread falls, and
+the patch splits each wide enable net whose far loads see a slow edge onto
+copies of its driver. Run 25 was built from an empty `build/` by
+`make route` at commit `91ad894` and `make gds` at `b3ca685`, whose keys up
+to the route are the same; `make signoff` ran at `a2ec4e1`, whose stage keys
+are those of `b3ca685`.
+Its sign-off gave SIGNOFF FAIL with 26 groups passed: setup +2.6 ps, hold
++5.4 ps, the slew limit at every pin (the scan-enable miss of run 24 is
+gone), the static IR drop at 1.77%, and 52.134 mW on the workload. Two
+groups failed. The clocks group read 60.17 ps of clock slew at TT against
+60 ps at one accounting port flop, which stands in `signoff/pending`. The
+mutants group could not build the new `two_stacks` case against its netlist,
+since the case read the free list's counters through the hierarchy; that
+case was mended at commit `f7eb905`, after the run. Our own steps: the
+clock report passes (skew 66.1 ps at SS and 60.7 ps at FF, insertion
+276.4 ps), as do the IR drop (2.37% on VSS at SS), SLVT share, floorplan,
+scan shift, four-state reset, reset to handshake, MBIST and the walker loop
+(+189.2 ps); the views step is recorded in the run record. So the repaired
 design is not signed off. Release 1.1 still builds from commit `5ff0ca7`.
 
 ## RTL freeze
@@ -96,25 +108,26 @@ specification's die area of 46,640 um2, and the utilization rises instead
 
 ## Targets and results
 
-Run 24 is the newest layout, of the RTL with the V1 mend. Its figures
-against the targets, from its `make signoff` ([runs/24_grid_tree.rst](runs/24_grid_tree.rst));
-insertion counts from the block's clock pin:
+Run 25 is the newest layout, of the RTL with the pop plan's lead rule. Its
+figures against the targets, from its `make signoff`
+([runs/25_lead_rule_skew.rst](runs/25_lead_rule_skew.rst)); insertion counts
+from the block's clock pin:
 
-| Target | Limit | Run 24 | Source |
+| Target | Limit | Run 25 | Source |
 |---|---|---|---|
-| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +7.5 ps in every mode, TNS 0 | `signoff` slack |
-| Hold | no negative slack | +5.8 ps | `signoff` slack |
-| Slew, load, fanout | 320 ps and the libraries' limits | **357 ps** at 11 scan-enable pins of register gates, every mode and corner | `signoff` electrical (miss) |
-| Insertion delay, skew | at most 350 ps, 80 ps | 307.1 ps, **90.5 ps** at SS; 241.9 ps, **88.0 ps** at FF | `make clock-report-final` (miss) |
-| Clock slew | 60 ps at TT | within it at every clock pin | `signoff` clocks |
-| Static IR drop | at most 3% | 2.21% (VSS, SS), 2.18% (VSS, FF) at 1.25 times the workload; 1.64% in sign-off's check | `make ir-drop`, `signoff` ir |
-| Workload power | target 60 mW | 52.075 mW | `signoff` power |
-| Walker loop (design review R8) | 117.6 ps | +163.7 ps at SS | `make walker-loop` |
+| Core clock at SS, routed | 1,176 ps, no negative slack | WNS +2.6 ps in every mode, TNS 0 | `signoff` slack |
+| Hold | no negative slack | +5.4 ps | `signoff` slack |
+| Slew, load, fanout | 320 ps and the libraries' limits | no pin over a limit | `signoff` electrical |
+| Insertion delay, skew | at most 350 ps, 80 ps | 276.4 ps, 66.1 ps at SS; 207.5 ps, 60.7 ps at FF | `make clock-report-final` |
+| Clock slew | 60 ps at TT | **60.17 ps** at one accounting port flop, every mode | `signoff` clocks (miss) |
+| Static IR drop | at most 3% | 2.37% (VSS, SS), 2.35% (VSS, FF) at 1.25 times the workload; 1.77% in sign-off's check | `make ir-drop`, `signoff` ir |
+| Workload power | target 60 mW | 52.134 mW | `signoff` power |
+| Walker loop (design review R8) | 117.6 ps | +189.2 ps at SS | `make walker-loop` |
 | Reset to handshake outputs | 1,176 ps | 7 paths within it at SS | `make reset-handshake-final` |
-| SLVT share, utilization | 28%, outline 1.5 to 1 | 3.47%; 59.7% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
+| SLVT share, utilization | 28%, outline 1.5 to 1 | 3.86%; 59.9% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
 | Scan, four-state reset, MBIST | every chain, no unknown output, all ten macros | 16 chains of 705 to 706 flops; passes; 11 runs pass | own steps |
-| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; passes | `signoff` |
-| Hand-off views | every view read back, Liberty within 3 ps of flat timing | passes, 16 views | `make views` |
+| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; **not measured**, the new case did not build in the mutants check | `signoff` |
+| Pass bound, command rate | at most 98,304; at least 0.5 a cycle | 10,919 x 4 = 43,676; 0.5 | `signoff` bench |
 
 The table below is release 1.1's, the newest signed-off result.
 
