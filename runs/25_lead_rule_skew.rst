@@ -188,7 +188,16 @@ and our own steps one after another:
    ir: ff VDD worst drop 13.9 mV, 1.81% of 0.77 V, limit 3.0%: ok
    ir: ff VSS worst drop 18.1 mV, 2.35% of 0.77 V, limit 3.0%: ok
    ir: PASS
-   (the views step was still running when this record was written)
+   liberty_check: ring      ring_in_ready     output ring_clk rise rise    281.7    284.8    299.1   -3.1    197.7 FAIL
+   liberty_check: func ss, 82 pairs, 1 failed at 3.0 ps, 0 through a typical-only macro
+
+``make signoff`` ended with 8 steps passed and 2 failed: the views step,
+whose SS functional Liberty view gives the ring_clk to ring_in_ready arc
+3.1 ps off flat timing against the 3.0 ps allowed (one of 82 pairs; run 21
+failed the same check on another arc by 0.3 ps, run 22 and 24 passed it),
+and the sign-off command (below). The views miss stands in
+``signoff/pending``; why the model and flat timing part on that arc was not
+read.
 
 ``make walker-loop`` on the final database with sign-off's SS parasitics:
 
@@ -287,6 +296,8 @@ What is next
   check in the patch, with a margin, and a larger register gate where it
   fails would catch it before sign-off.
 * The mutants group, on the mended bench, in the next sign-off run.
+* The views check on the ring_clk to ring_in_ready arc (3.1 ps against
+  3.0 ps).
 * The skew stage measures its spread on late arrivals with the derate taken
   back as a whole, which is close to the own clock report's measure but not
   the same (78.5 ps against 74.1 ps on run 25's routed block). The report

@@ -82,8 +82,10 @@ case was mended at commit `f7eb905`, after the run. Our own steps: the
 clock report passes (skew 66.1 ps at SS and 60.7 ps at FF, insertion
 276.4 ps), as do the IR drop (2.37% on VSS at SS), SLVT share, floorplan,
 scan shift, four-state reset, reset to handshake, MBIST and the walker loop
-(+189.2 ps); the views step is recorded in the run record. So the repaired
-design is not signed off. Release 1.1 still builds from commit `5ff0ca7`.
+(+189.2 ps). The views step fails by 0.1 ps at one of 82 arcs of the SS
+functional model (ring_clk to ring_in_ready, 3.1 ps off flat timing against
+3.0 ps), also in `signoff/pending`. So the repaired design is not signed
+off. Release 1.1 still builds from commit `5ff0ca7`.
 
 ## RTL freeze
 
@@ -126,6 +128,7 @@ from the block's clock pin:
 | Reset to handshake outputs | 1,176 ps | 7 paths within it at SS | `make reset-handshake-final` |
 | SLVT share, utilization | 28%, outline 1.5 to 1 | 3.86%; 59.9% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
 | Scan, four-state reset, MBIST | every chain, no unknown output, all ten macros | 16 chains of 705 to 706 flops; passes; 11 runs pass | own steps |
+| Hand-off views | every view read back, Liberty within 3 ps of flat timing | **3.1 ps** at one of 82 SS functional arcs (ring_clk to ring_in_ready) | `make views` (miss) |
 | Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; **not measured**, the new case did not build in the mutants check | `signoff` |
 | Pass bound, command rate | at most 98,304; at least 0.5 a cycle | 10,919 x 4 = 43,676; 0.5 | `signoff` bench |
 
