@@ -238,7 +238,20 @@ The mutants group did not run: the ``two_stacks`` case, ported into the
 pop-plan bench from the review's probe, read the free list's counters
 through the design hierarchy, which the mutants check's netlist does not
 have. The case reads them no more since commit ``f7eb905``, and the case
-still fails on the RTL before the fallback. A rerun of the mutants group alone on the mended bench was started after the run.
+still fails on the RTL before the fallback. The mutants group alone, rerun on the mended bench after the run
+(``signoff run --only mutants``, 1,621 s), passes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1621 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 90 (control): rtl/bls_link_array.sv:652: u_link_array.g_wbuf[3].post_select[45] inverted as the condition of 'if (post_select[i][m]) begin', in the logic of u_link_array.g_wbuf[3].g_entry[15].bit_q
+           note: survivor 101 (control): rtl/bls_cmd.sv:423: '~deq_s2_hit_deq' inverted in '~deq_s2_hit_mark & ~deq_s2_hit_deq', in the logic of u_cmd.deq_total_parity_error
+
+Survivors 16 and 19 are the two that the verification notes already argue.
+Survivors 90 and 101 are new to this draw of the changed RTL and have no
+better test yet.
 
 Figures
 -------
@@ -295,7 +308,8 @@ What is next
 * Clock slew at TT. One flop clock pin reads 60.17 ps. A TT clock slew
   check in the patch, with a margin, and a larger register gate where it
   fails would catch it before sign-off.
-* The mutants group, on the mended bench, in the next sign-off run.
+* Better tests for mutant survivors 90 (a write buffer's post select) and
+  101 (the dequeue's parity-error hit term).
 * The views check on the ring_clk to ring_in_ready arc (3.1 ps against
   3.0 ps).
 * The skew stage measures its spread on late arrivals with the derate taken

@@ -78,7 +78,8 @@ groups failed. The clocks group read 60.17 ps of clock slew at TT against
 60 ps at one accounting port flop, which stands in `signoff/pending`. The
 mutants group could not build the new `two_stacks` case against its netlist,
 since the case read the free list's counters through the hierarchy; that
-case was mended at commit `f7eb905`, after the run. Our own steps: the
+case was mended at commit `f7eb905`, after the run, and the mutants group
+alone then passed on it (90% of all and of control mutants). Our own steps: the
 clock report passes (skew 66.1 ps at SS and 60.7 ps at FF, insertion
 276.4 ps), as do the IR drop (2.37% on VSS at SS), SLVT share, floorplan,
 scan shift, four-state reset, reset to handshake, MBIST and the walker loop
@@ -129,7 +130,7 @@ from the block's clock pin:
 | SLVT share, utilization | 28%, outline 1.5 to 1 | 3.86%; 59.9% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
 | Scan, four-state reset, MBIST | every chain, no unknown output, all ten macros | 16 chains of 705 to 706 flops; passes; 11 runs pass | own steps |
 | Hand-off views | every view read back, Liberty within 3 ps of flat timing | **3.1 ps** at one of 82 SS functional arcs (ring_clk to ring_in_ready) | `make views` (miss) |
-| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; **not measured**, the new case did not build in the mutants check | `signoff` |
+| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; mutants 90% of all and of control, from a rerun of the group alone on the mended bench (in `make signoff` the new case did not build) | `signoff` |
 | Pass bound, command rate | at most 98,304; at least 0.5 a cycle | 10,919 x 4 = 43,676; 0.5 | `signoff` bench |
 
 The table below is release 1.1's, the newest signed-off result.
