@@ -585,7 +585,7 @@ cell offered twice or within eight cycles of its free.
      - The interface's neighbor requirements state that ``free_cell`` holds
        while ``free_valid`` is high.
      - The assertion in ``bls_freelist`` that a taken free is on the bank
-       planned for, which fired in the reviewer's probe, runs in every
+       planned for, which fired in the review's probe, runs in every
        bench.
      - stated, not changed
    * - L4
