@@ -134,7 +134,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       continue
     }
     set output [get_pins -quiet -of_objects $inst -filter "direction == output"]
-    if {![llength $output] || [get_property [lindex $output 0] slack_max] * 1e12 < $setup_guard} {
+    if {![llength $output] || [get_property [lindex $output 0] slack_max] < $setup_guard} {
       continue
     }
     swap $inst $master hold

@@ -148,12 +148,154 @@ foreach net [$block getNets] {
   }
 }
 puts "patch: [llength $split_nets] nets of more than $split_fanout loads with a load over $split_slew ps to split"
+
+# Register gates too small for their routed load at TT
+# Sign-off bounds the flops' clock edge at TT to 60 ps, and the tree stage
+# sizes the register gates on placement estimates at SS. A gate whose flops
+# see more than tt_slew_target at TT on the routed parasitics takes the next
+# cell up. The target keeps 3 ps of the limit for the stages after this one.
+set tt_slew_target 57.0
+exec env STAGE_INPUT=$::env(STAGE_INPUT) SLEW_SPEF=$stage_dir/routed.spef SLEW_THRESHOLD=$tt_slew_target \
+  SLEW_OUTPUT=$stage_dir/clock_slew_tt_routed.csv openroad -no_init -no_splash -exit flow/clock_slew_tt.tcl >@ stdout 2>@ stderr
+set gate_cell_names [lmap entry $register_gate_cells {lindex $entry 0}]
+set tt_gates {}
+set channel [open $stage_dir/clock_slew_tt_routed.csv]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line ,] pin slew driver driver_cell
+  set index [lsearch -exact $gate_cell_names $driver_cell]
+  if {$index < 0} {
+    puts "patch: $pin has $slew ps at TT behind $driver ($driver_cell), which is no register gate and stays as it is"
+  } elseif {$index == [llength $gate_cell_names] - 1} {
+    puts "patch: $pin has $slew ps at TT behind $driver, already the largest register gate cell"
+  } elseif {![dict exists $tt_gates $driver]} {
+    dict set tt_gates $driver [lindex $gate_cell_names [expr {$index + 1}]]
+  }
+}
+close $channel
+puts "patch: [dict size $tt_gates] register gates to resize for the clock edge at TT"
+
+# Output port buffers beside their pins
+# The block's Liberty model gives an output's delay at its port buffer and
+# leaves out the wire from there to the pin, whose resistance carries the
+# top's load. In run 25 the SS model read ring_in_ready 3.1 ps early against
+# flat timing, over the views step's 3.0 ps: its buffer stood 5.5 um from the
+# pin (2.8 ps of wire at 10 fF), in the crowded ring edge. Each output port
+# buffer more than port_near from its pin changes place with the cell of its
+# own outline that stands nearest the pin, if that brings it at least
+# port_gain closer. The other cell must be no port buffer and no clock cell,
+# and must have port_slack of SS setup slack at its output, since it moves
+# away by as much as the buffer comes nearer. In the ring edge these are
+# mostly the ring inputs' hold buffers, whose paths run on the 10 ns ring clock.
+set port_near 1.5
+set port_gain 1.0
+set port_reach 8.0
+set port_slack 100.0
+proc bterm_point {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+proc point_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set port_buffers {}
+set port_far {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  dict set port_buffers [$inst getName] 1
+  set distance [point_distance [iterm_point $driver] [bterm_point $bterm]]
+  if {$distance > $port_near} {
+    lappend port_far [list [$bterm getName] [$inst getName] $distance]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    dict set port_buffers [[$iterm getInst] getName] 1
+  }
+}
+proc swap_candidate {inst} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $::port_buffers [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+    if {[$iterm isOutputSignal]} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        return 0
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || [get_property $pin slack_max] < $::port_slack} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set port_swaps {}
+set port_taken {}
+foreach item [lsort -real -decreasing -index 2 $port_far] {
+  lassign $item port name distance
+  set buffer [$block findInst $name]
+  set target [bterm_point [$block findBTerm $port]]
+  set offset [iterm_point [$buffer getFirstOutput]]
+  set origin [$buffer getLocation]
+  set dx [expr {[lindex $offset 0] - [lindex $origin 0] / 1000.0}]
+  set dy [expr {[lindex $offset 1] - [lindex $origin 1] / 1000.0}]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set best ""
+  set best_distance [expr {$distance - $port_gain}]
+  set x0 [expr {int(([lindex $target 0] - $port_reach) * 1000)}]
+  set y0 [expr {int(([lindex $target 1] - $port_reach) * 1000)}]
+  set x1 [expr {int(([lindex $target 0] + $port_reach) * 1000)}]
+  set y1 [expr {int(([lindex $target 1] + $port_reach) * 1000)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master getWidth] != $width || [$master getHeight] != $height || [dict exists $port_taken [$inst getName]]} {
+      continue
+    }
+    set location [$inst getLocation]
+    set point [list [expr {[lindex $location 0] / 1000.0 + $dx}] [expr {[lindex $location 1] / 1000.0 + $dy}]]
+    set new_distance [point_distance $point $target]
+    if {$new_distance < $best_distance && [swap_candidate $inst]} {
+      set best $inst
+      set best_distance $new_distance
+    }
+  }
+  if {$best eq ""} {
+    puts [format "patch: %s's buffer stays %.1f um from its pin, no cell of its outline within reach brings it %.1f um closer" \
+      $port $distance $port_gain]
+    continue
+  }
+  dict set port_taken [$best getName] 1
+  dict set port_taken $name 1
+  lappend port_swaps [list $port $name [$best getName] $distance $best_distance]
+}
+puts "patch: [llength $port_far] output port buffers beyond $port_near um of their pins, [llength $port_swaps] to move"
 set setup_ends [llength [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max [expr {$setup_margin * 1e-12}]]]
 set hold_ends [llength [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max [expr {$hold_margin * 1e-12}]]]
 puts "patch: $violators pins over a limit, $setup_ends SS setup endpoints under $setup_margin ps, $hold_ends FF hold endpoints under $hold_margin ps, test controls free"
-if {$violators == 0 && $setup_ends == 0 && $hold_ends == 0 && [llength $split_nets] == 0} {
+if {$violators == 0 && $setup_ends == 0 && $hold_ends == 0 && [llength $split_nets] == 0
+    && [dict size $tt_gates] == 0 && [llength $port_swaps] == 0} {
   file copy -force $::env(STAGE_INPUT) $stage_dir/9_patch.odb
   puts "patch: nothing to repair, the input database is written unchanged"
   exit
@@ -217,6 +359,29 @@ foreach item $split_nets {
   puts [format "patch: %s (%.1f ps at its slowest load) split, %d of %d loads on %d copies of %s beside its driver" \
     $name $worst [llength $far] $load_count [llength $groups] $split_cell]
 }
+
+# Gate resizes for TT
+dict for {name cell} $tt_gates {
+  set gate [$block findInst $name]
+  set old [[$gate getMaster] getName]
+  $gate swapMaster [[ord::get_db] findMaster $cell]
+  puts "patch: register gate $name from $old to $cell"
+}
+
+# Port buffers and the cells nearest their pins change places
+foreach swap $port_swaps {
+  lassign $swap port name other distance new_distance
+  set buffer [$block findInst $name]
+  set cell [$block findInst $other]
+  set buffer_place [list [$buffer getLocation] [$buffer getOrient]]
+  set cell_place [list [$cell getLocation] [$cell getOrient]]
+  $buffer setLocation {*}[lindex $cell_place 0]
+  $buffer setOrient [lindex $cell_place 1]
+  $cell setLocation {*}[lindex $buffer_place 0]
+  $cell setOrient [lindex $buffer_place 1]
+  puts [format "patch: %s's buffer %s from %.1f to %.1f um of its pin, in place of %s ([[$cell getMaster] getName])" \
+    $port $name $distance $new_distance $other]
+}
 global_connect
 
 # Slew, load and fanout
@@ -238,7 +403,7 @@ set ends [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -e
 set pins [lmap end $ends {$end pin}]
 set count 0
 foreach pin $pins {
-  if {[get_property $pin is_port] || [get_property $pin slack_max] * 1e12 < $setup_guard} {
+  if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_guard} {
     continue
   }
   incr count
@@ -353,6 +518,8 @@ foreach corner $corners {
   read_spef -corner $corner $stage_dir/extracted.spef
 }
 report_corners "patched"
+exec env STAGE_INPUT=$stage_dir/9_patch.odb SLEW_SPEF=$stage_dir/extracted.spef SLEW_THRESHOLD=$tt_slew_target \
+  SLEW_OUTPUT=$stage_dir/clock_slew_tt_patched.csv openroad -no_init -no_splash -exit flow/clock_slew_tt.tcl >@ stdout 2>@ stderr
 
 foreach corner $corners {
   puts "\n== $corner: worst paths"

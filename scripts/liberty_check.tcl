@@ -227,6 +227,19 @@ foreach {interface interface_mode names} $interfaces {
 if {![llength $ports]} {
   error "liberty_check: no port paths for mode $mode"
 }
+# Every output of the mode besides, since an output's arc carries the wire
+# from its port buffer to the pin, which the model leaves out and which
+# differs from port to port: on run 25's SS model the seven sampled outputs
+# showed one arc over the tolerance and the full set six, up to 3.3 ps at
+# ring_out_data[6]. Inputs stay sampled; their arcs matched to 0.1 ps.
+set sampled [dict keys $ports]
+foreach object [get_ports -filter "direction==output"] {
+  set name [get_full_name $object]
+  set scan [string match scan_out* $name]
+  if {$name ni $sampled && (($mode eq "scan_shift") == $scan)} {
+    lappend ports $name outputs
+  }
+}
 
 # Flat timing as signed off, then with the derates at 1
 # write_timing_model sets the derates aside while it writes, so the model is
