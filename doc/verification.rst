@@ -113,8 +113,9 @@ Each run is one ``+test=`` entry of the bench, built by Verilator with
 ``--binary --timing``. A run may chain cases separated by commas, and each
 case starts with a fresh bring-up of every reset, so that it checks exactly
 what it checks alone. Cycles and wall-clock seconds on one thread are from
-the signoff bench check on the current RTL, where the twelve runs took 48.2 s
-together. That is over the 40 s that the signoff command asks for, mainly
+the bench check of flow run 25's sign-off (each run's log), where the twelve
+runs took 94 s together with the other checks of that sign-off running
+beside them. That is over the 40 s that the signoff command asks for, mainly
 because the reclaim, inject and neighbor cases and their review cases wait
 for whole passes of 24,576 cycles.
 
@@ -136,7 +137,7 @@ for whole passes of 24,576 cycles.
        activity for power.
      - R3, R5
      - 89,178
-     - 3.6
+     - 6.4
    * - latency
      - A dequeue and an allocation waiting through initialization are taken
        at the first ready edge. Uncontended latency (``deq_latency_cycles``).
@@ -148,14 +149,14 @@ for whole passes of 24,576 cycles.
        ADMIT counter equal to the scoreboard's.
      - R5, R9
      - 59,628
-     - 2.2
+     - 3.6
    * - hot_class
      - Full rate with every queue 8 x port (one descriptor macro and half),
        measured from the first period boundary under traffic until 1,000
        cycles past the next, so that one whole period is inside the window. ``pass_cycles`` within P, no flag.
      - R1
      - 52,639
-     - 2.1
+     - 3.7
    * - hot_queue, review_nearly_full
      - Queue 54 grown to 7,700 cells, then full rate on it over one whole
        period, measured as in hot_class. The growth pops every free stack with no pushes, so the stack
@@ -170,7 +171,7 @@ for whole passes of 24,576 cycles.
        ledger and ADMIT counters are clean after the drain.
      - R1, R3, R7
      - 117,613
-     - 4.6
+     - 6.9
    * - overtake, review_stack_order, review_stack_overtake
      - 96 short queues emptied in back-to-back bursts and refilled, with
        allocation bursts without frees, for two passes. No flag. Then, after
@@ -184,7 +185,7 @@ for whole passes of 24,576 cycles.
        popped cell is enqueued before it resumes. No flag.
      - R3
      - 196,244
-     - 6.6
+     - 12.8
    * - reclaim, review_stamp
      - Light load. Cells held for 9,000 and for 12,000 cycles after they were
        allocated or dequeued, started every 700 cycles, and 300 cells never
@@ -197,7 +198,7 @@ for whole passes of 24,576 cycles.
        reclaimed.
      - R2
      - 278,583
-     - 9.8
+     - 11.9
    * - inject, review_severed_tail
      - Single errors on four old tails, each followed by back-to-back
        dequeues. A sweep of 80 single errors on old tails, one at each of the
@@ -219,25 +220,26 @@ for whole passes of 24,576 cycles.
        two later passes raise nothing new.
      - R4, F2
      - 254,484
-     - 8.7
-   * - resets
-     - Full-rate traffic, ring flits and TAP scans, with each reset alone at
-       a random phase, twice: ``core_rst_n`` (a STATUS read waits and is
+     - 11.3
+   * - review_sever_select, resets, review_pop_order
+     - First review_sever_select and last review_pop_order, both described
+       below. Between them, full-rate traffic, ring flits and TAP scans, with
+       each reset alone at a random phase, twice: ``core_rst_n`` (a STATUS read waits and is
        answered after the release, flags and registers clear, the first
        access after initialization), ``ring_rst_n`` (registers kept, a read in
        the first ring cycle after the release) and ``tap_trst_n`` in the middle
        of a scan (IDCODE at the first scan after the release).
      - R6
-     - 30,878
-     - 1.4
+     - 168,827
+     - 9.5
    * - bank_hot
      - Full rate on port 0's queues only. Prints accesses per bank, the
        largest bank share of circulating cells (at most 40%),
        ``min_command_rate`` and ``pass_cycles``.
      - R7
      - 52,639
-     - 2.1
-   * - neighbors, review_flag_list
+     - 2.6
+   * - neighbors, review_flag_list, review_mark_arrival
      - Cells read on queue 0 at the start of a pass, while the walkers of the
        full free stacks are marking, then moved to queue 1 and walked again in
        that pass: no flag, because their entries were written in the pass. A
@@ -252,8 +254,8 @@ for whole passes of 24,576 cycles.
        second queue, are flagged by the marker on their second mark of the
        next pass.
      - flags
-     - 244,566
-     - 20.5
+     - 242,415
+     - 15.4
    * - ring_mbist, review_mbist_stop
      - Register reset values, read-only registers ignoring writes, RW
        registers, 310 flits for other nodes forwarded among register accesses
@@ -269,7 +271,7 @@ for whole passes of 24,576 cycles.
        engine ran on), and a restart runs a whole test.
      - test
      - 116,406
-     - 3.3
+     - 6.7
    * - mbist_fault
      - Stuck-at faults seeded in link bank 2 (address 1234) and bitmap 1
        (address 5) through the models' ``+bist_fault``. MBIST reports bank 2 at
@@ -277,7 +279,7 @@ for whole passes of 24,576 cycles.
        masked out. Registers are checked during each MBIST as in ring_mbist.
      - test
      - 73,035
-     - 2.1
+     - 4.6
 
 Pop plan bench
 ~~~~~~~~~~~~~~
@@ -550,8 +552,9 @@ The clock gates moved the draw. On the gated RTL the signoff check with the
 locked bench keeps both bars, with lines at 98.3% and branches at 95.4% of
 coverage. Its survivors are copy 7 of the core reset synchronizer, the
 marker's init done stuck at 1, the inverted parity term and a write-buffer
-entry's injection bit position loaded on the wrong condition, which are all
-argued below, and two new ones: a stuck bit in the sever select of
+entry's injection bit position loaded on the wrong condition (the parity
+term now has a case of its own, the deq_total run below; the other three are
+argued below), and two new ones: a stuck bit in the sever select of
 ``bls_cmd_flags`` and bit 29 of bank 1's decoder correction stuck at 0. The
 locked bench cannot change in this release, so the first gets a bench of its
 own, ``tests/mutants/sever_neighbor_tb.sv`` (``make sever-neighbor``). The
@@ -589,7 +592,7 @@ port 6 (hot_queue), and a stuck bit of PASS_BUSY_MAX (the PASS_BUSY_LAST
 watch).
 
 The resets run carries two more cases for the survivors of the current
-draw, and adds about 5 s, so the twelve runs take about 53 s. In
+draw, and they add about 5 s to it. In
 review_pop_order the first eight allocations after a core reset must be cells
 1, 2, 0, 3, 4, 6, 5 and 7. Every free stack then holds 2,048 cells, so the
 order comes from the LFSR alone, and it is fixed by its reset value
@@ -666,9 +669,6 @@ These survivors change nothing that the interface lets a bench tell apart:
   injected error moves to another bit of the same word and stays single or
   double, every reader corrects or rejects it as before, and only the walker's
   raw chase, which is checked and replayed, sees the bit.
-* ``~deq_s2_hit_deq`` inverted in the dequeue word's total parity check: no
-  input gives a descriptor parity error, and a forwarded read returns the old
-  word, whose parity is good, so the term is 0 in both forms.
 * ``state_q == ACCESS`` inverted for the ring read data (earlier draws): the
   read data is taken a core cycle later, still inside the request's
   handshake, and no register has a read side effect.
@@ -768,6 +768,20 @@ alone, and the mutants check kept 28 of 30 (27 by the locked bench alone) and
 marker's init done, the inverted parity term and the write-buffer entry named
 above, and no mutant of that draw fell in the ``word_error`` logic.
 
+The deq_total run of ``parity_live_tb`` answers the survivor with
+``~deq_s2_hit_deq`` inverted in the dequeue word's count parity check, which
+no port sequence reaches on good macros. Bit 14 of queue 4's dequeue word
+(the low bit of its dequeue count) is stuck at 0 in the descriptor macro
+model (``+bist_fault=g_desc[2].u_ram:1:14:0``). The run enqueues three cells
+on queue 4 and dequeues it twice, ten cycles apart, so that the second
+dequeue reads the macro and not the first one's forwarded word. The first
+must answer OK with the first cell; it writes a count of 1, which reads back
+as 0 against the word's parity bit, so the second must answer ERROR with cell
+0 and FLAGS must show uncorrectable. The run takes about 2,400 cycles and
+passes on the RTL. With the mutant applied by hand to a copy of the RTL it
+fails with ``second dequeue of queue 4 answered status 0 cell 2; expected
+ERROR with cell 0``. The signoff mutants check has not yet been run with it.
+
 Both benches rest on the default build of four walkers, which is also the
 smallest that the parameters allow. In the signoff coverage and mutants checks
 on the mended RTL, with the severed_tail and stack_cut runs as extra benches
@@ -793,7 +807,7 @@ sequence gives a descriptor parity error, because initialization writes every
 descriptor word with good parity and every later write carries its group's
 parity. The tail_parity run of ``severed_tail_tb`` and ``parity_live_tb`` read
 one from a stuck bit of the macro model and see the ERROR answer of a queue
-broken by its snapshot, but no bench sends an enqueue to such a queue, so an
-enqueue's broken mark is not reached. The cell that
+broken by its snapshot or by a dequeue, but no bench sends an enqueue to such
+a queue, so an enqueue's broken mark is not reached. The cell that
 FLAG_LOG gives for broken_list and count_mismatch is not checked, because the
 interface does not say which cell it is.

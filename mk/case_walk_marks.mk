@@ -21,9 +21,11 @@ severed-tail: CASE_RUNS = severed_tail tail_parity+bist_fault=g_desc[0].u_ram:1:
 # A free stack whose walk ends at an uncorrectable word on its top
 stack-cut: CASE_NAME = stack_cut
 stack-cut: CASE_RUNS = stack_cut
-# A live queue whose enqueue word reads with a parity error
+# A live queue whose enqueue word reads with a parity error, and one whose
+# dequeue word does
 parity-live: CASE_NAME = parity_live
-parity-live: CASE_RUNS = single+bist_fault=g_desc[0].u_ram:1:2:0 pair+bist_fault=g_desc[0].u_ram:1:2:0
+parity-live: CASE_RUNS = single+bist_fault=g_desc[0].u_ram:1:2:0 pair+bist_fault=g_desc[0].u_ram:1:2:0 \
+  deq_total+bist_fault=g_desc[2].u_ram:1:14:0
 
 severed-tail stack-cut parity-live:
 	@rm -rf $(CASES_OUT)/$(CASE_NAME) && mkdir -p $(CASES_OUT)/$(CASE_NAME)

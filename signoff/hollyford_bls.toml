@@ -191,4 +191,4 @@ plusargs = ["+case=starve", "+case=burst"]
 [[extra_bench]]
 top = "parity_live_tb"
 files = ["tests/cases/parity_live_tb.sv"]
-plusargs = ["+case=single +bist_fault=g_desc[0].u_ram:1:2:0", "+case=pair +bist_fault=g_desc[0].u_ram:1:2:0"]
+plusargs = ["+case=single +bist_fault=g_desc[0].u_ram:1:2:0", "+case=pair +bist_fault=g_desc[0].u_ram:1:2:0", "+case=deq_total +bist_fault=g_desc[2].u_ram:1:14:0"]

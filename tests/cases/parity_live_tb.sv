@@ -4,6 +4,8 @@
 // touches afterwards. Dequeues do not read that word, yet its snapshot
 // reports it broken and its walk is skipped, so reclaim takes its cells. The
 // snapshot's find must break the queue, so that no dequeue serves them.
+// Case deq_total: a queue whose dequeue word reads its dequeue count with a
+// parity error, which the next dequeue of the queue must answer with ERROR.
 module parity_live_tb;
 
   localparam real CORE_PERIOD = 1.176;
@@ -353,6 +355,42 @@ module parity_live_tb;
       free(offered[i]);
   endtask
 
+  // Queue 4's dequeue word has bit 14 (dequeue count bit 0) stuck at 0 in
+  // the macro model (+bist_fault=g_desc[2].u_ram:1:14:0). Its first dequeue
+  // reads a count of 0 and answers OK; it writes a count of 1, which then
+  // reads back as 0 against the word's parity bit. The second dequeue, taken
+  // apart from the first so that it reads the macro and not the first one's
+  // result, must answer ERROR (interface, Dequeue: a descriptor word with a
+  // parity error breaks the queue), before any snapshot reads the word.
+  localparam int DEQ_GAP = 10;
+
+  task automatic deq_total_case();
+    int cells [3];
+    int cell_id;
+    logic [1:0] status;
+    logic [31:0] flags_seen;
+    foreach (cells[i]) begin
+      allocate(cells[i]);
+      enqueue(FAULT_QUEUE, cells[i]);
+    end
+    wait_edges(DEQ_GAP);
+    dequeue(FAULT_QUEUE, status, cell_id);
+    $display("first dequeue of queue %0d: status %0d cell %0d", FAULT_QUEUE, status, cell_id);
+    if (status != ST_OK || cell_id != cells[0])
+      seen($sformatf("first dequeue of queue %0d answered status %0d cell %0d; expected OK with cell %0d",
+                     FAULT_QUEUE, status, cell_id, cells[0]));
+    wait_edges(DEQ_GAP);
+    dequeue(FAULT_QUEUE, status, cell_id);
+    $display("second dequeue of queue %0d: status %0d cell %0d", FAULT_QUEUE, status, cell_id);
+    if (status != ST_ERROR || cell_id != 0)
+      seen($sformatf("second dequeue of queue %0d answered status %0d cell %0d; expected ERROR with cell 0, the count read with a parity error",
+                     FAULT_QUEUE, status, cell_id));
+    ring_read(REG_FLAGS, flags_seen);
+    $display("FLAGS %02h", flags_seen[7:0]);
+    if (!flags_seen[FLAG_UNCORRECTABLE])
+      seen($sformatf("FLAGS %02h; expected uncorrectable from the dequeue's parity error", flags_seen[7:0]));
+  endtask
+
   initial begin : main
     string name;
     $timeformat(-9, 3, " ns", 0);
@@ -369,6 +407,7 @@ module parity_live_tb;
     case (name)
       "single": parity_live_case(1'b0);
       "pair": parity_live_case(1'b1);
+      "deq_total": deq_total_case();
       default: fail($sformatf("no case %s", name));
     endcase
 
