@@ -665,10 +665,14 @@ These survivors change nothing that the interface lets a bench tell apart:
 * ``marker_init_done`` stuck at 1: the bitmaps clear in 128 cycles and the link
   banks in 2,048, from resets released at the same edge, so init_done never
   waits for the marker.
-* A stored injection bit position inverted or stuck (``wb_bit_q``): the
-  injected error moves to another bit of the same word and stays single or
-  double, every reader corrects or rejects it as before, and only the walker's
-  raw chase, which is checked and replayed, sees the bit.
+* A stored injection bit position inverted or stuck (``wb_bit_q``), or an
+  entry's position loaded on the inverted select of one post
+  (``post_select`` in the logic of ``bit_q``, which then keeps the position
+  of the entry's previous post): the injected error moves to another bit of
+  the same word and stays single or double, since INJECT's positions and the
+  bit above them lie inside the 39-bit code word, every reader corrects or
+  rejects it as before, and only the walker's raw chase, which is checked and
+  replayed, sees the bit.
 * ``state_q == ACCESS`` inverted for the ring read data (earlier draws): the
   read data is taken a core cycle later, still inside the request's
   handshake, and no register has a read side effect.
