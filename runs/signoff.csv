@@ -12,8 +12,8 @@ hollyford_bls,hold_slack_ns,0.005407
 hollyford_bls,max_delays_ns,1.176
 hollyford_bls,pass_bound,43676
 hollyford_bls,period_ns,1.176
-hollyford_bls,power_mw,52.1338
-hollyford_bls,setup_slack_ns,0.002581
+hollyford_bls,power_mw,52.1346
+hollyford_bls,setup_slack_ns,0.002592
 hollyford_bls,synth_cells,68841
 hollyford_bls,timed_endpoints,94632
-hollyford_bls,wire_length_um,760365
+hollyford_bls,wire_length_um,760368
