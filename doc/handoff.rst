@@ -152,15 +152,26 @@ figures differ by more than 3 ps.
      - ``scan_in[0]``, ``scan_in[7]``, ``scan_in[15]``, ``scan_out[0]``,
        ``scan_out[7]``, ``scan_out[15]``
      - scan shift
+   * - outputs
+     - every other output: in the functional model each output but
+       ``scan_out``, in the scan shift model each ``scan_out``
+     - the model of its mode
 
 The input arcs are the timer's own figures found the same way, and they agree
 to within 0.1 ps. The output tables are rebuilt by ``write_timing_model``
 from the port buffer's Liberty table and read at the load that the top puts
 on the pin. The short wire inside the block from the port buffer to the pin,
 with its own delay and capacitance, is not in them, so a model output comes
-out a little early. On the routed database of flow run 13 the outputs were
-0.9 to 2.4 ps early at SS (``free_ready`` and ``ring_irq`` the most). We
-allow 3 ps. An early output costs the top setup margin, of which the 35 ps
+out a little early, by about the wire's resistance times the top's load. On
+the routed database of flow run 13 the outputs were 0.9 to 2.4 ps early at SS
+(``free_ready`` and ``ring_irq`` the most). We allow 3 ps. On run 25's final
+database the check, then given seven sampled outputs, failed at
+``ring_in_ready`` (3.1 ps early, its buffer 5.4 um from the pin in the
+crowded south edge); given every output it failed six arcs, up to 3.3 ps at
+``ring_out_data[6]``. Since run 26 the patch stage moves each output port
+buffer that stands more than 1.5 um from its pin into the place of a cell of
+the same outline nearer the pin (``flow/patch.tcl``, output port buffers
+beside their pins), and the check compares every output. An early output costs the top setup margin, of which the 35 ps
 setup uncertainty holds ten times as much, and it errs on the safe side for
 hold. The mistakes that the check is there to catch are larger. A model
 written with the signed-off SDC, driving cells included, is 4 to 35 ps off
@@ -284,6 +295,33 @@ flat timing at its ports within 3 ps:
      - -1.2 to -0.8 ps
 
 These views were written by the views step of run 18's ``make signoff``.
+On the final database of flow run 26, with every output compared, the views
+step of its own steps passed as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model against flat timing, run 26, routed
+     - Pairs
+     - Inputs, largest difference
+     - Outputs, model less flat
+   * - functional, SS
+     - 196
+     - 0.0 ps
+     - -2.1 to -0.7 ps
+   * - functional, FF
+     - 196
+     - 0.0 ps
+     - -1.4 to -0.5 ps
+   * - scan shift, SS
+     - 44
+     - 0.0 ps
+     - -2.2 to -0.7 ps
+   * - scan shift, FF
+     - 44
+     - 0.0 ps
+     - -1.4 to -0.6 ps
+
 Run 14's views, from which release 1.0 was made, agreed within 2.4 ps. The table below is from earlier
 trials: the first row from run 13's routed database, the others from its
 clock-tree database, where the extraction is skipped and the timing sessions
@@ -342,14 +380,18 @@ Not checked
 -----------
 
 * The Liberty check uses a tolerance of 3 ps; on routed databases the
-  outputs have come within 2.4 ps, so a tolerance of 2 ps would fail them.
+  outputs have come within 2.4 ps (run 26: 2.2 ps) with the port buffers
+  near their pins, and up to 3.3 ps (run 25) without, so a tolerance of 2 ps
+  would fail them. The top's own timing must allow for outputs that the
+  model gives up to that much early.
 
 * The written SDC files are read against the netlist, but the slack that
   they give was not compared with the slack of the project's own
   constraints.
-* The models were compared with flat timing at the 33 ports listed above
-  only. The other ports are covered by the pin and fast-against-slow checks
-  alone, and no top has timed the block through its models.
+* The models are compared with flat timing at every output, but at the 17
+  sampled inputs only. The other inputs are covered by the pin and
+  fast-against-slow checks alone, and no top has timed the block through its
+  models.
 * Setup and hold in the models are scalars taken with an ideal input edge,
   so a slow edge from the top's driver moves the real figures by an amount
   that the models cannot show. Sign-off times the inputs driven by

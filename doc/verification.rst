@@ -547,6 +547,9 @@ runs above.
    * - Gated RTL (release 1.2), the same bench
      - 26 of 30
      - 18 of 20
+   * - RTL of flow run 26, with the own benches (run 26's sign-off)
+     - 28 of 30 (2 more proved equivalent)
+     - 19 of 20 (1 more proved equivalent)
 
 The clock gates moved the draw. On the gated RTL the signoff check with the
 locked bench keeps both bars, with lines at 98.3% and branches at 95.4% of
@@ -784,7 +787,10 @@ as 0 against the word's parity bit, so the second must answer ERROR with cell
 0 and FLAGS must show uncorrectable. The run takes about 2,400 cycles and
 passes on the RTL. With the mutant applied by hand to a copy of the RTL it
 fails with ``second dequeue of queue 4 answered status 0 cell 2; expected
-ERROR with cell 0``. The signoff mutants check has not yet been run with it.
+ERROR with cell 0``. In flow run 26's sign-off, with the run as an extra
+bench, the mutants check caught 28 of 30 over all modules and 19 of 20 in
+control logic (90% of each by the locked bench alone), and of run 25's four
+survivors only 16, 19 and 90 were left.
 
 Both benches rest on the default build of four walkers, which is also the
 smallest that the parameters allow. In the signoff coverage and mutants checks

@@ -250,3 +250,12 @@ one is an estimate.
      - 0
      - 0
      - 27,368
+   * - `26 <26_tt_slew_ports.rst>`_
+     - 68,851
+     - run 25's layout from its skew stage, with a patch that sizes register gates for the flops' clock edge at TT on the routed extraction (one gate, ICGx3 to ICGx4) and moves 31 output port buffers nearer their pins; ``make gds`` and the sign-off command, started by a dry run of ``make signoff``, then the own steps: SIGNOFF PASS (28 groups), clock slew at TT 55.6 ps, mutants 28 of 30 and 19 of 20, all nine own steps pass (Liberty outputs within 2.2 ps of flat timing at every output, IR drop 2.37% own and 1.77% sign-off), workload power 52.135 mW
+     - +2.6 (sign-off)
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 27,368

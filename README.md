@@ -8,7 +8,7 @@ a pass to find cross-linked, broken and orphaned cells and to check the 64
 admission counters. It is a flat ASAP7 block at 850 MHz with ten SRAM macros,
 placed four times on the chip, once per pipe.
 
-![Final layout of flow run 18, release 1.1](runs/18_final_small.jpg)
+![Final layout of flow run 26](runs/26_final_small.jpg)
 
 The design is described in [doc/spec.rst](doc/spec.rst), what the neighbors
 see in [doc/interface.rst](doc/interface.rst), how the block is placed at the
@@ -62,31 +62,36 @@ bank share, since the pops followed the frees onto one bank. The plan now
 skips a stack being pushed unless it leads every other non-empty stack by
 64 cells, and plans the pushed stacks again when that leaves no stack
 (benches `make pop-plan` and `make full-rate`). Flow run 25
-([runs/25_lead_rule_skew.rst](runs/25_lead_rule_skew.rst)) is the newest
-layout and the first of that RTL. Before it, a skew stage after the route
-moves the clock pin of each register gate whose flops come latest to an
-earlier tree net and keeps the result only if the routed spread falls, and
-the patch splits each wide enable net whose far loads see a slow edge onto
-copies of its driver. Run 25 was built from an empty `build/` by
-`make route` at commit `91ad894` and `make gds` at `b3ca685`, whose keys up
-to the route are the same; `make signoff` ran at `a2ec4e1`, whose stage keys
-are those of `b3ca685`.
-Its sign-off gave SIGNOFF FAIL with 26 groups passed: setup +2.6 ps, hold
-+5.4 ps, the slew limit at every pin (the scan-enable miss of run 24 is
-gone), the static IR drop at 1.77%, and 52.134 mW on the workload. Two
-groups failed. The clocks group read 60.17 ps of clock slew at TT against
-60 ps at one accounting port flop, which stands in `signoff/pending`. The
-mutants group could not build the new `two_stacks` case against its netlist,
-since the case read the free list's counters through the hierarchy; that
-case was mended at commit `f7eb905`, after the run, and the mutants group
-alone then passed on it (90% of all and of control mutants). Our own steps: the
-clock report passes (skew 66.1 ps at SS and 60.7 ps at FF, insertion
-276.4 ps), as do the IR drop (2.37% on VSS at SS), SLVT share, floorplan,
-scan shift, four-state reset, reset to handshake, MBIST and the walker loop
-(+189.2 ps). The views step fails by 0.1 ps at one of 82 arcs of the SS
-functional model (ring_clk to ring_in_ready, 3.1 ps off flat timing against
-3.0 ps), also in `signoff/pending`. So the repaired design is not signed
-off. Release 1.1 still builds from commit `5ff0ca7`.
+([runs/25_lead_rule_skew.rst](runs/25_lead_rule_skew.rst)) was the first
+layout of that RTL, with a new skew stage after the route and a split of
+wide enable nets in the patch. Its sign-off failed on clock slew at TT at one
+accounting port flop (60.17 ps against 60 ps) and on a bench case that did
+not build against the mutants check's netlist, and its views step failed by
+0.1 ps at one arc.
+
+Flow run 26 ([runs/26_tt_slew_ports.rst](runs/26_tt_slew_ports.rst)) is the
+newest layout. It redid run 25's layout from the skew stage's database, with
+a patch that times the flops' clock edge at TT on the routed extraction and
+gives each register gate behind a pin over 57 ps the next cell up (one gate;
+the worst flop clock edge at TT went from 60.47 to 55.91 ps by the flow's own
+measure), and that moves output port buffers nearer their pins (31 buffers),
+since the Liberty model leaves out the wire from the port buffer to the pin.
+`make gds` ran at commit `a138f14` from run 25's databases up to the skew
+stage, whose keys are unchanged; the sign-off command ran at `b68bb2f`,
+started by a dry run of `make signoff` (the run record says how), and our own
+steps after it with the same arguments. Its sign-off gave **SIGNOFF PASS**
+(28 groups): setup +2.6 ps, hold +5.4 ps, clock slew at TT 55.6 ps at most,
+no pin over the slew limit, the static IR drop at 1.77%, 52.135 mW on the
+workload, gate-level simulation 24 of 24, coverage 98.0% of lines and 95.2%
+of branches, and mutants 28 of 30 and 19 of 20 in control logic (the new
+deq_total case of `make parity-live` kills run 25's survivor in the dequeue
+count's parity check). All nine of our own steps pass: the clock report (skew
+66.1 ps at SS and 60.7 ps at FF, insertion 276.4 ps), SLVT share, floorplan,
+scan shift, four-state reset, reset to handshake, MBIST, the IR drop (2.37%
+on VSS at SS) and the views, whose Liberty models now agree with flat timing
+within 2.2 ps at every output; the walker loop has +189.2 ps. Nothing stands
+in `signoff/pending`. The release bars were not run on it, so no release 1.2
+was made; release 1.1 still builds from commit `5ff0ca7`.
 
 ## RTL freeze
 
@@ -111,26 +116,27 @@ specification's die area of 46,640 um2, and the utilization rises instead
 
 ## Targets and results
 
-Run 25 is the newest layout, of the RTL with the pop plan's lead rule. Its
-figures against the targets, from its `make signoff`
-([runs/25_lead_rule_skew.rst](runs/25_lead_rule_skew.rst)); insertion counts
+Run 26 is the newest layout, of the RTL with the pop plan's lead rule. Its
+figures against the targets come from its sign-off command and our own steps
+on the same final database
+([runs/26_tt_slew_ports.rst](runs/26_tt_slew_ports.rst)); insertion counts
 from the block's clock pin:
 
-| Target | Limit | Run 25 | Source |
+| Target | Limit | Run 26 | Source |
 |---|---|---|---|
 | Core clock at SS, routed | 1,176 ps, no negative slack | WNS +2.6 ps in every mode, TNS 0 | `signoff` slack |
 | Hold | no negative slack | +5.4 ps | `signoff` slack |
 | Slew, load, fanout | 320 ps and the libraries' limits | no pin over a limit | `signoff` electrical |
-| Insertion delay, skew | at most 350 ps, 80 ps | 276.4 ps, 66.1 ps at SS; 207.5 ps, 60.7 ps at FF | `make clock-report-final` |
-| Clock slew | 60 ps at TT | **60.17 ps** at one accounting port flop, every mode | `signoff` clocks (miss) |
+| Insertion delay, skew | at most 350 ps, 80 ps | 276.4 ps, 66.1 ps at SS; 207.4 ps, 60.7 ps at FF | `make clock-report-final` |
+| Clock slew | 60 ps at TT | 55.6 ps at most, every mode | `signoff` clocks |
 | Static IR drop | at most 3% | 2.37% (VSS, SS), 2.35% (VSS, FF) at 1.25 times the workload; 1.77% in sign-off's check | `make ir-drop`, `signoff` ir |
-| Workload power | target 60 mW | 52.134 mW | `signoff` power |
+| Workload power | target 60 mW | 52.135 mW | `signoff` power |
 | Walker loop (design review R8) | 117.6 ps | +189.2 ps at SS | `make walker-loop` |
 | Reset to handshake outputs | 1,176 ps | 7 paths within it at SS | `make reset-handshake-final` |
 | SLVT share, utilization | 28%, outline 1.5 to 1 | 3.86%; 59.9% on release 1.1's outline | `make vt-share-final`, `make floorplan-final` |
 | Scan, four-state reset, MBIST | every chain, no unknown output, all ten macros | 16 chains of 705 to 706 flops; passes; 11 runs pass | own steps |
-| Hand-off views | every view read back, Liberty within 3 ps of flat timing | **3.1 ps** at one of 82 SS functional arcs (ring_clk to ring_in_ready) | `make views` (miss) |
-| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; mutants 90% of all and of control, from a rerun of the group alone on the mended bench (in `make signoff` the new case did not build) | `signoff` |
+| Hand-off views | every view read back, Liberty within 3 ps of flat timing | 16 views; every output within 2.2 ps of flat timing (196 functional and 44 scan shift pairs a corner), inputs within 0.0 ps | `make views` |
+| Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; mutants 28 of 30 and 19 of 20 (90% of each by the locked bench alone) | `signoff` |
 | Pass bound, command rate | at most 98,304; at least 0.5 a cycle | 10,919 x 4 = 43,676; 0.5 | `signoff` bench |
 
 The table below is release 1.1's, the newest signed-off result.
@@ -174,8 +180,8 @@ typical-only views and is an estimate.
 | `make ci` | The test command: the bench with coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check, the reset-to-handshake check and the Python tests. `.ci/run` calls it. |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run` recorded in `runs/signoff.csv` (in the background, 8 jobs), and beside it our own checks on the final database one after another (at most 6 threads each); the last line counts the ten steps. About three hours from an empty `build/` on 15 cores (run 15), and about eight on a machine of half that speed (run 18, in two calls). `make signoff-steps` runs the same steps on stages already built. |
 | `make bench` | `signoff` lock, design and bench checks on the RTL. |
-| `make synth floorplan pdn tap scan place cts grt route skew patch eco rebuffer final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The skew repair moves the clock pin of each register gate whose flops come latest to an earlier tree net beside it, reroutes, measures, and keeps the result only if the routed spread falls. The patch splits each wide buffered net whose far loads see more than 300 ps of slew onto copies of its driver, inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire; the rebuffer puts a buffer at the driver of each long wire on an SS setup path that still misses and reroutes the nets that it touches, and passes the database on unchanged when none misses. |
-| `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at its ports ([doc/handoff.rst](doc/handoff.rst)). |
+| `make synth floorplan pdn tap scan place cts grt route skew patch eco rebuffer final gds` | One flow stage each, keyed on the content of its inputs, under `build/flow/`. The skew repair moves the clock pin of each register gate whose flops come latest to an earlier tree net beside it, reroutes, measures, and keeps the result only if the routed spread falls. The patch splits each wide buffered net whose far loads see more than 300 ps of slew onto copies of its driver, gives a register gate the next cell up where its flops' clock edge at TT exceeds 57 ps on the routed extraction, moves output port buffers nearer their pins, inserts and sizes cells on the routed block and reroutes only the nets that they touch, each detailed route in a session of its own; the ECO then swaps threshold-voltage flavors, which moves no wire; the rebuffer puts a buffer at the driver of each long wire on an SS setup path that still misses and reroutes the nets that it touches, and passes the database on unchanged when none misses. |
+| `make views` | Hand-off views of the final database: GDS, LEF, Liberty at SS and FF (functional and scan shift, one session a corner), netlists, SPEF, SDC by mode and the chain map, read back in a fresh session and each model checked against the flat timing at every output and at sampled inputs ([doc/handoff.rst](doc/handoff.rst)). |
 | `make clock-report`, `make clock-report-final` | Core insertion delay and skew over every sink, macros included, at SS and FF, after the tree or on the routed block. |
 | `make check-floorplan`, `make vt-share` | Floorplan and utilization targets, and the SLVT share against the 28% ceiling. |
 | `make reset-xcheck`, `make scan-sim` | Four-state reset check and scan shift simulation of every chain, in Icarus (about three minutes each). |
