@@ -183,10 +183,11 @@ puts "patch: [dict size $tt_gates] register gates to resize for the clock edge a
 # pin (2.8 ps of wire at 10 fF), in the crowded ring edge. Each output port
 # buffer more than port_near from its pin changes place with the cell of its
 # own outline that stands nearest the pin, if that brings it at least
-# port_gain closer. The other cell must be no port buffer and no clock cell,
-# and must have port_slack of SS setup slack at its output, since it moves
-# away by as much as the buffer comes nearer. In the ring edge these are
-# mostly the ring inputs' hold buffers, whose paths run on the 10 ns ring clock.
+# port_gain closer. The other cell must sit on no port's net and on no clock
+# net, and must have port_slack of SS setup slack at its output, since it
+# moves away by as much as the buffer comes nearer. In run 26 these were 16
+# input buffers that stand behind the ring inputs' hold buffers, 10 hold
+# buffers and 5 other buffers.
 set port_near 1.5
 set port_gain 1.0
 set port_reach 8.0
