@@ -50,6 +50,15 @@ and ``signoff/pending``). The own steps were then run for real, one after
 another with the same arguments as ``signoff-steps`` gives them, by a shell
 loop started 31 minutes after the command.
 
+After the sign-off, commit ``8411c6e`` changed only a comment in
+``flow/patch.tcl``, which gives the patch and every later stage new keys.
+``make gds`` at that commit rebuilt them on 8 threads from the same skew
+database: the patched and final databases, the final DEF and the final
+netlist are identical to this run's by MD5 (final database
+``a15945fa9a91``), and the two GDS files, of equal size, differ only in 1,176
+bytes of the structures' date fields. So the sign-off and own steps above
+stand for the databases that ``make`` builds at that commit.
+
 Flow
 ----
 

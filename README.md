@@ -79,19 +79,21 @@ since the Liberty model leaves out the wire from the port buffer to the pin.
 `make gds` ran at commit `a138f14` from run 25's databases up to the skew
 stage, whose keys are unchanged; the sign-off command ran at `b68bb2f`,
 started by a dry run of `make signoff` (the run record says how), and our own
-steps after it with the same arguments. Its sign-off gave **SIGNOFF PASS**
-(28 groups): setup +2.6 ps, hold +5.4 ps, clock slew at TT 55.6 ps at most,
-no pin over the slew limit, the static IR drop at 1.77%, 52.135 mW on the
-workload, gate-level simulation 24 of 24, coverage 98.0% of lines and 95.2%
-of branches, and mutants 28 of 30 and 19 of 20 in control logic (the new
-deq_total case of `make parity-live` kills run 25's survivor in the dequeue
-count's parity check). All nine of our own steps pass: the clock report (skew
-66.1 ps at SS and 60.7 ps at FF, insertion 276.4 ps), SLVT share, floorplan,
-scan shift, four-state reset, reset to handshake, MBIST, the IR drop (2.37%
-on VSS at SS) and the views, whose Liberty models now agree with flat timing
-within 2.2 ps at every output; the walker loop has +189.2 ps. Nothing stands
-in `signoff/pending`. The release bars were not run on it, so no release 1.2
-was made; release 1.1 still builds from commit `5ff0ca7`.
+steps after it with the same arguments; `make gds` at commit `8411c6e`, where
+only a comment of the patch changed, rebuilt the same final database
+(identical by MD5). Its sign-off gave **SIGNOFF PASS** (28 groups): setup
++2.6 ps, hold +5.4 ps, clock slew at TT 55.6 ps at most, no pin over the slew
+limit, the static IR drop at 1.77%, 52.135 mW on the workload, gate-level
+simulation 24 of 24, coverage 98.0% of lines and 95.2% of branches, and
+mutants 28 of 30 and 19 of 20 in control logic (the new deq_total case of
+`make parity-live` kills run 25's survivor in the dequeue count's parity
+check). All nine of our own steps pass: the clock report (skew 66.1 ps at SS
+and 60.7 ps at FF, insertion 276.4 ps), SLVT share, floorplan, scan shift,
+four-state reset, reset to handshake, MBIST, the IR drop (2.37% on VSS at SS)
+and the views, whose Liberty models now agree with flat timing within 2.2 ps
+at every output; the walker loop has +189.2 ps. Nothing stands in
+`signoff/pending`. The release bars were not run on it, so no release 1.2 was
+made; release 1.1 still builds from commit `5ff0ca7`.
 
 ## RTL freeze
 
