@@ -208,8 +208,7 @@ because the drops add. The block's share is its own drop at 1.25 times the
 heaviest of the stated loads. The top must keep its own drop, from the supply
 to the block's M9 straps, within 3% less the block's share.
 
-The figures for this bump array come from run 24's routed block, the first
-built with the core straps over every row under the bank macros.
+The figures for this bump array come from run 26's routed block.
 
 .. list-table::
    :header-rows: 1
@@ -218,27 +217,26 @@ built with the core straps over every row under the bank macros.
    * - Block drop, worst rail
      - Value
      - Source
-   * - Own check at 1.25 x the workload (52.8 mW), SS
-     - 2.21% (13.9 mV) on VSS
-     - ``make ir-drop``, run 24
+   * - Own check at 1.25 x the workload (52.9 mW), SS
+     - 2.37% (14.9 mV) on VSS
+     - ``make ir-drop``, run 26
    * - Own check at 1.25 x the workload (68.0 mW), FF
-     - 2.18% (16.8 mV) on VSS
-     - ``make ir-drop``, run 24
-   * - Sign-off's check at its own power
-     - 1.64% on VDD, 1.63% on VSS
-     - ``signoff`` ir, run 24
+     - 2.35% (18.1 mV) on VSS
+     - ``make ir-drop``, run 26
+   * - Sign-off's check at its own power (52.135 mW, TT)
+     - 1.65% on VDD, 1.77% on VSS
+     - ``signoff`` ir, run 26
 
-So the block's share is 2.21%, and the top keeps its own drop within 0.79%
-of the supply. Run 22, on the same bump array with the former straps, had
-3.43% on VSS, its worst node in a row under the bank pair whose rail no strap
-reached.
+So the block's share is 2.37%, and the top keeps its own drop within 0.63%
+of the supply.
 
 The own check takes the workload and MBIST activity from the RTL bench, as
 the specification describes under IR drop. Sign-off's check charges the
 macros their view figures as well as the stated power and feeds each bump at
-five points, so its figure lies above the own check's even without the 1.25
-factor. Each check leaves out something that the other counts, so the larger
-of the two on the routed block is the block's share.
+five points, so its power lies above the own check's at SS even without the
+1.25 factor (on run 26, 52.135 mW at TT against 42.3 mW). Each check leaves
+out something that the other counts, so the larger of the two on the routed
+block is the block's share.
 
 Clocks
 ------
@@ -291,8 +289,9 @@ in phase. Insertion is measured from the block's clock pin.
 
 The figures of run 18 count the delay of the ``BUFx4_ASAP7_75t_R`` driving
 cell that the constraints put on every input into each sink (24.4 ps at SS
-on run 22's final database; run 18's share was not measured). From run 24 on, the own clock report leaves that driver out and measures
-from the pin, as the hand-off views do.
+on run 22's final database; run 18's share was not measured). The own clock
+report leaves that driver out and measures from the pin, as the hand-off
+views do.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. This is the latency that the queue-manager
@@ -328,8 +327,9 @@ mark queues and some control and status registers) on their load enables. The
 ``ring_clk`` and ``tap_tck`` trees have no gates. The top still sees only the
 block's clock pins and clocks a copy as before, but the block's clock and
 macro power now follows its traffic and the walkers' work, so its supply
-current changes when traffic starts and stops. The clock, power and drop
-figures in these notes are run 18's, from before the gates.
+current changes when traffic starts and stops. The clock and power figures
+in these notes are run 18's, from before the gates; the drop figures are run
+26's.
 
 The scan and MBIST sequences keep their steps. ``scan_en`` is also the test
 enable of every register gate, so it must stay 1 through the whole of each
@@ -440,10 +440,8 @@ a flop's clear to its output only with preset and clear arcs enabled
 which matches nothing in a session without those arcs. The table gives the
 block's requirement, which sign-off holds for the core outputs and ``make
 reset-handshake-final`` for all seven, and the delay at SS that ``make
-reset-handshake`` gave
-on a placement of run 21's RTL and flow with the present constraints, with
-placement parasitics. That placement was made for these notes and is not a
-numbered run. The routed figures will come from the next layout run.
+reset-handshake-final`` gave on run 26's routed block, where all seven are
+within their bounds.
 
 .. list-table::
    :header-rows: 1
@@ -452,19 +450,19 @@ numbered run. The routed figures will come from the next layout run.
    * - Pin
      - Outputs
      - Pin to port, at most
-     - Placed, SS
+     - Routed, SS, run 26
    * - ``core_rst_n``
      - ``enq_ready``, ``alloc_valid``
      - 706 ps
-     - 581.9 ps, 465.6 ps
+     - 532.0 ps, 555.4 ps
    * - ``core_rst_n``
      - ``deq_ready``, ``deq_rsp_valid``, ``free_ready``
      - 586 ps
-     - 468.0 ps, 508.4 ps, 545.0 ps
+     - 434.3 ps, 423.5 ps, 496.8 ps
    * - ``ring_rst_n``
      - ``ring_in_ready``, ``ring_out_valid``
      - 1,176 ps
-     - 273.4 ps, 269.7 ps
+     - 273.7 ps, 265.3 ps
 
 For the core outputs the requirement is one core period from the pin to the
 neighbor's flop, less the port's output budget. For the ring outputs it is

@@ -1197,9 +1197,10 @@ come from the kit's files, whatever ``set_layer_rc`` says. Our check instead
 works at SS and FF, takes register activity from the RTL over a window, charges
 the stated macro power alone, lands each bump on a 16 um pad and gives M8 and
 M9 the extraction rules' resistance. The views' macro figures are the largest
-of these differences. In the workload they come to 38.0 mW at SS, against
-19.2 mW stated, so sign-off's power is well above ours even at 1.0 times its
-load. On run 11 it read 1.77% (12.4 mV) on VSS at 84.7 mW.
+of these differences. On run 26 they come to 15.5 mW at SS in the workload
+and 13.3 mW in sign-off's power at TT, against 19.2 mW stated, so sign-off's
+power (52.135 mW) is above ours at SS even at 1.0 times its load (42.3 mW).
+On run 26 sign-off's check read 1.77% (12.4 mV) on VSS.
 
 Timing budgets
 --------------

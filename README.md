@@ -15,85 +15,49 @@ see in [doc/interface.rst](doc/interface.rst), how the block is placed at the
 chip top in [doc/integration.rst](doc/integration.rst), and the releases in
 [doc/release.rst](doc/release.rst).
 
-**Status.** Release 1.1 is the final database of flow run 18
-([runs/18_release.rst](runs/18_release.rst)), built from an empty `build/`
-by `make gds` at commit `418b344` and `make signoff` at commit `a46d5b7`,
-whose stage keys are the same. Its sign-off gave **SIGNOFF PASS** (28
-groups passed), all nine steps of `make signoff` passed, and the release
-bars run at commit `d2d4c27` gave `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Design review row
-R8 (the walker loop) is met. Run 18 is two make calls, not one, because a
-whole `make signoff` takes longer than a working session on the machine
-that ran it. Release 1.0 (run 14) is described in the same release note.
+**Status.** Release 1.1 is the newest release. It is the final database of
+flow run 18 ([runs/18_release.rst](runs/18_release.rst)), built from an empty
+`build/` by `make gds` at commit `418b344` and `make signoff` at commit
+`a46d5b7`, whose stage keys are the same, and it builds from commit
+`5ff0ca7`. Its sign-off gave **SIGNOFF PASS** (28 groups passed), all nine
+steps of `make signoff` passed, and the release bars run at commit `d2d4c27`
+gave `SIGNOFF PASS hollyford_bls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+Design review row R8 (the walker loop) is met. Run 18 is two make calls, not
+one, because a whole `make signoff` takes longer than a working session on
+the machine that ran it. Release 1.0 (run 14) is described in the same
+release note.
 
-**Work since release 1.1.** Commit `59c45df` added 179 clock gates on the
-power record of run 18 (84.83 mW on the workload). Flow run 21
-([runs/21_release_build.rst](runs/21_release_build.rst)) built the gated RTL
-to GDS, and its `make signoff` gave SIGNOFF PASS (28 groups) with 52.615 mW on
-the workload, setup +0.155 ps and hold +6.2 ps. Eight of its nine own steps
-passed. The views step failed on one arc of the SS functional model (it
-passes in run 22), and the release bars were not run, so no release 1.2 was
-made.
+**The present RTL.** Since release 1.1 the RTL has these changes:
 
-After run 21 the RTL was repaired at four faults, each with a bench of its
-own that fails on the old RTL: allocation now takes the fullest free stack
-also while it takes frees, the walkers and reclaim get turns at a busy link
-bank so that passes end under any command load, a severed queue's tail is no
-longer marked, and reclaim holds back the cells of a free stack whose walk
-stopped at an uncorrectable word. The functional and MBIST constraints time
-the reset-to-handshake bounds again, and both IR checks feed the grid from a
-bump array at 50 um pitch (17 bumps). Flow run 22
-([runs/22_repairs.rst](runs/22_repairs.rst)) built that design and missed
-the static IR drop and the clock slew limit in sign-off. A review of the
-repairs then found one more fault, older than them (design review V1: a live
-queue whose enqueue word reads with a parity error had its cells reclaimed
-while dequeues still served them); its mend is a flag per queue that makes
-every later dequeue answer ERROR, with its own bench (`make parity-live`).
+- 179 clock gates (commit `59c45df`), added on the power record of run 18
+  (84.83 mW on the workload).
+- Four repairs, each with a bench of its own that fails on the RTL before
+  it: allocation takes the fullest free stack also while it takes frees; the
+  walkers and reclaim get turns at a busy link bank, so that passes end
+  under any command load; a severed queue's tail is no longer marked; and
+  reclaim holds back the cells of a free stack whose walk stopped at an
+  uncorrectable word.
+- Design review V1: a live queue whose enqueue word reads with a parity
+  error is flagged, and every later dequeue of it answers ERROR
+  (`make parity-live`).
+- The pop plan skips a stack being pushed unless it leads every other
+  non-empty stack by 64 cells, and plans the pushed stacks again when that
+  leaves no stack (`make pop-plan`, `make full-rate`).
 
-Flow run 24 ([runs/24_grid_tree.rst](runs/24_grid_tree.rst)) laid out the
-V1 mend with the power grid's core straps over the last rows under the bank
-macros, a new clustering and balance of the clock tree, and insertion
-measured from the block's clock pin (by that measure run 22 had 335.9 ps,
-not 360.3 ps). It passed the IR drop and insertion limits and missed two:
-the core clock's skew (90.5 ps at SS) and the slew limit at 11 scan-enable
-pins of the accounting's register gates (357 ps against 320 ps).
+The functional and MBIST constraints time the reset-to-handshake bounds, and
+both IR checks feed the grid from a bump array at 50 um pitch (17 bumps).
 
-After run 24 the pop plan repair was found to lose full rate at an ordinary
-bank share, since the pops followed the frees onto one bank. The plan now
-skips a stack being pushed unless it leads every other non-empty stack by
-64 cells, and plans the pushed stacks again when that leaves no stack
-(benches `make pop-plan` and `make full-rate`). Flow run 25
-([runs/25_lead_rule_skew.rst](runs/25_lead_rule_skew.rst)) was the first
-layout of that RTL, with a new skew stage after the route and a split of
-wide enable nets in the patch. Its sign-off failed on clock slew at TT at one
-accounting port flop (60.17 ps against 60 ps) and on a bench case that did
-not build against the mutants check's netlist, and its views step failed by
-0.1 ps at one arc.
-
-Flow run 26 ([runs/26_tt_slew_ports.rst](runs/26_tt_slew_ports.rst)) is the
-newest layout. It redid run 25's layout from the skew stage's database, with
-a patch that times the flops' clock edge at TT on the routed extraction and
-gives each register gate behind a pin over 57 ps the next cell up (one gate;
-the worst flop clock edge at TT went from 60.47 to 55.91 ps by the flow's own
-measure), and that moves output port buffers nearer their pins (31 buffers),
-since the Liberty model leaves out the wire from the port buffer to the pin.
-`make gds` ran at commit `a138f14` from run 25's databases up to the skew
-stage, whose keys are unchanged; the sign-off command ran at `b68bb2f`,
-started by a dry run of `make signoff` (the run record says how), and our own
-steps after it with the same arguments; `make gds` at commit `8411c6e`, where
-only a comment of the patch changed, rebuilt the same final database
-(identical by MD5). Its sign-off gave **SIGNOFF PASS** (28 groups): setup
-+2.6 ps, hold +5.4 ps, clock slew at TT 55.6 ps at most, no pin over the slew
-limit, the static IR drop at 1.77%, 52.135 mW on the workload, gate-level
-simulation 24 of 24, coverage 98.0% of lines and 95.2% of branches, and
-mutants 28 of 30 and 19 of 20 in control logic (the new deq_total case of
-`make parity-live` kills run 25's survivor in the dequeue count's parity
-check). All nine of our own steps pass: the clock report (skew 66.1 ps at SS
-and 60.7 ps at FF, insertion 276.4 ps), SLVT share, floorplan, scan shift,
-four-state reset, reset to handshake, MBIST, the IR drop (2.37% on VSS at SS)
-and the views, whose Liberty models now agree with flat timing within 2.2 ps
-at every output; the walker loop has +189.2 ps. Nothing stands in
-`signoff/pending`. The release bars were not run on it, so no release 1.2 was
-made; release 1.1 still builds from commit `5ff0ca7`.
+**Flow run 26** ([runs/26_tt_slew_ports.rst](runs/26_tt_slew_ports.rst)) is
+the newest layout, of the present RTL. Its sign-off gave **SIGNOFF PASS**
+(28 groups), all nine of our own steps pass, and nothing stands in
+`signoff/pending`; its figures are under Targets and results. It is not one
+`make signoff` from an empty `build/`: its stages up to the skew repair are
+run 25's, `make gds` at commit `a138f14` redid the patch to the GDS, the
+sign-off command ran at commit `b68bb2f`, started by a dry run of `make
+signoff`, and our own steps ran after it with the same arguments; `make gds`
+at commit `8411c6e` rebuilt the same final database (identical by MD5). The
+run record says how. The release bars were not run on it, so no release 1.2
+was made. [runs/README.rst](runs/README.rst) lists every flow run.
 
 ## RTL freeze
 
@@ -106,7 +70,7 @@ report, a review or a failing test. At the frozen RTL, 53% utilization gives
 this outline, which is now a target. The gated RTL has more cells, so the
 floorplan keeps this outline, the largest on the site grid within the
 specification's die area of 46,640 um2, and the utilization rises instead
-(0.529 at the floorplan of the gated netlist):
+(0.538 at the floorplan of run 26):
 
 | Figure | Value |
 |---|---|
@@ -141,7 +105,7 @@ from the block's clock pin:
 | Gate-level simulation, coverage, mutants | 24 runs, 90%, 26 of 30 and 14 of 20 | 24 of 24; 98.0% of lines, 95.2% of branches; mutants 28 of 30 and 19 of 20 (90% of each by the locked bench alone) | `signoff` |
 | Pass bound, command rate | at most 98,304; at least 0.5 a cycle | 10,919 x 4 = 43,676; 0.5 | `signoff` bench |
 
-The table below is release 1.1's, the newest signed-off result.
+The table below is release 1.1's, the newest release.
 
 Every figure is from flow run 18 ([runs/18_release.rst](runs/18_release.rst)),
 the run of release 1.1. Sign-off figures come from the `signoff run` of its
