@@ -82,9 +82,8 @@ specification's die area of 46,640 um2, and the utilization rises instead
 
 ## Targets and results
 
-Run 26 is the newest layout, of the RTL with the pop plan's lead rule. Its
-figures against the targets come from its sign-off command and our own steps
-on the same final database
+Run 26's figures against the targets come from its sign-off command and our
+own steps on the same final database
 ([runs/26_tt_slew_ports.rst](runs/26_tt_slew_ports.rst)); insertion counts
 from the block's clock pin:
 
