@@ -544,7 +544,7 @@ runs above.
    * - Current RTL, with review_mark_arrival
      - 26 of 30 (2 more proved equivalent)
      - 19 of 20 (2 more proved equivalent)
-   * - Gated RTL (release 1.2), the same bench
+   * - Gated RTL (commit ``59c45df``), the same bench
      - 26 of 30
      - 18 of 20
    * - RTL of flow run 26, with the own benches (run 26's sign-off)
@@ -559,7 +559,7 @@ entry's injection bit position loaded on the wrong condition (the parity
 term now has a case of its own, the deq_total run below; the other three are
 argued below), and two new ones: a stuck bit in the sever select of
 ``bls_cmd_flags`` and bit 29 of bank 1's decoder correction stuck at 0. The
-locked bench cannot change in this release, so the first gets a bench of its
+locked bench cannot change, so the first gets a bench of its
 own, ``tests/mutants/sever_neighbor_tb.sv`` (``make sever-neighbor``). The
 mutant makes walker 2's sever of any queue from 152 to 159 also sever queue
 157, and no locked run has walker 2 sever one of them. The bench puts a
