@@ -584,6 +584,33 @@ encoded word, so no port sequence gives a bank word whose syndrome is column
 fault inside the macro could show the mutant, as a correction counted again on
 every read because the scrub writes the error back.
 
+A mutant outside the draw, ``unmarked != '1`` in place of ``unmarked != '0``
+in the term ``unmarked_any`` of ``bls_marker``, passed every check of the
+continuous integration. It differs from the RTL in two cases. For a swept
+word whose cells are all unmarked in both bitmaps it loads no candidate, so
+none of the 64 cells ever comes back. For a word whose cells are all marked
+it loads an empty candidate set and holds the sweep for one cycle. No locked
+run and no other own bench leaks a whole bitmap word, so the first case gets
+a bench of its own, ``tests/mutants/orphan_word_tb.sv`` (``make
+orphan-word``). The bench turns reclaim off with CTRL, takes allocations
+until it holds every cell of one word (cells 0 to 63, the first 64
+allocations after reset), frees the others, and turns reclaim on once the
+pass count has moved on twice. It then expects RECLAIM_COUNT 64 within four
+periods, FLAGS 0x10 with FLAG_LOG naming a cell of the word as orphan, and
+every cell of the block offered once afterwards. Reclaim stays off until
+then because the walks of pass 1 mark some of the word's cells before the
+bench takes them. With reclaim on from the start, a probe of the sweep on
+the mutant showed the word come back in two parts one sweep apart, neither
+of them whole, and the run passed. On the RTL the run passes in about 2 s
+(107,568 core cycles, seeds 1 to 4), with the 64 cells returned at the sweep
+that ends pass 3. With the mutant applied by hand to a copy of the RTL it
+fails with ``RECLAIM_COUNT 0 within 4 periods, expected 64``. The bench is
+an extra bench of the signoff configuration. The second case, the stall, is
+not checked: it lengthens a sweep by at most 128 cycles, which shows at the
+ports only as a later end of the sweep, in PASS_BUSY_LAST, PASS_BUSY_MAX and
+the timing of the walks after it, and no bench holds exact figures for
+them.
+
 The new cases answer these survivors of the earlier draws: a broken_list
 reported under another flag (count wrap in neighbors), fixed priority in the
 mark arbiter (queue 0 to queue 1 move in neighbors), RECLAIM_COUNT above
@@ -821,3 +848,6 @@ broken by its snapshot or by a dequeue, but no bench sends an enqueue to such
 a queue, so an enqueue's broken mark is not reached. The cell that
 FLAG_LOG gives for broken_list and count_mismatch is not checked, because the
 interface does not say which cell it is.
+
+No bench holds an exact length for a sweep, so a sweep held for one cycle at
+each fully marked word passes (see Mutants).

@@ -10,22 +10,26 @@ MUTANTS_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
 MUTANTS_SOURCES = tests/gating/bench.vlt models/*.sv tests/gating/icg_model.sv $(MUTANTS_RTL)/hollyford_bls_pkg.sv \
   $(filter-out $(MUTANTS_RTL)/hollyford_bls_pkg.sv,$(sort $(wildcard $(MUTANTS_RTL)/*.sv)))
 
-.PHONY: sever-neighbor
+.PHONY: sever-neighbor orphan-word
 
 # Walker 2's sever of queues 152 to 159 against queue 157
-sever-neighbor:
-	@rm -rf $(MUTANTS_OUT)/sever_neighbor && mkdir -p $(MUTANTS_OUT)/sever_neighbor
-	@echo "sever-neighbor: building on $(MUTANTS_RTL)"
-	@verilator $(MUTANTS_VERILATOR_FLAGS) --top-module sever_neighbor_tb -I$(MUTANTS_RTL) \
-	  --Mdir $(MUTANTS_OUT)/sever_neighbor/obj -o bench $(MUTANTS_SOURCES) tests/mutants/sever_neighbor_tb.sv \
-	  > $(MUTANTS_OUT)/sever_neighbor/build.log 2>&1 \
-	  || { tail -n 20 $(MUTANTS_OUT)/sever_neighbor/build.log; echo "sever-neighbor: build failed"; exit 1; }
+sever-neighbor: MUTANT_NAME = sever_neighbor
+# A bitmap word whose 64 cells are all orphans
+orphan-word: MUTANT_NAME = orphan_word
+
+sever-neighbor orphan-word:
+	@rm -rf $(MUTANTS_OUT)/$(MUTANT_NAME) && mkdir -p $(MUTANTS_OUT)/$(MUTANT_NAME)
+	@echo "$@: building on $(MUTANTS_RTL)"
+	@verilator $(MUTANTS_VERILATOR_FLAGS) --top-module $(MUTANT_NAME)_tb -I$(MUTANTS_RTL) \
+	  --Mdir $(MUTANTS_OUT)/$(MUTANT_NAME)/obj -o bench $(MUTANTS_SOURCES) tests/mutants/$(MUTANT_NAME)_tb.sv \
+	  > $(MUTANTS_OUT)/$(MUTANT_NAME)/build.log 2>&1 \
+	  || { tail -n 20 $(MUTANTS_OUT)/$(MUTANT_NAME)/build.log; echo "$@: build failed"; exit 1; }
 	@start=$$(date +%s); \
-	$(MUTANTS_OUT)/sever_neighbor/obj/bench +verilator+seed+$(MUTANTS_SEED) +verilator+rand+reset+1 \
-	  > $(MUTANTS_OUT)/sever_neighbor/run.log 2>&1; \
-	echo "sever-neighbor: ran in $$(( $$(date +%s) - start )) s"; \
-	grep -v '^- ' $(MUTANTS_OUT)/sever_neighbor/run.log | tail -n 4; \
-	if grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(MUTANTS_OUT)/sever_neighbor/run.log \
-	  || [ "$$(grep -v '^- ' $(MUTANTS_OUT)/sever_neighbor/run.log | grep . | tail -n 1)" != "BENCH PASS" ]; then \
-	  echo "sever-neighbor: FAIL, see $(MUTANTS_OUT)/sever_neighbor/run.log"; exit 1; \
+	$(MUTANTS_OUT)/$(MUTANT_NAME)/obj/bench +case=$(MUTANT_NAME) +verilator+seed+$(MUTANTS_SEED) +verilator+rand+reset+1 \
+	  > $(MUTANTS_OUT)/$(MUTANT_NAME)/run.log 2>&1; \
+	echo "$@: ran in $$(( $$(date +%s) - start )) s"; \
+	grep -v '^- ' $(MUTANTS_OUT)/$(MUTANT_NAME)/run.log | tail -n 4; \
+	if grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(MUTANTS_OUT)/$(MUTANT_NAME)/run.log \
+	  || [ "$$(grep -v '^- ' $(MUTANTS_OUT)/$(MUTANT_NAME)/run.log | grep . | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "$@: FAIL, see $(MUTANTS_OUT)/$(MUTANT_NAME)/run.log"; exit 1; \
 	fi

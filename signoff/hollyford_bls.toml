@@ -162,6 +162,11 @@ top = "sever_neighbor_tb"
 files = ["tests/mutants/sever_neighbor_tb.sv"]
 plusargs = ["+case=sever_neighbor"]
 
+[[extra_bench]]
+top = "orphan_word_tb"
+files = ["tests/mutants/orphan_word_tb.sv"]
+plusargs = ["+case=orphan_word"]
+
 # Own benches for faults that the locked bench does not reach
 [[extra_bench]]
 top = "pop_plan_tb"

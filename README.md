@@ -151,7 +151,7 @@ typical-only views and is an estimate.
 | `make check-floorplan`, `make vt-share` | Floorplan and utilization targets, and the SLVT share against the 28% ceiling. |
 | `make reset-xcheck`, `make scan-sim` | Four-state reset check and scan shift simulation of every chain, in Icarus (about three minutes each). |
 | `make reset-handshake`, `make reset-handshake-final` | Reset pins to the seven handshake outputs at SS through the synchronizers' clear, with OpenSTA's preset and clear arcs enabled, on the placed or the final database ([doc/constraints.rst](doc/constraints.rst), Reset to handshake outputs). |
-| `make pop-plan`, `make full-rate`, `make walker-share`, `make severed-tail`, `make stack-cut`, `make parity-live`, `make sever-neighbor` | Our own benches for cases that the locked bench does not reach, each in Verilator in a few minutes ([doc/verification.rst](doc/verification.rst)). The signoff configuration lists them as extra benches, so its coverage and mutants checks run them too. |
+| `make pop-plan`, `make full-rate`, `make walker-share`, `make severed-tail`, `make stack-cut`, `make parity-live`, `make sever-neighbor`, `make orphan-word` | Our own benches for cases that the locked bench does not reach, each in Verilator in a few minutes ([doc/verification.rst](doc/verification.rst)). The signoff configuration lists them as extra benches, so its coverage and mutants checks run them too. |
 | `make walker-loop` | The walker loop's own setup slack at SS (design review R8) on the final database with sign-off's slow-corner parasitics, against 10% of the period. |
 | `make mbist-netlist`, `make ir-drop` | MBIST through the TAP on a netlist with a fault seeded in each macro in turn (about 30 minutes), and static IR drop per rail at 1.25 times the heaviest stated load. |
 | `make bump-map` | The block's bump array at 50 um pitch, written from the power grid's M9 straps into `signoff/power_sources.toml`, which both IR checks read. |
