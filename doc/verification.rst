@@ -550,6 +550,9 @@ runs above.
    * - RTL of flow run 26, with the own benches (run 26's sign-off)
      - 28 of 30 (2 more proved equivalent)
      - 19 of 20 (1 more proved equivalent)
+   * - The same RTL, with the orphan-word bench as well (``make ci`` at commit ``a226e01``)
+     - 28 of 30 (2 more proved equivalent)
+     - 19 of 20 (1 more proved equivalent)
 
 The clock gates moved the draw. On the gated RTL the signoff check with the
 locked bench keeps both bars, with lines at 98.3% and branches at 95.4% of
@@ -605,7 +608,11 @@ of them whole, and the run passed. On the RTL the run passes in about 2 s
 (107,568 core cycles, seeds 1 to 4), with the 64 cells returned at the sweep
 that ends pass 3. With the mutant applied by hand to a copy of the RTL it
 fails with ``RECLAIM_COUNT 0 within 4 periods, expected 64``. The bench is
-an extra bench of the signoff configuration. The second case, the stall, is
+an extra bench of the signoff configuration. The signoff draw does not hold
+this mutant; in the mutants check of ``make ci`` at commit ``a226e01`` the
+bench ran beside the other own benches, the draw's result was that of run
+26's sign-off, and coverage gave 98.4% of lines and 95.8% of branches with
+all the benches (98.0% and 95.2% by the locked bench alone). The second case, the stall, is
 not checked: it lengthens a sweep by at most 128 cycles, which shows at the
 ports only as a later end of the sweep, in PASS_BUSY_LAST, PASS_BUSY_MAX and
 the timing of the walks after it, and no bench holds exact figures for
